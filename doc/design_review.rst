@@ -1,0 +1,190 @@
+.. =============================================================================
+.. design_review.rst    Review findings against the plan and their cover
+.. =============================================================================
+
+=========================
+Pontoon-CIE design review
+=========================
+
+The plan was reviewed against the requirements by readers who had no part in
+it, working concrete cases through it. A second reading added the cases P1
+to P6. Each finding that held is listed in this table with its fix and the
+test or run that covers it. Run names are those of the verification plan
+(Pontoon-CIE verification plan). Section numbers refer to the block
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Identity registration, rows 0 to 3 complete before the first record
+       (y = 0.5) arrives. With an empty queue the writer starts row 4 in
+       slot 0 and overwrites row 0, so every record more than three rows
+       behind its pixels is lost.
+     - high
+     - The row of each record is computed at acceptance, and the writer
+       starts row F only when F <= L + 2 (section 4.3).
+     - run ``lag``
+   * - R2
+     - Pixels at 38,000 and 45,000 both clip to 32,767 when every value
+       saturates to signed 16 bits, so the call and quality are wrong.
+     - high
+     - R is kept at full width (30 bits). S and X are in units of two
+       pixel counts and saturate only when written into a 16-bit field
+       (section 2).
+     - run ``fullscale``
+   * - R3
+     - Copying the set at the last issue gives the last clusters of tile n
+       the next tile's M, k3 and thresholds. Draining instead gives the
+       first record of tile n+1 about 35 clocks of latency.
+     - high
+     - A new-set mark travels with the tile's first cluster and each group
+       loads when the mark reaches it (section 3).
+     - run ``tiles``, with latency measured across the boundary
+   * - R4
+     - A count of 53,000 at LANES = 2 and 48,500 at LANES = 1 picks
+       LANES = 1, which gives 4.0 clocks per cluster against 2.0.
+     - high
+     - LANES is chosen only among settings that meet the throughput target.
+       LANES = 1 is not offered and LANES = 3 is not implemented
+       (section 1.2).
+     - first-synthesis cell counts in the run table, ``clocks_per_cluster``
+       of run ``workload``
+   * - R5
+     - Rows buffered, eight records accepted on clocks 0 to 7. Record j
+       waits 2j clocks, so record 7 takes 27 clocks.
+     - high
+     - One record every two clocks at most, and ``s_axis_rec_tready`` is
+       low while four accepted records wait for issue with their rows
+       complete (section 4.2).
+     - run ``burst``, ``latency_clocks`` printed by every run that measures
+       it
+   * - R6
+     - At power-up ``jtag_trst_n`` is low with ``jtag_tck`` low. A
+       synchronous TAP reset never acts, and a random instruction can hand
+       the memories to the BIST.
+     - medium
+     - The TAP resets asynchronously on non-scan flip-flops, and the BIST
+       request resets to 0 (section 6.3).
+     - run ``tap``
+   * - R7
+     - A 25 fF macro clock pin on an ICGx1 gives about 254 ps of slew at TT
+       against 60 ps, and about 130 ps of extra delay against the 80 ps
+       skew target.
+     - high
+     - The bank and queue clock gates are sized for the load by the tree
+       builder and repair, the memory clock pins hang on the register tree,
+       and their slew and arrival are measured (section 9).
+     - clock-tree report of the fourteen memory clock pins, skew script
+   * - R8
+     - Pixel registers at -40 ps and 390 record and result registers at
+       +40 ps meet 80 ps of skew, but the pixel registers lie 60 ps from
+       the mean.
+     - medium
+     - The registers of each interface's port paths arrive within 25 ps of
+       their clock's mean at SS and FF (section 9).
+     - skew script on the routed layout at both corners
+   * - R9
+     - The bump column at x = 25 holds VDD at y = 25 and 125 and VSS at
+       y = 75, and one M9 strap carries one net, so a bump has no strap of
+       its own net.
+     - medium
+     - M9 runs as a VDD and VSS pair under every bump column, and each bump
+       feeds its own net's strap (section 8.5).
+     - sign-off drop analysis with the bump sources
+   * - Q1
+     - Records in order whose registered rows fall back by several rows at
+       large rotation can stall the in-order queue for good.
+     - medium
+     - The order rule bounds the fall-back to one row (section 4.6). A
+       record beyond it is reported as overwritten and never waits.
+     - run ``edges``
+   * - Q2
+     - Skew between the capture inputs of the group clock multiplexers.
+     - low
+     - In capture mode every group takes the phase-0 pulse through the same
+       kind of gate and multiplexer, and the group trees are balanced
+       within 80 ps. Paths between groups are timed in capture mode.
+     - sign-off timing in capture mode
+   * - Q3
+     - The shift ring has no reset while internal resets are held off in
+       test mode.
+     - medium
+     - The ring is reset asynchronously while ``test_mode`` is 0 and starts
+       in state 0 (section 6.2).
+     - scan shift simulation
+   * - Q4
+     - In the clocks after ``rst_n`` falls a port could still accept a
+       transfer.
+     - medium
+     - The block counts as in reset from the third edge after the pin
+       falls. Transfers before that edge are accepted and then cleared by
+       the reset (section 6.3).
+     - runs ``reset_core``, ``reset_lite``, ``reset_both``
+   * - Q5
+     - Whether the south edge of the west half holds both bank pairs and
+       the record macros.
+     - low
+     - The record macros sit at the centre of the south edge, east of the
+       banks (section 8.3).
+     - floorplan check
+   * - Q6
+     - Whether gated lane branches hold the 80 ps skew target.
+     - medium
+     - Gates are placed with their registers, and the skew script measures
+       every register behind them.
+     - skew script
+   * - P1
+     - A record on a tile's last row waits for row H, which belongs to the
+       next tile, and hangs after the last tile. With ty = +6 the pacing
+       rule lets the writer overwrite the next tile's first rows.
+     - high
+     - A tile-height register in the affine set. Needed rows are clamped to
+       the tile in the issue, guard and pacing rules, and records outside
+       the tile issue without waiting (sections 2.2 and 4).
+     - run ``tiles``
+   * - P2
+     - A missing neighborhood in cycle t made the result of cycle t a
+       no-call, which cancels the good call of cycle t-1, and cycle t was
+       then called from the missing S(t).
+     - high
+     - A missing S(t) is written as -32768 in every channel. X(t-1) is
+       formed without the k3 term and called, and the next cycle gives the
+       no-call (section 2.6).
+     - run ``edges``
+   * - P3
+     - A commit three clocks after a tile's first record passed
+       registration gave that tile the old affine set and the new M, k3
+       and quality table.
+     - high
+     - The commit decision is taken once, at the acceptance of the tile's
+       first record, and the entry affine copy loads there (section 3.2).
+     - run ``tiles``, commits near the boundary
+   * - P4
+     - Records ordered by integer row with free fractions fall back two
+       rows, and their pixels are overwritten.
+     - medium
+     - Within a tile, y with its fraction never decreases, and the tilt
+       across the slice is less than one row (section 4.6, interface
+       section 3.2).
+     - run ``edges``
+   * - P5
+     - A write to the locked shadow set waits until the lock ends and can
+       hang the processor that must start the streams.
+     - high
+     - The write is answered at once with SLVERR, and the lock can be read
+       in the status register (section 3.2).
+     - run ``tiles``
+   * - P6
+     - A record whose rows are buffered is accepted behind a record that
+       waits for its row, and waits about 256 clocks.
+     - high
+     - ``s_axis_rec_tready`` is low while a record may wait for row L+1
+       and rows up to L are complete (section 4.2).
+     - run ``burst``

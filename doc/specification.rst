@@ -1,0 +1,827 @@
+.. =============================================================================
+.. specification.rst    Pontoon-CIE block specification
+.. =============================================================================
+
+==========================================
+Pontoon-CIE cluster intensity extractor
+==========================================
+
+1 Design
+========
+
+Pontoon-CIE is one slice of the image-analysis ASIC of a short-read
+sequencer. The slice owns a 512-pixel column of the flow-cell tile image.
+It buffers the column's pixel rows, registers each cluster record of the
+column to the current sequencing cycle, extracts the cluster's intensity in
+four color channels by bilinear interpolation, corrects it for crosstalk and
+for first-order phasing and prephasing, calls a base with a quality, and
+returns the updated record.
+
+The block is the top module ``pontoon_cie``, one flat ASAP7 block clocked at
+1.0 GHz. It holds eleven SRAM macros and full scan on four staggered shift
+clocks. The ports, registers and stream formats are given in the interface
+document (Pontoon-CIE interface, sections 2 to 5). This document gives the
+function, the micro-architecture and the physical plan.
+
+1.1 Data flow
+-------------
+
+Pixels arrive on the west edge and are written into the row buffer, eight
+256x64 banks that hold four rows. Records arrive on the south edge, wait in
+a 128-entry record queue until their rows are buffered, and then pass
+through registration, the bank read, the bilinear gather, crosstalk,
+phasing and the base call. Results leave on the south edge. The AXI4-Lite
+register interface, the TAP, the memory BIST and the clock unit sit on the
+north edge.
+
+.. code-block:: text
+
+   pixels --> pixel writer --> row buffer (8 x 256x64) ----------+
+                                  ^ bank addresses                | neighborhood
+   records --> record input --> record queue (3 x 128x64)        v
+                 | row at entry      --> registration --> issue --> gather
+                 v                                                 |
+             pacing of the pixel writer        crosstalk <---------+
+                                                   |
+                                 phasing --> base call --> result output --> results
+
+1.2 Sizing
+----------
+
+The parameter ``LANES`` sets how many channels the gather, crosstalk and
+phasing stages handle per clock. A cluster occupies these stages for
+4/LANES clocks. The supported values are 2 and 4. The value 1 misses the
+throughput target and the value 3 is not implemented. The value is chosen
+after the first synthesis, among the values that meet the throughput
+target, as the one whose placed instance count lies nearest 50,000
+(section 11).
+
+Records are accepted at most once every two clocks (section 4.2), so the
+block sustains one cluster per two clocks at either setting.
+
+2 Arithmetic
+============
+
+All arithmetic is exact integer arithmetic. A right shift of a signed value
+is arithmetic, so it rounds toward minus infinity (written floor below).
+Saturation to a 16-bit intensity field limits the value to the range -32767
+to 32767. The value -32768 (0x8000) is reserved as the missing mark
+(section 2.6).
+
+2.1 Registration
+----------------
+
+The record's position is x (unsigned, 9 integer and 7 fraction bits) and y
+(unsigned, 12 integer and 7 fraction bits). The affine set holds a, b, c
+and d (signed 18-bit, 16 fraction bits) and tx, ty (signed 18-bit and
+20-bit, 7 fraction bits). The registered position, in units of 1/128
+pixel, is
+
+.. code-block:: text
+
+   xr = floor((a*x + b*y + tx*2^16) / 2^16)
+   yr = floor((c*x + d*y + ty*2^16) / 2^16)
+
+2.2 Tile edges
+--------------
+
+The tile is W = 512 columns wide and H rows high, where H is the tile height
+register of the affine set (2 to 4095). A position is inside when
+-128 <= xr <= 65536 and -128 <= yr <= 128*H. A position outside is more
+than one pixel beyond the tile's pixel centres. It needs no rows, and its
+intensity S(t) is missing.
+
+An inside position is clamped to the pixel centres and split into integer
+and fraction parts:
+
+.. code-block:: text
+
+   xc = min(max(xr, 0), 511*128)      ix = xc >> 7      fx = xc & 127
+   yc = min(max(yr, 0), (H-1)*128)    iy = yc >> 7      fy = yc & 127
+
+The neighborhood is columns ix and ix+1 of rows iy and iy+1. At the right
+edge (ix = 511) fx is 0, so the pixel of column 512 has zero weight. Its
+value is whatever the bank returns for the wrapped address. At the bottom
+edge (iy = H-1) fy is 0 and the bottom row is taken as row H-1 itself, so
+the block never waits for a row past the tile. The rows that a record needs
+are its top row iy and its bottom row min(iy+1, H-1).
+
+2.3 Bilinear gather
+-------------------
+
+The four weights are computed once for all channels:
+
+.. code-block:: text
+
+   w_tl = (128-fx)*(128-fy)     w_tr = fx*(128-fy)
+   w_bl = (128-fx)*fy           w_br = fx*fy
+
+They sum to 16384. For each channel c the raw intensity is
+
+.. code-block:: text
+
+   R[c] = w_tl*p(iy,ix)[c] + w_tr*p(iy,ix+1)[c] + w_bl*p(iy+1,ix)[c] + w_br*p(iy+1,ix+1)[c]
+
+an unsigned 30-bit value in units of 2^-14 pixel counts. R is never
+truncated.
+
+2.4 Crosstalk
+-------------
+
+M holds 16 signed 16-bit coefficients with 13 fraction bits. Row i of M
+gives channel i of the corrected intensity:
+
+.. code-block:: text
+
+   S[i] = sat( floor( (M[i][0]*R[0] + M[i][1]*R[1] + M[i][2]*R[2] + M[i][3]*R[3]) / 2^28 ) )
+
+The shift of 28 takes R back to pixel counts (14), removes the fraction of
+M (13), and converts to units of two pixel counts (1). A full-scale pixel
+with a unit diagonal gives 32767, so no value clips before the field is
+written.
+
+2.5 Phasing
+-----------
+
+k1, k2 and k3 are per-channel signed 16-bit coefficients with 14 fraction
+bits. With the previous cycle's observed intensities S(t-1) and corrected
+intensities X(t-2) from the record, and S(t) from the crosstalk stage:
+
+.. code-block:: text
+
+   P[c]      = k1[c]*S(t-1)[c] - k2[c]*X(t-2)[c]          (formed at issue, 34 bits)
+   X(t-1)[c] = sat( floor( (P[c] - k3[c]*S(t)[c]) / 2^14 ) )
+
+A missing operand contributes zero to its product (section 2.6).
+
+2.6 Missing intensities and no-calls
+------------------------------------
+
+An intensity field is missing when any of its four channels holds -32768.
+The block writes the mark into all four channels of a field it cannot
+compute. The rules are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Result
+   * - Position outside the tile, or its rows overwritten (section 4.5)
+     - S(t) is missing. X(t-1) is formed without the k3 term and is called
+       as usual.
+   * - S(t-1) of the record is missing
+     - X(t-1) is missing, no-call flag 1, quality 0, base 0.
+   * - X(t-2) of the record is missing
+     - The k2 term is left out.
+   * - The largest X(t-1) is 0 or less
+     - No-call flag 1, quality 0, base as called.
+
+So a cycle whose neighborhood is lost gives a no-call in the next cycle,
+which is the cycle whose intensities it carries, and the cycle before it
+keeps its call.
+
+2.7 Base call and quality
+-------------------------
+
+The base is the channel with the largest X(t-1), the lowest index on a tie.
+v1 is that value and v2 is the largest of the other three. The quality
+table has 16 entries, each a threshold T[i] (unsigned 16-bit ratio with 16
+fraction bits) and a quality Q[i] (0 to 63). The quality is Q[i] for the
+lowest i with
+
+.. code-block:: text
+
+   v2 * 2^16 < T[i] * v1
+
+and 0 when no entry matches. Software normally writes the thresholds in
+ascending order with descending qualities, but the rule above holds for any
+contents.
+
+3 Coefficient sets
+==================
+
+3.1 Groups
+----------
+
+The coefficients form one shadow set, written by software, and active
+copies held by the stages that use them. The groups are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Group
+     - Coefficients
+     - Loaded when the tile's first cluster reaches
+   * - Entry affine copy
+     - c, d, ty, H
+     - record acceptance (section 4.2)
+   * - Affine set
+     - a, b, c, d, tx, ty, H
+     - registration
+   * - Partial sum
+     - k1, k2
+     - issue
+   * - Crosstalk
+     - M
+     - crosstalk
+   * - Phasing
+     - k3
+     - phasing
+   * - Quality
+     - T, Q
+     - base call
+
+3.2 Commit
+----------
+
+Software writes the shadow set and then sets the commit request. The
+decision whether a tile uses the committed set is taken once, when the
+tile's first record is accepted. If a commit is pending at that moment, the
+record is marked as starting a new set, the commit is taken, and the
+shadow set locks. The mark travels with the cluster, and each group loads
+from the shadow set when the marked cluster reaches it. The lock is
+released when the quality group has loaded, and the commit-done interrupt
+status is set. A tile whose first record is accepted with no commit pending
+keeps the sets of the tile before it. No cluster ever mixes two sets.
+
+A commit requested after a tile's first record has been accepted applies
+from the next tile on. While the commit is pending and not yet taken,
+software may still write the shadow set, and the values at the moment of
+the take are used. A write to the shadow set while it is locked is
+answered at once with SLVERR and changes nothing. Software reads the lock
+in the status register before writing.
+
+4 Flow control
+==============
+
+4.1 Row numbering
+-----------------
+
+Rows are numbered without a break from tile to tile. A tile that starts at
+absolute row B holds rows B to B+H-1, and the next tile starts at B+H.
+Record rows are tile rows plus the tile's base. Pixel rows are counted as
+they arrive. The pixel stream must carry exactly H rows of 256 beats for
+each tile. Counters are 16 bits wide and compared modulo 2^16, which is
+safe because no two live rows lie 32,768 rows apart.
+
+The row buffer holds four rows. Row F is kept in slot F mod 4. The pixel
+writer counts C, the number of rows completed. Rows C-4 to C-1 are
+complete and buffered while the writer waits, and rows C-3 to C-1 once it
+has started row C.
+
+4.2 Record acceptance
+---------------------
+
+A record is accepted when ``s_axis_rec_tvalid`` and ``s_axis_rec_tready``
+are both high on a rising clock edge. In the clock after acceptance the
+record input computes the record's registered row from the entry affine
+copy, by the formula of section 2.1 and the clamp of section 2.2, and
+updates L, the largest absolute row of any accepted inside record. When a
+tile's last record (``tlast``) is accepted, L is raised to at least
+B_next - 1, where B_next is the next tile's base, so that the writer can
+finish the tile.
+
+``s_axis_rec_tready`` is low in the clock after every acceptance, so
+records are accepted at most once every two clocks and each row is known
+before the next decision. It is also low while any of the following holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - Reason
+   * - The core is in reset or the memory BIST runs
+     - no transfer into logic in reset
+   * - The record queue holds 128 records
+     - queue full
+   * - Q >= 4 and L <= C-2
+     - every accepted record is ready, so a further one would wait behind
+       them and break the latency bound (design review R5)
+   * - Q >= 1 and L = C-1
+     - a record waits for row L+1 while rows up to L are complete, so a
+       new record whose rows are buffered would wait behind it (design
+       review, second review case 6)
+
+Q is the number of records accepted and not yet issued to the lanes.
+
+4.3 Pixel writer
+----------------
+
+The writer may start row F (the row after the last completed one) only
+when both rules hold:
+
+.. code-block:: text
+
+   F <= L + 2                 pacing: no row is written far ahead of the records
+   F <= N + 3                 guard: no row that a record still needs is overwritten
+
+N is the smallest row that any record still needs. Records pass the issue
+stage in order, and each record's row is at least the largest earlier row
+less one (section 4.6), so N is the smaller of T-1, where T is the largest
+top row of any record that has reached the issue stage, and the top rows of
+issued clusters whose banks have not been read yet. After the issue stage
+has taken a tile's last record, T is raised to the next tile's base. With no
+record at all since reset, L and T are -1.
+
+``s_axis_pix_tready`` is high while the writer may write the current row and
+the core is neither in reset nor under BIST. A row is 256 beats. A beat
+with ``tlast`` that is not the 256th of its row, or a 256th beat without
+``tlast``, sets the framing error status and the row is ended on the 256th
+beat all the same. ``tuser`` is recorded only for the framing check: it must
+be high on the first beat of the first row of each tile.
+
+4.4 Issue
+---------
+
+Clusters leave the registration stage in order and wait in the issue stage.
+A cluster issues when the lanes can take it (one cluster every 4/LANES
+clocks, and no output stall) and either it is outside, or its bottom row is
+complete (bottom < C). At issue the block reads its four pixels, forms the
+weights, and adds k1 S(t-1) - k2 X(t-2).
+
+4.5 Overwritten rows
+--------------------
+
+If the issue stage finds that the cluster's top row is no longer buffered
+(top < C-4, or top = C-4 and the writer has started row C), the cluster is
+handled as outside: S(t) is missing and the overwritten-record counter
+counts it. This happens only when records break the order rule of section
+4.6.
+
+4.6 Record order
+----------------
+
+Within a tile, records arrive with y (fraction included) never decreasing.
+The affine set must keep every record's registered row at least the largest
+registered row of the records before it less one. For records in y order
+this holds when the tilt across the slice, |c| x 511, is less than one row,
+and d is positive. Within this range the block loses no record and never
+stalls for good. Outside it, records may be reported as overwritten.
+
+4.7 Latency
+-----------
+
+A record whose rows are complete when it is accepted, with
+``m_axis_res_tready`` high, has its result's ``tvalid`` at most 26 clocks
+after the clock edge that accepted it. The budget at LANES = 2 is given in
+this table, in core clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Clocks
+   * - Input register, queue write and queue read
+     - 3
+   * - Registration (products and sum)
+     - 2
+   * - Issue, with the wait for the next lane slot
+     - 1 to 2
+   * - Bank address and bank read with steering
+     - 2
+   * - Bilinear gather, with the second lane pass
+     - 4
+   * - Crosstalk, with the second lane pass
+     - 4
+   * - Phasing
+     - 2
+   * - Base call and quality
+     - 4
+   * - Result register
+     - 1
+
+The sum is 23 to 24. A record accepted with Q = 3 reaches the issue stage
+no earlier than the third record ahead of it has left, so the throttle of
+section 4.2 keeps the wait at the issue stage to the lane slot. The
+testbench measures the figure on every run (``FIGURE latency_clocks``).
+
+4.8 Output and back-pressure
+----------------------------
+
+``m_axis_res_tready`` is registered once. The registered stall stops the
+issue stage and the clock gates of every lane stage. A two-entry skid buffer
+at the result register absorbs the result that is in flight, so no enable
+reaches thousands of flip-flops in one cycle. Results leave in record order,
+and the result of a tile's last record carries ``tlast``.
+
+5 Memories
+==========
+
+The eleven macros are the kit's ``fakeram_256x64`` and
+``fakeregfile_128x64``, each behind a wrapper that also holds its BIST
+multiplexers and, for the row buffer, its clock gate. The kit's simulation
+models are stubs or have other ports, so the project provides its own
+models of both, with read data registered on the clock edge that samples
+the address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 10 40
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Row buffer
+     - fakeram_256x64
+     - 8
+     - bank (r, p): row slot r = row mod 4, column parity p, one pixel a
+       word, word k of a row holds column 2k+p
+   * - Record queue
+     - fakeregfile_128x64
+     - 3
+     - slice k holds record bits 64k+63 to 64k of a 128-entry queue. Bits
+       136 to 128 of the record are replaced in the queue by the tile's
+       last-record flag (136) and the new-set mark (135).
+
+The Liberty views of both macros are typical only, so every timing figure
+that depends on them is an estimate and carries the 10% macro derate.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 15 20
+
+   * - SDC name
+     - Source
+     - Period
+     - Modes
+   * - core_clk
+     - port ``clk``
+     - 1.0 ns
+     - func, mbist
+   * - lite_clk
+     - port ``lite_clk``, divided from the core clock by the chip, rising
+       with every other ``clk`` edge
+     - 2.0 ns
+     - func, mbist
+   * - tck
+     - port ``jtag_tck``
+     - 20 ns
+     - all
+   * - test_clk
+     - port ``test_clk``
+     - 1.25 ns
+     - shift, capture
+   * - shift_clk0 to shift_clk3
+     - clock unit, one test-clock pulse in four, group g delayed by g x
+       1.25 ns
+     - 5.0 ns
+     - shift
+   * - capture_clk
+     - clock unit, the phase-0 pulse to every group
+     - 5.0 ns
+     - capture
+
+The core and lite clocks are synchronous and timed together, so transfers
+between them need no synchronizer. Every event that the core passes to the
+lite domain is a level or a sticky bit, so a one-clock pulse between lite
+edges is never lost. The TAP clock is asynchronous, and its crossings use
+two-flop synchronizers.
+
+6.2 Clock unit
+--------------
+
+Every scanned register takes its clock from one of five group clock
+multiplexers: four for the core domain, one for each scan group, and one for
+the lite domain, which belongs to group 3. Each selects the functional
+clock when ``test_mode`` is 0 and its group's test clock when it is 1.
+
+The shift ring is a four-state one-hot counter on ``test_clk``, reset
+asynchronously while ``test_mode`` is 0, so that it starts in state 0 on
+the first ``test_clk`` edge of test mode. In shift mode, group g's clock
+gate passes the test-clock pulse in which the ring is in state g. In
+capture mode every gate passes the state-0 pulse. The tester changes
+``scan_en`` only while ``test_clk`` is stopped low.
+
+6.3 Resets
+----------
+
+Each domain has its own reset. ``rst_n`` and ``lite_rst_n`` pass through
+two-flop synchronizers in their own domains and then act synchronously,
+because the kit's scan flip-flops have no asynchronous reset. In test mode
+the synchronizer outputs are held inactive, so that scan controls every
+flip-flop. ``jtag_trst_n`` resets the TAP asynchronously on non-scan
+flip-flops, so it acts with ``jtag_tck`` stopped.
+
+The block counts as in reset from the third rising clock edge after the
+pin falls until the third rising edge after it rises. The first transfer
+after a reset can therefore happen in the fourth clock after the pin
+rises. No port accepts a transfer and no output is valid while its domain
+is in reset. The minimum lengths and the effect of each reset alone are
+given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``rst_n``
+     - 4 core clocks
+     - Clears the pixel writer, row counters, record input, queue, issue,
+       every lane stage, the result output and its skid buffer, the active
+       coefficient groups (to their reset values), the memory BIST, the
+       event counters and the commit in progress. A pending commit that has
+       not been taken is dropped. Records and results in flight are lost.
+       The lite domain keeps its registers, and the lock is released
+       without a commit-done interrupt.
+   * - ``lite_rst_n``
+     - 4 lite clocks
+     - Clears the register interface, the shadow set (to its reset values),
+       the commit request, and the interrupt status and enable. An
+       AXI4-Lite transaction in progress is abandoned. If a
+       taken commit is still loading, its remaining groups load the reset
+       values.
+   * - ``jtag_trst_n``
+     - 1 ns, no clock needed
+     - Resets the TAP to Test-Logic-Reset with IDCODE selected, and clears
+       the BIST request. A BIST run that has started completes.
+
+Reset values of the coefficients: a = d = 1.0, b = c = tx = ty = 0,
+H = 1024, M the identity, k1 = 1.0, k2 = k3 = 0, every T and Q zero.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Every flip-flop is scanned except the test-control logic (the TAP, the
+shift ring and its gates) and the first stage of each synchronizer. The
+scanned flip-flops form four groups of 25% each within 2 points. A group is
+assigned by unit, and each clock gate stays with its registers. There are 16
+chains, four in each group, balanced within one flip-flop and stitched by
+location after the first global placement. ``scan_in[4g+k]`` and
+``scan_out[4g+k]`` belong to chain k of group g. No chain crosses a group or
+ends on a synchronizer's first stage. Paths between groups in shift mode are
+timed.
+
+The scan groups by unit are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Group
+     - Units
+   * - 0
+     - pixel writer, row buffer wrappers and neighborhood registers
+   * - 1
+     - record input, record queue wrappers, registration, issue
+   * - 2
+     - bilinear gather, crosstalk
+   * - 3
+     - phasing, base call, result output, register interface, memory BIST,
+       reset synchronizers
+
+Clock gates take their test enable from ``scan_en``, except the row
+buffer's bank gates, which are held off in test mode, because the banks are
+not part of the scan test.
+
+7.2 Memory BIST
+---------------
+
+The BIST runs March C- on all eleven memories in parallel at 1 GHz, through
+multiplexers in the memory wrappers. The sequence is up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one
+words. A memory fails when any read differs from the expected word. The
+BIST is started and read through the TAP (interface document, section 5).
+While it runs, every stream's ``tready`` is low and the pipeline holds. The
+memories' contents are lost, so the core must be reset after a BIST run
+before traffic resumes.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 3:2 rectangle. Its area is chosen so that the standard
+cells after scan replacement plus the macros fill 53% of the core area less
+the keep-out. With A_cell and A_macro the cell and macro areas and the
+keep-out one twelfth of the outline:
+
+.. code-block:: text
+
+   W * H * (11/12) * 0.53 = A_cell + A_macro,   W = 1.5 H
+
+The macros take 8 x 16.72 x 42.0 + 3 x 8.36 x 33.6 = 6461 um2. The outline
+is fixed from the first full synthesis at RTL freeze and recorded in the run
+table.
+
+8.2 Keep-out
+------------
+
+The keep-out is W/4 wide and H/3 high, centred at (0.75 W, 0.5 H). It holds
+no cells, and no routing or power on M1 to M5. M6 and M7 signals and the M8
+and M9 grid may cross it. The process monitor and thermal diode of the chip
+sit there, so the correction lanes are placed around it.
+
+8.3 Regions
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Region
+     - Place
+     - Contents
+   * - Row buffer
+     - west half, north and south edges
+     - slots 0 and 1 along the north edge, slots 2 and 3 along the south
+       edge, in pairs whose pin edges face a shared channel
+   * - Middle band
+     - west half, between the bank rows
+     - pixel writer, bank control, steering, neighborhood registers, gather
+   * - Record queue
+     - south edge, centre
+     - the three queue macros flush with the edge, record input,
+       registration, issue
+   * - Crosstalk
+     - west and north of the keep-out
+     - crosstalk lanes
+   * - Phasing and output
+     - south and east of the keep-out
+     - phasing, base call, skid buffer, result registers
+   * - Registers and test
+     - north edge, east half
+     - register interface, coefficient sets, TAP, BIST control, clock unit
+
+8.4 Pins
+--------
+
+Pixel pins lie on the west edge between 0.34 H and 0.66 H. Record pins lie
+on the south edge between 0.47 W and 0.70 W, and result pins between 0.72 W
+and 0.98 W. On the north edge, ``clk`` and ``rst_n`` lie near 0.5 W, the
+AXI4-Lite pins, ``lite_clk``, ``lite_rst_n`` and ``irq`` between 0.52 W and
+0.80 W, and the scan and TAP pins between 0.80 W and 0.98 W. Bits of a bus
+are placed in order.
+
+8.5 Power grid
+--------------
+
+Cells use rails on M1 and M2. Vertical M5 straps join the rails and the
+macros' M4 pins, and the main grid is M8 (horizontal) and M9 (vertical).
+Signals use M1 to M7. The bumps lie on a 50 um grid over the whole outline,
+25 um in from the lower-left corner, VDD and VSS alternating in a
+checkerboard. M9 runs as a VDD and VSS pair under every bump column, and
+each bump feeds its own net's strap inside its footprint.
+
+8.6 Static drop
+---------------
+
+The limit is 3% of the supply per rail at 1.25 times the larger of the
+sustained workload's power and the power of shift with random data. Drop is
+linear in power, so at the workload's own power the sign-off limit is
+2.4%, and the shift case is computed by the project's own script from a
+random-data shift simulation. The SRAMs add 1.5 mW for each 256x64 and
+1.2 mW for each 128x64, all taken as active.
+
+9 Clock trees
+=============
+
+The core and lite trees are rooted at the north edge and balanced to each
+other within 80 ps over every register and the fourteen memory clock pins
+(eight bank clocks and the read and write clocks of the three queue
+macros). The memory clock pins hang on the register tree, behind gates
+sized for their 25 fF. Each shift group's tree is balanced within 80 ps.
+The registers on each interface's port paths arrive within 25 ps of their
+clock's mean at SS and FF.
+
+10 Timing targets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - Setup
+     - SS, 0.63 V, 100 C, 5% OCV
+   * - Hold
+     - SS and FF, 5% OCV
+   * - Uncertainty
+     - setup 30 ps on core and lite clocks, 100 ps on test clocks and tck,
+       hold 10 ps
+   * - Pixels, records, results
+     - 500, 450 and 400 ps each way, from the mean clock arrival
+   * - AXI4-Lite and irq
+     - 800 ps each way
+   * - Scan and TAP pins
+     - 2 ns
+   * - Vt mix
+     - SLVT at most 28% of cells
+   * - Skew
+     - 80 ps in each shift group and in the core domain
+
+11 Units
+========
+
+The RTL has one module a file. The units, their instance names in
+``pontoon_cie`` and their scan groups are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 8 54
+
+   * - Instance
+     - Module
+     - Group
+     - Function
+   * - u_clocks
+     - cie_clock_unit
+     - none
+     - shift ring, group clock gates, five group clock multiplexers
+   * - u_core_rst, u_lite_rst
+     - cie_reset_sync
+     - 3
+     - reset synchronizers with the test-mode hold
+   * - u_pix
+     - cie_pixel_writer
+     - 0
+     - pixel input register, row counters, pacing and guard rules
+   * - u_rowbuf
+     - cie_row_buffer
+     - 0
+     - eight bank wrappers ``u_bank_s<r>_p<p>``, bank addresses, steering,
+       neighborhood registers
+   * - u_recin
+     - cie_record_input
+     - 1
+     - record input register, row at entry, L, throttle, commit take
+   * - u_recq
+     - cie_record_queue
+     - 1
+     - three queue wrappers ``u_slice<k>``, pointers, read register
+   * - u_regn
+     - cie_registration
+     - 1
+     - affine set, registration, edges, weights, partial sums
+   * - u_issue
+     - cie_issue
+     - 1
+     - issue stage, row eligibility, overwritten check, lane slot
+   * - u_gather
+     - cie_gather
+     - 2
+     - bilinear gather lanes
+   * - u_xtalk
+     - cie_crosstalk
+     - 2
+     - crosstalk lanes
+   * - u_phase
+     - cie_phasing
+     - 3
+     - phasing lanes
+   * - u_call
+     - cie_base_call
+     - 3
+     - base call and quality
+   * - u_out
+     - cie_result_output
+     - 3
+     - result register, skid buffer, registered stall
+   * - u_regs
+     - cie_lite_regs
+     - 3 (lite)
+     - AXI4-Lite slave, shadow set, commit request, interrupt
+   * - u_status
+     - cie_core_status
+     - 3
+     - commit lock, event counters and sticky events for the lite domain
+   * - u_bist
+     - cie_mbist
+     - 3
+     - March C- controller
+   * - u_tap
+     - cie_tap
+     - none
+     - IEEE 1149.1 TAP, BIST data registers, synchronizers
+
+Wrappers hold every kit cell and macro that the RTL names:
+``cie_bank_ram`` and ``cie_queue_ram`` (macros, BIST multiplexers and
+compare), ``cie_clock_gate`` (the kit's integrated clock gate),
+``cie_clock_mux`` (a multiplexer built from kit cells) and ``cie_sync``
+(two-flop synchronizer).
+
+12 Verification
+===============
+
+The reference model (``tb/cie_model_pkg.sv``) computes every result of
+sections 2 to 4 bit for bit and serves as the testbench's scoreboard. The
+self-checking testbench drives the streams and the registers from the
+interface document alone. Its runs and the figures they print are listed in
+the verification plan (Pontoon-CIE verification plan).
