@@ -1,0 +1,69 @@
+# ==============================================================================
+# flow.mk    Synthesis, layout and equivalence tool bindings
+# ==============================================================================
+
+SYNTH_EXE  ?= gatesyn
+PNR_EXE    ?= /usr/local/bin/laypnr
+EQUIV_EXE  ?= eqcheck
+
+# The ORFS steps run on the layout tool, which takes OpenROAD's commands.
+ORFS_TOOL   = OPENROAD_EXE=$(PNR_EXE)
+PNR_RUN     = $(PNR_EXE) -no_splash -exit
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_EFFORT ?= high
+
+$(SYNTH_NETLIST): $(RTL_SOURCES) $(RTL_FILE_LIST) $(SYNTH_SDC) constraints/environment.sdc \
+                  constraints/ports.sdc tools/synth.tcl $(SYNTH_DIR)/settings.txt
+	@mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN_NAME) LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_FILE_LIST=$(RTL_FILE_LIST) \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
+	PLATFORM_DIR="$(KIT_PLATFORM_DIR)" TECH_LEF="$(KIT_TECH_LEF)" SYNTH_LIB_FILES="$(KIT_SLOW_LIB_FILES)" \
+	SYNTH_LEF_FILES="$(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS)" SYNTH_DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	    $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level below. Scan is
+# held off, and the scan outputs, which the RTL ties low, leave both sides.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+
+.PHONY: eqcheck
+eqcheck: equiv
+
+equiv: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
+	test -d "$(realpath $(BUILD))"
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	DB_FILE=$< NETLIST_FILE=$(EQUIV_DIR)/in/net.v DROP_PORTS="scan_out*" \
+	    $(PNR_RUN) flow/write_netlist.tcl > $(EQUIV_DIR)/write.log
+	libs="$(KIT_SLOW_LIB_FILES)"; \
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(addprefix --lib ,$(KIT_SLOW_LIB_FILES)) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v \
+	    $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail $(EQUIV_DIR)/ref.log; exit 1; }; \
+	cp -r $(realpath $(SYNTH_DIR))/stages $(EQUIV_DIR)/in/stages; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$$(echo $$libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'lite_clk', 'test_clk', 'jtag_tck']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "ignored_cells: ['TAPCELL_ASAP7_75t_L']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml

@@ -1,0 +1,68 @@
+# ==============================================================================
+# synth.tcl    Synthesis of pontoon_cie to ASAP7 cells
+# ==============================================================================
+
+set top      $::env(DESIGN_NAME)
+set lanes    $::env(LANES)
+set out      $::env(SYNTH_DIR)
+set platform $::env(PLATFORM_DIR)
+
+file mkdir $out
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Standard cells come first, since the first library sets the units.
+read_liberty {*}$::env(SYNTH_LIB_FILES)
+read_lef $::env(TECH_LEF) {*}$::env(SYNTH_LEF_FILES)
+set_dont_use $::env(SYNTH_DONT_USE_CELLS)
+flow_source $platform/setRC.tcl
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# A leakage price of 0.15, against the default 0.04, holds SLVT near 15% of
+# the cells. The specification allows 28%.
+set_layout_estimate -figures {leak_price 0.15}
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# The file list holds one path a line, relative to the project's root.
+set sources {}
+set list [open $::env(RTL_FILE_LIST)]
+foreach line [split [read $list] \n] {
+  set line [string trim [regsub {(#|//).*} $line {}]]
+  if {$line ne ""} { lappend sources $line }
+}
+close $list
+
+read_rtl -top $top -parameter LANES=$lanes {*}$sources
+
+# ------------------------------------------------------------------------------
+# Registers
+# ------------------------------------------------------------------------------
+
+# Registers keep the names and values of the RTL. The register-level checks
+# of sign-off and the equivalence proof pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# ------------------------------------------------------------------------------
+# Constraints and synthesis
+# ------------------------------------------------------------------------------
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+report_results          > $out/results.txt
+report_cell_usage -flat > $out/cell_usage.txt
+report_estimate         > $out/estimate.txt
+write_netlist $out/$top.v
