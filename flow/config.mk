@@ -1,0 +1,58 @@
+# ==============================================================================
+# config.mk    Layout flow settings for pontoon_cie on ASAP7
+# ==============================================================================
+
+export DESIGN_NAME     = pontoon_cie
+export DESIGN_NICKNAME = pontoon_cie
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+export SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The record queue macro ships without a layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+# LVT comes first, so flip-flops, clock buffers and taps are LVT.
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline follows the synthesized area until RTL freeze. From then on
+# OUTLINE_UM, the width and height in um, fixes it. A fixed height must hold
+# 4 rows modulo 8 in the core, as outline.tcl explains.
+export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export TAPCELL_TCL         = $(DESIGN_DIR)/tapcell.tcl
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(DESIGN_DIR)/pins.tcl
+
+export PLACE_DENSITY       = 0.65
