@@ -275,17 +275,20 @@ has started row C.
 ---------------------
 
 A record is accepted when ``s_axis_rec_tvalid`` and ``s_axis_rec_tready``
-are both high on a rising clock edge. In the clock after acceptance the
-record input computes the record's registered row from the entry affine
-copy, by the formula of section 2.1 and the clamp of section 2.2, and
-updates L, the largest absolute row of any accepted inside record. When a
-tile's last record (``tlast``) is accepted, L is raised to at least
-B_next - 1, where B_next is the next tile's base, so that the writer can
-finish the tile.
+are both high on a rising clock edge. The stream holds a record steady from
+``tvalid`` until it is accepted, so the record input samples the bus in
+every clock in which ``tvalid`` is high and starts the record's row from the
+entry affine copy (section 2.1, with the y test and clamp of section 2.2)
+before the handshake. The row is therefore known when the next
+``s_axis_rec_tready`` is decided. L is the largest absolute row of any
+accepted record that lies inside the tile's rows. When a tile's last record
+(``tlast``) is accepted, L is raised to at least B_next - 1, where B_next is
+the next tile's base, so that the writer can finish the tile.
 
-``s_axis_rec_tready`` is low in the clock after every acceptance, so
-records are accepted at most once every two clocks and each row is known
-before the next decision. It is also low while any of the following holds:
+``s_axis_rec_tready`` is a register. It is low in the clock after every
+acceptance, and for one clock more when the record was accepted in the
+first clock of its ``tvalid``, so records are accepted at most once every
+two clocks. It is also low while any of the following holds:
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +369,9 @@ stalls for good. Outside it, records may be reported as overwritten.
 
 A record whose rows are complete when it is accepted, with
 ``m_axis_res_tready`` high, has its result's ``tvalid`` at most 26 clocks
-after the clock edge that accepted it. The budget at LANES = 2 is given in
+after the clock edge that accepted it. The bound applies to records inside
+the tile. A record outside the tile needs no rows but keeps its place in
+the queue. The budget at LANES = 2 is given in
 this table, in core clocks.
 
 .. list-table::
