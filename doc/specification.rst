@@ -581,14 +581,20 @@ The scan groups by unit are given in this table.
    * - Group
      - Units
    * - 0
-     - pixel writer, row buffer wrappers and neighborhood registers
+     - row buffer wrappers and neighborhood registers, bilinear gather,
+       crosstalk
    * - 1
-     - record input, record queue wrappers, registration, issue
+     - registration, issue
    * - 2
-     - bilinear gather, crosstalk
+     - record queue wrappers, base call, result output, core status, memory
+       BIST, core reset synchronizer
    * - 3
-     - phasing, base call, result output, register interface, memory BIST,
-       reset synchronizers
+     - pixel writer, record input, phasing, register interface and its
+       reset synchronizer (lite domain)
+
+The assignment balances the groups by their flip-flop counts in the
+synthesized netlist (24.6%, 23.8%, 25.2% and 25.5% at LANES = 2, run
+``synth-lanes2``), so units that lie apart on the die share a group.
 
 Clock gates take their test enable from ``scan_en``, except the row
 buffer's bank gates, which are held off in test mode, because the banks are
@@ -752,11 +758,11 @@ The RTL has one module a file. The units, their instance names in
      - shift ring, group clock gates, five group clock multiplexers
    * - u_core_rst, u_lite_rst
      - cie_reset_sync
-     - 3
+     - 2, 3
      - reset synchronizers with the test-mode hold
    * - u_pix
      - cie_pixel_writer
-     - 0
+     - 3
      - pixel input register, row counters, pacing and guard rules
    * - u_rowbuf
      - cie_row_buffer
@@ -765,11 +771,11 @@ The RTL has one module a file. The units, their instance names in
        neighborhood registers
    * - u_recin
      - cie_record_input
-     - 1
+     - 3
      - record input register, row at entry, L, throttle, commit take
    * - u_recq
      - cie_record_queue
-     - 1
+     - 2
      - three queue wrappers ``u_slice<k>``, pointers, read register
    * - u_regn
      - cie_registration
@@ -781,11 +787,11 @@ The RTL has one module a file. The units, their instance names in
      - issue stage, row eligibility, overwritten check, lane slot
    * - u_gather
      - cie_gather
-     - 2
+     - 0
      - bilinear gather lanes
    * - u_xtalk
      - cie_crosstalk
-     - 2
+     - 0
      - crosstalk lanes
    * - u_phase
      - cie_phasing
@@ -793,11 +799,11 @@ The RTL has one module a file. The units, their instance names in
      - phasing lanes
    * - u_call
      - cie_base_call
-     - 3
+     - 2
      - base call and quality
    * - u_out
      - cie_result_output
-     - 3
+     - 2
      - result register, skid buffer, registered stall
    * - u_regs
      - cie_lite_regs
@@ -805,11 +811,11 @@ The RTL has one module a file. The units, their instance names in
      - AXI4-Lite slave, shadow set, commit request, interrupt
    * - u_status
      - cie_core_status
-     - 3
+     - 2
      - commit lock, event counters and sticky events for the lite domain
    * - u_bist
      - cie_mbist
-     - 3
+     - 2
      - March C- controller
    * - u_tap
      - cie_tap

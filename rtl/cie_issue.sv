@@ -115,6 +115,8 @@ module cie_issue #(
   logic [15:0]        limit_read;
   logic [15:0]        limit_first;
   logic [15:0]        limit_second;
+  logic [15:0]        limit_first_held;
+  logic [15:0]        limit_second_held;
   logic [15:0]        limit_next;
 
   // Rows compare modulo 2^16 through the sign of their difference.
@@ -193,7 +195,21 @@ module cie_issue #(
 
   assign limit_first  = precedes(limit_cluster, limit_largest) ? limit_cluster : limit_largest;
   assign limit_second = precedes(limit_read, limit_address) ? limit_read : limit_address;
-  assign limit_next   = precedes(limit_second, limit_first) ? limit_second : limit_first;
+
+  // The minimum is taken over two clocks. The lag keeps the limit safe,
+  // because a cluster still counts in the stage where it was seen, and any
+  // later cluster lies above T - 1.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      limit_first_held  <= 16'd1;
+      limit_second_held <= 16'd1;
+    end else begin
+      limit_first_held  <= limit_first;
+      limit_second_held <= limit_second;
+    end
+  end
+
+  assign limit_next = precedes(limit_second_held, limit_first_held) ? limit_second_held : limit_first_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -78,7 +78,7 @@ module pontoon_cie #(
   );
 
   cie_reset_sync u_core_rst (
-    .clk       (core_clk_group[3]),
+    .clk       (core_clk_group[2]),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst       (core_rst)
@@ -165,7 +165,7 @@ module pontoon_cie #(
   cie_pixel_writer #(
     .LANES (LANES)
   ) u_pix (
-    .clk               (core_clk_group[0]),
+    .clk               (core_clk_group[3]),
     .rst               (core_rst),
     .bist_running      (bist_running),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
@@ -256,7 +256,7 @@ module pontoon_cie #(
   logic         nb_new_set;
 
   cie_record_input u_recin (
-    .clk               (core_clk_group[1]),
+    .clk               (core_clk_group[3]),
     .rst               (core_rst),
     .bist_running      (bist_running),
     .s_axis_rec_tdata  (s_axis_rec_tdata),
@@ -277,7 +277,7 @@ module pontoon_cie #(
   );
 
   cie_record_queue u_recq (
-    .clk          (core_clk_group[1]),
+    .clk          (core_clk_group[2]),
     .rst          (core_rst),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
@@ -405,7 +405,7 @@ module pontoon_cie #(
   cie_gather #(
     .LANES (LANES)
   ) u_gather (
-    .clk                   (core_clk_group[2]),
+    .clk                   (core_clk_group[0]),
     .rst                   (core_rst),
     .scan_en               (scan_en),
     .stall                 (stall),
@@ -438,7 +438,7 @@ module pontoon_cie #(
   cie_crosstalk #(
     .LANES (LANES)
   ) u_xtalk (
-    .clk                   (core_clk_group[2]),
+    .clk                   (core_clk_group[0]),
     .rst                   (core_rst),
     .scan_en               (scan_en),
     .stall                 (stall),
@@ -506,7 +506,7 @@ module pontoon_cie #(
   );
 
   cie_base_call u_call (
-    .clk              (core_clk_group[3]),
+    .clk              (core_clk_group[2]),
     .rst              (core_rst),
     .scan_en          (scan_en),
     .stall            (stall),
@@ -524,7 +524,7 @@ module pontoon_cie #(
   );
 
   cie_result_output u_out (
-    .clk               (core_clk_group[3]),
+    .clk               (core_clk_group[2]),
     .rst               (core_rst),
     .scan_en           (scan_en),
     .call_valid        (call_valid),
@@ -601,7 +601,7 @@ module pontoon_cie #(
   );
 
   cie_core_status u_status (
-    .clk               (core_clk_group[3]),
+    .clk               (core_clk_group[2]),
     .rst               (core_rst),
     .commit_request    (commit_request),
     .commit_take       (commit_take),
@@ -634,7 +634,7 @@ module pontoon_cie #(
   logic [10:0] bist_fail_mask;
 
   cie_mbist u_bist (
-    .clk        (core_clk_group[3]),
+    .clk        (core_clk_group[2]),
     .rst        (core_rst),
     .start      (bist_start),
     .running    (bist_running),
@@ -658,7 +658,7 @@ module pontoon_cie #(
     .jtag_tdi       (jtag_tdi),
     .jtag_trst_n    (jtag_trst_n),
     .jtag_tdo       (jtag_tdo),
-    .core_clk       (core_clk_group[3]),
+    .core_clk       (core_clk_group[2]),
     .bist_start     (bist_start),
     .bist_done      (bist_done),
     .bist_fail      (bist_failed),
