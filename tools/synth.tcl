@@ -21,9 +21,12 @@ flow_source $platform/setRC.tcl
 
 set_thread_count $::env(SYNTH_THREADS)
 
-# A leakage price of 0.15, against the default 0.04, holds SLVT near 15% of
-# the cells. The specification allows 28%.
-set_layout_estimate -figures {leak_price 0.15}
+# The estimate carries the 5% derate of sign-off and aims at 90% of the
+# period, because scan replacement and placement took 200 to 280 ps from
+# the paths that synthesis had closed at the full period. A leakage price of
+# 0.1, against the default 0.04, keeps SLVT under the 28% that the
+# specification allows.
+set_layout_estimate -figures {leak_price 0.1 derate 0.05 aim 0.9}
 
 # ------------------------------------------------------------------------------
 # Sources
