@@ -82,10 +82,10 @@ set_port_budget [at_mean_arrival tck] 2000 $jtag_inputs $jtag_outputs
 
 # TAP transfers to and from the core pass through two-flop synchronizers. The
 # setup path is bounded and hold is left to the synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {core_clk shift_clk3}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {core_clk shift_clk3}] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks {core_clk shift_clk3}]
-set_false_path -hold -from [get_clocks {core_clk shift_clk3}] -to [get_clocks tck]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {core_clk shift_clk2}]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {core_clk shift_clk2}] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks {core_clk shift_clk2}]
+set_false_path -hold -from [get_clocks {core_clk shift_clk2}] -to [get_clocks tck]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -62,9 +62,9 @@ for {set group 0} {$group < 4} {incr group} {
 
 # The tester drives and reads every pin in shift mode. Each interface is held
 # to the clock of the scan group that holds its registers.
-set_port_budget [at_mean_arrival shift_clk0] 2000 $pixel_inputs  $pixel_outputs
-set_port_budget [at_mean_arrival shift_clk1] 2000 $record_inputs $record_outputs
-set_port_budget [at_mean_arrival shift_clk3] 2000 $result_inputs $result_outputs
+set_port_budget [at_mean_arrival shift_clk3] 2000 $pixel_inputs  $pixel_outputs
+set_port_budget [at_mean_arrival shift_clk3] 2000 $record_inputs $record_outputs
+set_port_budget [at_mean_arrival shift_clk2] 2000 $result_inputs $result_outputs
 set_port_budget [at_mean_arrival shift_clk3] 2000 $lite_inputs   $lite_outputs
 
 # ------------------------------------------------------------------------------
@@ -75,10 +75,10 @@ set_port_budget [at_mean_arrival tck] 2000 $jtag_inputs $jtag_outputs
 
 # TAP transfers to and from the core pass through two-flop synchronizers. The
 # setup path is bounded and hold is left to the synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks shift_clk3]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks shift_clk3] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks shift_clk3]
-set_false_path -hold -from [get_clocks shift_clk3] -to [get_clocks tck]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks shift_clk2]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks shift_clk2] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks shift_clk2]
+set_false_path -hold -from [get_clocks shift_clk2] -to [get_clocks tck]
 
 # ------------------------------------------------------------------------------
 # Resets
