@@ -1,0 +1,73 @@
+.. =============================================================================
+.. README.rst    Table of layout runs and their records
+.. =============================================================================
+
+================
+Pontoon-CIE runs
+================
+
+Every run of the flow that decided something is listed in this table, in
+order. Timing is func mode at SS (0.63 V, 100 C) with 5% derates and the
+30 ps setup uncertainty, from the placed or routed database named in the
+record. Cells are synthesized cells, area is the standard-cell and macro
+area after synthesis. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 10 12 9 9 8 20
+
+   * - Run
+     - Stage
+     - LANES
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells / area (um2)
+   * - 01
+     - global placement
+     - 2
+     - -281
+     - -118,466
+     - +28
+     - -
+     - -
+     - 60,697 / 15,074
+   * - 02
+     - synthesis
+     - 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 75,442 / -
+   * - 03
+     - global placement
+     - 2
+     - -133
+     - -45,116
+     - +28
+     - -
+     - -
+     - 60,648 / 15,064
+   * - 04
+     - global placement
+     - 2
+     - -142
+     - -
+     - -
+     - -
+     - -
+     - 60,393 / 15,083
+
+The records are:
+
+- ``run01.rst``: first placement of the full design, scan groups out of
+  balance.
+- ``run02.rst``: cell counts at each LANES setting that meets the
+  throughput target, and the choice of LANES = 2.
+- ``run03.rst``: guard minimum over two clocks, synthesis with the
+  sign-off derate, scan groups balanced.
+- ``run04.rst``: synthesis aimed at 80% of the period, rejected.
