@@ -67,3 +67,14 @@ equiv: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml
+
+# ------------------------------------------------------------------------------
+# Tool presence
+# ------------------------------------------------------------------------------
+
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "found $$tool"; \
+	done
