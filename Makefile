@@ -18,7 +18,7 @@ SYNTH_SDC     := constraints/flow.sdc
 # the flow and the RTL alone.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-.PHONY: all synth floorplan place ci-flow check-flow check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place cts ci-flow check-flow check-floorplan check-floorplan-bad \
         check-flow-bad equiv early timing picture clean-flow
 all: place
 
@@ -52,6 +52,7 @@ SDC_FILES       := $(wildcard constraints/*.sdc)
 FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl
+CTS_HOOKS       := flow/cts.tcl flow/post_cts.tcl
 
 synth: $(SYNTH_NETLIST)
 
@@ -72,6 +73,10 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_HOOKS)
 place: $(RESULTS)/3_place.def
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(ORFS) do-place
+
+cts: $(RESULTS)/4_cts.def
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS)
+	$(ORFS) do-cts
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	DB_FILE=$< DEF_FILE=$@ $(PNR_RUN) flow/save_def.tcl > $(@:.def=.def.log)
