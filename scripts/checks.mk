@@ -1,0 +1,151 @@
+# ==============================================================================
+# checks.mk    Scan, Vt, skew and shift drop checks beside sign-off
+# ==============================================================================
+
+include tools/sim.mk
+
+.PHONY: check-scan check-scan-bad check-vt check-vt-bad check-skew check-skew-bad \
+        check-shift-ir check-shift-ir-bad
+
+CHECKS          := build/checks
+CHECK_LAYOUT    ?= $(RESULTS)/6_final.odb
+CHECK_CHAINS    ?= $(dir $(CHECK_LAYOUT))scan_chains.txt
+WORKLOAD_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json
+
+# The bad cases are built on the earliest layout that each check accepts.
+BAD_PLACED_LAYOUT ?= $(RESULTS)/3_place.odb
+BAD_PLACED_CHAINS  = $(dir $(BAD_PLACED_LAYOUT))scan_chains.txt
+BAD_TREE_LAYOUT   ?= $(RESULTS)/4_cts.odb
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+
+LIB_FILES_SS = $(KIT_SLOW_LIB_FILES)
+LIB_FILES_FF = $(subst _SS_,_FF_,$(KIT_SLOW_LIB_FILES))
+LIB_FILES_TT = $(subst _SS_,_TT_,$(KIT_SLOW_LIB_FILES))
+
+# The kit models only its RVT cells. LVT and SLVT cells have the same
+# function, so the simulated copy of a netlist names the RVT models.
+CELL_MODELS   = $(addprefix $(KIT_PLATFORM_DIR)/verilog/stdcell/, \
+                  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+MEMORY_MODELS = models/fakeram_256x64.sv models/fakeregfile_128x64.sv
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# $(call scan_flush,LAYOUT,CHAINS,FOLDER,PLUSARGS)
+# Traces the chains and writes the netlist, then shifts a random pattern
+# through every chain. The simulation's status is left in FOLDER/status.
+define scan_flush
+	rm -rf $(3) && mkdir -p $(3)
+	@$(KIT_VIEWS) LAYOUT_FILE=$(1) CHAIN_FILE=$(2) TABLE_FILE=$(3)/chains.txt NETLIST_FILE=$(3)/netlist.v \
+	    $(PNR_RUN) scripts/scan_shift.tcl > $(3)/trace.log 2>&1 || { grep -E "traced|rror" $(3)/trace.log; exit 1; }
+	grep -E "^chain|^ +[0-9]+ +[0-9]" $(3)/trace.log
+	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(3)/netlist.v > $(3)/netlist_rvt.v
+	printf '%s\n' scripts/scan_shift_tb.sv $(3)/netlist_rvt.v $(CELL_MODELS) $(MEMORY_MODELS) > $(3)/files.f
+	$(call sim_netlist,$(3)/files.f,scan_shift_tb,+chains=$(3)/chains.txt +seed=1 $(4)) \
+	    > $(3)/sim.log 2>&1; echo $$? > $(3)/status
+	grep -E "FAIL|pass  chain|chains failed|shifts a chain|activity from|rror" $(3)/sim.log | cut -c1-160
+endef
+
+# The flush cannot see two flip-flops that trade places, so the traced order
+# must also equal the listing that the chip's test patterns are made from.
+check-scan:
+	$(call scan_flush,$(CHECK_LAYOUT),$(CHECK_CHAINS),$(CHECKS)/scan)
+	test "$$(cat $(CHECKS)/scan/status)" = 0 && grep -q "^0 chains failed" $(CHECKS)/scan/sim.log
+	! grep -q "differs from the listing" $(CHECKS)/scan/trace.log
+
+# Chain 5 is one flip-flop short and chain 10 loses its pattern.
+check-scan-bad:
+	mkdir -p $(CHECKS)/scan_bad_layout
+	@$(KIT_VIEWS) LAYOUT_FILE=$(BAD_PLACED_LAYOUT) CHAIN_FILE=$(BAD_PLACED_CHAINS) \
+	    BAD_LAYOUT_FILE=$(CHECKS)/scan_bad_layout/layout.odb \
+	    $(PNR_RUN) tests/cases/scan_bad.tcl > $(CHECKS)/scan_bad_layout/edit.log 2>&1
+	$(call scan_flush,$(CHECKS)/scan_bad_layout/layout.odb,$(BAD_PLACED_CHAINS),$(CHECKS)/scan_bad)
+	test "$$(cat $(CHECKS)/scan_bad/status)" != 0
+	grep -q "FAIL  chain  5  group 1  length" $(CHECKS)/scan_bad/sim.log
+	grep -q "FAIL  chain 10  group 2  pattern lost" $(CHECKS)/scan_bad/sim.log
+	grep -q "^2 chains failed" $(CHECKS)/scan_bad/sim.log
+
+# ------------------------------------------------------------------------------
+# Vt mix
+# ------------------------------------------------------------------------------
+
+check-vt:
+	@$(KIT_VIEWS) LAYOUT_FILE=$(CHECK_LAYOUT) $(PNR_RUN) scripts/check_vt.tcl
+
+# Three SLVT cells of ten, beside taps and fillers that must not dilute them
+check-vt-bad:
+	@mkdir -p $(CHECKS)
+	@$(KIT_VIEWS) LAYOUT_FILE=tests/cases/vt_bad.def $(PNR_RUN) scripts/check_vt.tcl \
+	    > $(CHECKS)/vt_bad.log 2>&1; status=$$?; grep -v "^\[INFO\|^read\|generated-by" $(CHECKS)/vt_bad.log; \
+	test $$status -eq 1 && grep -q "^FAIL  SLVT 30.0% of 10 cells" $(CHECKS)/vt_bad.log
+
+# ------------------------------------------------------------------------------
+# Clock skew and port register arrival
+# ------------------------------------------------------------------------------
+
+# $(call skew_sessions,LAYOUT,FOLDER)
+# One session for each corner and mode, so that no corner's clock latency
+# leaks into another's.
+define skew_sessions
+	mkdir -p $(2)
+	@status=0; \
+	$(foreach corner,SS FF,$(foreach mode,func shift, \
+	  echo "Skew at $(corner) in $(mode) mode"; \
+	  $(KIT_VIEWS) LIB_FILES="$(LIB_FILES_$(corner))" CORNER=$(corner) MODE=$(mode) \
+	      SDC_FILE=constraints/$(mode).sdc LAYOUT_FILE=$(1) \
+	      $(PNR_RUN) scripts/check_skew.tcl > $(2)/$(corner)_$(mode).log 2>&1 || status=1; \
+	  grep -E "^(pass|FAIL|note|Error|      [cl])" $(2)/$(corner)_$(mode).log;)) \
+	echo $$status > $(2)/status
+endef
+
+check-skew:
+	$(call skew_sessions,$(CHECK_LAYOUT),$(CHECKS)/skew)
+	test "$$(cat $(CHECKS)/skew/status)" = 0
+
+# One pixel input register is clocked 100 to 200 ps late.
+check-skew-bad:
+	mkdir -p $(CHECKS)/skew_bad
+	@$(KIT_VIEWS) LAYOUT_FILE=$(BAD_TREE_LAYOUT) BAD_LAYOUT_FILE=$(CHECKS)/skew_bad/layout.odb \
+	    $(PNR_RUN) tests/cases/skew_bad.tcl > $(CHECKS)/skew_bad/edit.log 2>&1
+	$(call skew_sessions,$(CHECKS)/skew_bad/layout.odb,$(CHECKS)/skew_bad)
+	test "$$(cat $(CHECKS)/skew_bad/status)" != 0
+	grep -q "^FAIL  SS func  port_registers_pixels" $(CHECKS)/skew_bad/SS_func.log
+	grep -q "^FAIL  SS shift shift_group._skew" $(CHECKS)/skew_bad/SS_shift.log
+
+# ------------------------------------------------------------------------------
+# Shift power and static drop
+# ------------------------------------------------------------------------------
+
+# $(call shift_drop,LAYOUT,CHAINS,FOLDER,WORKLOAD_REPORT)
+# The activity is that of the scan flush, dumped once every chain holds
+# random data. Power and drop are taken at the typical corner, as for the
+# workload.
+define shift_drop
+	$(call scan_flush,$(1),$(2),$(3),+vcd=$(3)/shift.vcd)
+	test -s $(3)/shift.vcd
+	@echo "Shift power and drop at TT"
+	@$(KIT_VIEWS) LIB_FILES="$(LIB_FILES_TT)" SDC_FILE=constraints/shift.sdc LAYOUT_FILE=$(1) \
+	    VCD_FILE=$(3)/shift.vcd VCD_SCOPE=scan_shift_tb/dut OUTPUT_DIR=$(3) \
+	    LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml WORKLOAD_REPORT=$(4) \
+	    $(PNR_RUN) scripts/shift_power.tcl > $(3)/power.log 2>&1; echo $$? > $(3)/status
+	grep -E "^(pass|FAIL|note|Error|Shift power|Drop scaled|.* bumps|FIGURE)" $(3)/power.log
+endef
+
+check-shift-ir:
+	$(call shift_drop,$(CHECK_LAYOUT),$(CHECK_CHAINS),$(CHECKS)/shift_ir,$(WORKLOAD_REPORT))
+	test "$$(cat $(CHECKS)/shift_ir/status)" = 0
+
+# A workload of 200 mW puts the drop far over the limit.
+BAD_WORKLOAD_REPORT = tests/cases/shift_ir_bad_report.json
+
+check-shift-ir-bad:
+	$(call shift_drop,$(BAD_PLACED_LAYOUT),$(BAD_PLACED_CHAINS),$(CHECKS)/shift_ir_bad,$(BAD_WORKLOAD_REPORT))
+	test "$$(cat $(CHECKS)/shift_ir_bad/status)" != 0
+	grep -q "^pass  workload_power       200.0 mW" $(CHECKS)/shift_ir_bad/power.log
+	grep -q "^FAIL  VDD_drop" $(CHECKS)/shift_ir_bad/power.log

@@ -1,0 +1,114 @@
+# ==============================================================================
+# scan_shift.tcl    Chain table and netlist for the shift simulation
+# ==============================================================================
+
+set layout $::env(LAYOUT_FILE)
+if {[string match *.def $layout]} {
+  foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF)] {
+    read_lef $lef
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Listed chain order
+# ------------------------------------------------------------------------------
+
+set listed {}
+set file [open $::env(CHAIN_FILE)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\d+) (\S+)$} $line -> chain name]} {
+    dict lappend listed $chain $name
+  }
+}
+close $file
+
+# ------------------------------------------------------------------------------
+# Chains traced in the netlist
+# ------------------------------------------------------------------------------
+
+# Each chain is walked from scan_out back to scan_in through buffers,
+# inverters and the flip-flops' scan inputs. The kit's scan flip-flops have
+# QN alone, so the polarity at scan_out is the parity of the flip-flops and
+# inverters on the way.
+proc driver_of {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [list inst [$iterm getInst] [[$iterm getMTerm] getName]] }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc trace_chain {chain} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+  if {$bterm eq "NULL"} { return [list error "scan_out\[$chain\] is missing"] }
+  set net [$bterm getNet]
+  set flops {}
+  set inversions 0
+  for {set step 0} {$step < 100000} {incr step} {
+    lassign [driver_of $net] kind source pin
+    if {$kind eq "port"} {
+      if {$source ne "scan_in\[$chain\]"} { return [list error "starts at port $source"] }
+      return [list ok $flops [expr {$inversions % 2}]]
+    }
+    if {$kind ne "inst"} {
+      return [list error "[expr {$net eq "NULL" ? "an open pin" : "net [$net getName]"}] has no driver"]
+    }
+    set master [[$source getMaster] getName]
+    set scan_input [$source findITerm SI]
+    if {$scan_input ne "NULL"} {
+      set flops [linsert $flops 0 [$source getName]]
+      if {$pin eq "QN"} { incr inversions }
+      set net [$scan_input getNet]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+      set net [input_net $source]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [input_net $source]
+    } else {
+      return [list error "passes [$source getName] ($master)"]
+    }
+  }
+  return [list error "does not reach scan_in\[$chain\]"]
+}
+
+set table [open $::env(TABLE_FILE) w]
+set faults 0
+puts "chain group listed traced polarity order"
+for {set chain 0} {$chain < 16} {incr chain} {
+  set names [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : {}}]
+  set trace [trace_chain $chain]
+  if {[lindex $trace 0] ne "ok"} {
+    puts "chain $chain cannot be traced: [lindex $trace 1]"
+    incr faults
+    continue
+  }
+  lassign $trace -> flops polarity
+  set order [expr {$flops eq $names ? "as listed" : "differs from the listing"}]
+  puts [format "%5d %5d %6d %6d %8d %s" $chain [expr {$chain / 4}] [llength $names] [llength $flops] \
+      $polarity $order]
+  puts $table "$chain [expr {$chain / 4}] [llength $names] $polarity"
+}
+close $table
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+write_verilog $::env(NETLIST_FILE)
+
+exit [expr {$faults > 0}]
