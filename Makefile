@@ -30,6 +30,9 @@ ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 RESULTS   := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
 
 include tools/flow.mk
+include tools/sim.mk
+include tb/bench.mk
+include scripts/checks.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) PROJECT_DIR=$(CURDIR) \

@@ -2,7 +2,7 @@
 # checks.mk    Scan, Vt, skew and shift drop checks beside sign-off
 # ==============================================================================
 
-include tools/sim.mk
+# tools/sim.mk is included by the Makefile.
 
 .PHONY: check-scan check-scan-bad check-vt check-vt-bad check-skew check-skew-bad \
         check-shift-ir check-shift-ir-bad

@@ -1,0 +1,308 @@
+.. =============================================================================
+.. verification.rst    Pontoon-CIE verification plan
+.. =============================================================================
+
+=============================
+Pontoon-CIE verification plan
+=============================
+
+1 Testbench
+===========
+
+The testbench ``pontoon_cie_tb`` drives ``pontoon_cie`` through its ports
+alone and checks every result against a reference model written from the
+Pontoon-CIE block specification and the Pontoon-CIE interface. It holds the
+design once, as ``dut``, with its default ``LANES``. It uses no DPI, writes no
+file and never looks inside the design. Each run ends with ``BENCH PASS`` as
+its last line, or prints ``BENCH FAIL`` and raises ``$error``. A watchdog ends
+a run that hangs with ``BENCH FAIL``.
+
+1.1 Parts
+---------
+
+The testbench is made of the parts given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``tb/cie_model_pkg.sv``
+     - reference model of specification sections 2 to 4, register map,
+       TAP state machine
+   * - ``tb/cie_tb_pkg.sv``
+     - pixel values, record layout, coefficient set builders
+   * - ``tb/pontoon_cie_tb.sv``
+     - pins, design, clocks, run selection
+   * - ``tb/cie_tb_state.svh``
+     - reset windows, random streams, errors, figures, watchdog
+   * - ``tb/cie_tb_drivers.svh``
+     - stream drivers, AXI4-Lite master, reset pins, TAP tasks
+   * - ``tb/cie_tb_board.svh``
+     - scoreboard, tiles and commits, flow-control state
+   * - ``tb/cie_tb_checks.svh``
+     - per-clock output rules, protocol assertions
+   * - ``tb/cie_tb_tasks.svh``
+     - register access, resets, traffic, checkpoints, memory test
+   * - ``tb/cie_tb_runs_*.svh``
+     - the twelve runs
+   * - ``tests/xprop/cie_xprop_tb.sv``
+     - four-state check of the control outputs after reset
+
+1.2 Clocks and timing
+---------------------
+
+The core clock period is taken from ``+period_ns`` (1.0 ns by default).
+``lite_clk`` toggles on every rising edge of ``clk``, so it runs at twice the
+period and rises with every other core edge. ``jtag_tck`` runs at 20 ns when
+the TAP is used and is otherwise stopped low. ``test_clk``, ``test_mode``,
+``scan_en`` and ``scan_in`` are held at 0 in every run.
+
+Every input changes on the falling edge of ``clk``. One step on each falling
+edge drives all streams, the AXI4-Lite master and the reset pins, samples the
+outputs, which are stable since the rising edge, and decides which handshakes
+the next rising edge completes. No bench process therefore races the design
+on an edge, and a run repeats exactly in every simulator. Each driver draws
+random gaps from its own stream, seeded from ``+seed``.
+
+1.3 Reference model
+-------------------
+
+The model computes each result bit for bit from the record, the pixels of its
+neighborhood and the coefficient set of its tile (registration, edges and
+clamp, weights, gather, crosstalk, phasing, missing marks, base call and
+quality). Pixel values are a hash of the run seed, the row, the column and a
+generation that changes at every core reset, so stale rows in the banks never
+match. The model keeps one set per tile and follows the commit rules of
+specification section 3.2. A commit whose request was accepted fewer than 8
+core clocks before the tile's first record may apply to that tile or the next,
+as the interface allows, and the first result that tells the two sets apart
+decides. Runs change only the crosstalk, phasing and quality groups in such
+commits, so that the rows a record needs are certain.
+
+Whether a record's rows were overwritten depends on when it reaches the issue
+stage, which the ports do not show. The model bounds it by the rows complete
+when the record was accepted and when its result leaves: a result is compared
+with the valid neighborhood, the missing one or either, as these bounds allow,
+and every missing neighborhood of an inside record counts as overwritten.
+
+1.4 Checks
+----------
+
+The checks made on every clock or event are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Rule
+   * - Results
+     - every field equal to the model's, in record order, ``tlast`` on a
+       tile's last record, nothing without an outstanding record
+   * - ``m_axis_res_*``
+     - ``tvalid`` held and data stable until ``tready`` (assertion)
+   * - ``s_axis_rec_tready``
+     - low in the clock after every acceptance; high when no throttle
+       condition can hold (no record outstanding, or L at least C, or fewer
+       than four outstanding and L below C-1, with the queue not full); low
+       when a record waits for row L+1 with rows up to L complete
+   * - ``s_axis_pix_tready``
+     - high inside a row; a row F starts only with F at most L+2 and at most
+       N+3; a row that may start by the model's lower bounds must start
+       within 8 clocks
+   * - Reset windows
+     - no handshake and no valid output from the third edge after the pin
+       falls to the third edge after it rises; both stream readies high on
+       the fourth edge after the core pin rises
+   * - Memory BIST
+     - pixel and record ``tready`` low from 6 to 2000 core clocks after the
+       start request
+   * - ``s_axil_*``
+     - response within two lite clocks of acceptance, ``bvalid`` and
+       ``rvalid`` held with stable data until ready (assertions), response
+       codes (SLVERR for unmapped and locked shadow writes), read values
+   * - ``irq``
+     - low while every enable bit is clear, and equal to the status and
+       enable read back at each checkpoint
+   * - ``jtag_tdo``
+     - 0 outside Shift-IR and Shift-DR, known, and the expected bit inside
+   * - Control outputs
+     - never unknown after reset
+   * - Latency
+     - at most 26 clocks from the accepting edge to the result's ``tvalid``
+       for records whose rows were complete 3 clocks before acceptance, with
+       ``m_axis_res_tready`` high from 30 clocks before acceptance on
+
+L, C, N and Q are those of specification section 4. The bench tracks C from
+the pixel beats it delivered and L and the issue rows from the records it
+delivered, and uses them only as bounds: a rule that needs an exact value is
+checked only while no record or row has moved for 4 clocks.
+
+1.5 Readings of the specification
+---------------------------------
+
+Where the documents leave a choice open, the testbench takes the reading
+given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Question
+     - Reading
+   * - Is the list of reasons for a low ``s_axis_rec_tready`` complete?
+     - Yes. Outside the clock after an acceptance, the reset, the memory
+       test, a full queue and the two throttle conditions, it is high.
+   * - A handshake on the third edge after a reset pin falls
+     - Allowed and lost, because the ready was registered on the second edge.
+       From the fourth edge on, none is allowed.
+   * - Which records L counts as inside
+     - Those inside in y. The entry affine copy holds no x coefficients.
+   * - When a read or write response is due
+     - On the lite edge of acceptance or the next one; later is a failure.
+   * - Write to a read-only register
+     - OKAY, and nothing changes. Only unmapped addresses answer SLVERR.
+   * - Reset of the TAP at power-up
+     - ``jtag_trst_n`` falls at time zero with ``jtag_tck`` low, because a
+       simulator runs an asynchronous reset only on an edge.
+
+2 Runs
+======
+
+Each run is selected with ``+test=NAME +seed=N``. The runs and what they
+cover are given in this table. Findings are those of the Pontoon-CIE design
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 47 20 20
+
+   * - Run
+     - Drives and checks
+     - Covers
+     - Figures
+   * - ``workload``
+     - one 16-row tile, 150 records a row, every stream at full rate
+     - R4, throughput, power activity
+     - ``clocks_per_cluster``, ``latency_clocks``
+   * - ``backpressure``
+     - three tiles with 35 to 40% gaps on every stream, register traffic
+       with random delays and strobes, unmapped and read-only accesses, a
+       read meeting a write of one register, counter clearing
+     - stream and AXI4-Lite protocol
+     -
+   * - ``reset_core``
+     - ``rst_n`` of 4 clocks at random points of traffic, a dropped pending
+       commit, a reset during the lock, the in-reset status bit, shadow set
+       and enables kept, reset coefficients after reset
+     - Q4, specification section 6.3
+     -
+   * - ``reset_lite``
+     - ``lite_rst_n`` of 4 lite clocks in each of ten clocks of a transfer,
+       a read held valid through the reset, a dropped commit request, core
+       traffic and counters running on
+     - Q4, specification section 6.3
+     -
+   * - ``reset_both``
+     - both resets at minimum length at power-up and twice in traffic
+     - Q4
+     -
+   * - ``edges``
+     - registered x and y from -129 to 128 H + 1, missing marks, a lost
+       neighborhood carried into the next cycle, three records that break
+       the order rule, two framing faults, interrupt enables
+     - P2, P4, Q1
+     - ``latency_clocks``
+   * - ``tiles``
+     - five tiles, commits well before, within a few clocks of and after a
+       tile's first record, a locked write answered SLVERR, records on every
+       last row, heavy last rows so the next tile starts with its rows
+       buffered
+     - R3, P1, P3, P5
+     - ``latency_clocks``
+   * - ``lag``
+     - records held back for 3000 clocks and three times mid-tile, then a
+       tile of records far ahead of the pixels that fills the queue
+     - R1
+     - ``latency_clocks``
+   * - ``burst``
+     - bursts of back-to-back records whose rows are buffered, a record
+       falling back one row behind a record that waits for its row
+     - R5, P6
+     - ``latency_clocks``
+   * - ``fullscale``
+     - pixels between 37,536 and 65,535 and below 4,096, strong negative
+       crosstalk and phasing, saturation both ways
+     - R2
+     - ``latency_clocks``
+   * - ``tap``
+     - IDCODE after ``jtag_trst_n`` with TCK stopped, IR capture, BYPASS
+       and unlisted codes, TMS reset, ``jtag_trst_n`` in Shift-DR, a passing
+       memory test, core reset, traffic
+     - R6
+     - ``latency_clocks``
+   * - ``bist``
+     - memory test started during traffic with ``+mem_fault=u_bank_s2_p1``,
+       ``jtag_trst_n`` during the run, the failing memory's bit, core reset,
+       traffic
+     - specification section 7.2
+     -
+
+The sign-off runs use the seeds 1 to 12 in the order of the table, and
+``bist`` adds ``+mem_fault=u_bank_s2_p1``. With ``+mem_fault`` the bench
+expects exactly the named memory to fail and clears bit 5 of every pixel and
+queue word so that traffic after the test is unaffected.
+
+3 Figures
+=========
+
+``FIGURE latency_clocks N`` is the largest latency over the records that meet
+the condition of the latency check in section 1.4. ``FIGURE
+clocks_per_cluster X`` is the number of core clocks between results 300 and
+2,230 of the workload divided by the results between them. The window ends
+before the tile's last row, where records have no row below them but the
+throttle's condition L = C-1 still holds and lets one record in at a time.
+
+4 Four-state check
+==================
+
+``cie_xprop_tb`` drives every input from time zero, resets all three domains
+at their minimum lengths and then checks on every clock for 200 clocks, with
+one register read, that no stream ``tvalid``, ``tready`` or ``tlast``, no
+AXI4-Lite valid, ready or response, ``irq`` or ``jtag_tdo`` is unknown. It
+prints ``XPROP PASS`` and must run in a four-state simulator.
+
+5 Running
+=========
+
+The make fragment ``tb/bench.mk`` gives the targets in this table. The
+simulator command and its options are set in ``tools/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Action
+   * - ``bench``
+     - every run in the team's simulator, one log a run in ``build/bench``
+   * - ``bench-verilator``
+     - every run in Verilator with ``--binary --timing``, as sign-off runs it
+   * - ``xprop``
+     - the four-state check
+
+A run passes when the simulator exits 0 and the last line the bench prints is
+``BENCH PASS``. The memory and kit cell simulation models come from
+``models/`` and the kit's ``verilog/stdcell`` folder.
+
+6 Limits
+========
+
+The following are not checked: a lite reset while a taken commit is still
+loading, the order of a counter clear or an interrupt clear against an event
+in the same clock, the ``tuser`` framing rule, unaligned addresses, strobes on
+the write-1 registers, ``LANES`` = 4, and ``scan_out``. The throttle
+condition Q >= 4 with L <= C-2 is covered only through the latency check,
+because Q is not visible at the ports.
