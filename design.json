@@ -92,7 +92,7 @@
       "+test=burst +seed=9",
       "+test=fullscale +seed=10",
       "+test=tap +seed=11",
-      "+test=bist +seed=12"
+      "+test=bist +seed=12 +mem_fault=u_bank_s2_p1"
     ]
   },
   "spec": "doc/specification.rst",
