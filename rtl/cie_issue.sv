@@ -26,9 +26,9 @@ module cie_issue #(
   input  logic [63:0]  cluster_observed,
   input  logic [63:0]  cluster_corrected,
   input  logic         cluster_observed_missing,
-  input  logic         cluster_corrected_missing,
   input  logic         cluster_last,
   input  logic         cluster_new_set,
+  input  logic         cluster_set_load,
   output logic         issued,
   output logic [15:0]  guard_limit,
   output logic         event_overwritten,
@@ -64,12 +64,9 @@ module cie_issue #(
   logic [15:0]        largest_top;
   logic [15:0]        largest_next;
 
-  logic [63:0]        active_k1;
-  logic [63:0]        active_k2;
-  logic [63:0]        k1;
-  logic [63:0]        k2;
-  logic [63:0]        observed;
-  logic [63:0]        corrected;
+  logic               set_clk;
+  logic [63:0]        active_k1 [2];
+  logic [63:0]        active_k2 [2];
   logic [7:0]         left_share;
   logic [7:0]         top_share;
   logic [7:0]         right_share;
@@ -102,7 +99,8 @@ module cie_issue #(
   logic               read_stage_last;
   logic               read_stage_new_set;
   logic               read_stage_parity;
-  logic signed [33:0] partial [4];
+  logic signed [32:0] observed_term [4];
+  logic signed [32:0] corrected_term [4];
   logic [14:0]        weight [4];
 
   // Neighborhood stage
@@ -223,22 +221,28 @@ module cie_issue #(
   // Partial sum set
   // ---------------------------------------------------------------------------
 
-  assign k1 = cluster_new_set ? shadow_k1 : active_k1;
-  assign k2 = cluster_new_set ? shadow_k2 : active_k2;
+  // The set loads as the marked cluster enters the issue stage, on the edge
+  // where the cluster before it issues with the old set. Each byte's
+  // multipliers get their own copy to halve the load on a coefficient bit.
+  // Missing fields arrive cleared from the registration stage.
+  cie_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (rst | cluster_set_load),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active_k1 <= {4{16'h4000}};
-      active_k2 <= 64'd0;
-    end else if (issue && cluster_new_set) begin
-      active_k1 <= shadow_k1;
-      active_k2 <= shadow_k2;
+  always_ff @(posedge set_clk) begin
+    for (int half = 0; half < 2; half++) begin
+      if (rst) begin
+        active_k1[half] <= {4{16'h4000}};
+        active_k2[half] <= 64'd0;
+      end else begin
+        active_k1[half] <= shadow_k1;
+        active_k2[half] <= shadow_k2;
+      end
     end
   end
-
-  // A missing field contributes nothing to its product.
-  assign observed  = cluster_observed_missing ? 64'd0 : cluster_observed;
-  assign corrected = cluster_corrected_missing ? 64'd0 : cluster_corrected;
 
   // ---------------------------------------------------------------------------
   // Address stage
@@ -284,10 +288,10 @@ module cie_issue #(
   // First half of each product
   always_ff @(posedge address_clk) begin
     for (int channel = 0; channel < 4; channel++) begin
-      k1_low[channel]  <= $signed(k1[16*channel +: 16]) * $signed({1'b0, observed[16*channel +: 8]});
-      k1_high[channel] <= $signed(k1[16*channel +: 16]) * $signed(observed[16*channel+8 +: 8]);
-      k2_low[channel]  <= $signed(k2[16*channel +: 16]) * $signed({1'b0, corrected[16*channel +: 8]});
-      k2_high[channel] <= $signed(k2[16*channel +: 16]) * $signed(corrected[16*channel+8 +: 8]);
+      k1_low[channel]  <= $signed(active_k1[0][16*channel +: 16]) * $signed({1'b0, cluster_observed[16*channel +: 8]});
+      k1_high[channel] <= $signed(active_k1[1][16*channel +: 16]) * $signed(cluster_observed[16*channel+8 +: 8]);
+      k2_low[channel]  <= $signed(active_k2[0][16*channel +: 16]) * $signed({1'b0, cluster_corrected[16*channel +: 8]});
+      k2_high[channel] <= $signed(active_k2[1][16*channel +: 16]) * $signed(cluster_corrected[16*channel+8 +: 8]);
     end
     weight_part[0] <= left_share * top_share[3:0];
     weight_part[1] <= left_share * top_share[7:4];
@@ -318,7 +322,9 @@ module cie_issue #(
     .gated_clk   (read_stage_clk)
   );
 
-  // Weights in the order top left, top right, bottom left, bottom right
+  // Each product is summed here and the difference is taken in the
+  // neighborhood stage. Weights in the order top left, top right, bottom
+  // left, bottom right
   always_ff @(posedge read_stage_clk) begin
     read_stage_reads        <= address_reads;
     read_stage_top          <= address_top;
@@ -329,7 +335,8 @@ module cie_issue #(
     read_stage_new_set      <= address_new_set;
     read_stage_parity       <= address_parity;
     for (int channel = 0; channel < 4; channel++) begin
-      partial[channel] <= 34'(k1_low[channel]) + (34'(k1_high[channel]) <<< 8) - 34'(k2_low[channel]) - (34'(k2_high[channel]) <<< 8);
+      observed_term[channel]  <= 33'(k1_low[channel]) + (33'(k1_high[channel]) <<< 8);
+      corrected_term[channel] <= 33'(k2_low[channel]) + (33'(k2_high[channel]) <<< 8);
     end
     for (int corner = 0; corner < 4; corner++) begin
       weight[corner] <= 15'(weight_part[2*corner]) + (15'(weight_part[2*corner+1]) << 4);
@@ -354,7 +361,7 @@ module cie_issue #(
     nb_weight_bottom_even <= read_stage_parity ? weight[3] : weight[2];
     nb_weight_bottom_odd  <= read_stage_parity ? weight[2] : weight[3];
     for (int channel = 0; channel < 4; channel++) begin
-      nb_partial[34*channel +: 34] <= partial[channel];
+      nb_partial[34*channel +: 34] <= 34'(observed_term[channel]) - 34'(corrected_term[channel]);
     end
     nb_info         <= read_stage_info;
     nb_prev_missing <= read_stage_prev_missing;

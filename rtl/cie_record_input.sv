@@ -45,9 +45,10 @@ module cie_record_input (
   logic signed [17:0] entry_d;
   logic signed [19:0] entry_ty;
   logic [11:0]        entry_height;
+  logic [11:0]        base_height;
   logic [15:0]        tile_base;
 
-  logic               use_shadow;
+  logic [3:0]         use_shadow;
   logic signed [17:0] coef_c;
   logic signed [17:0] coef_d;
   logic signed [19:0] coef_ty;
@@ -60,22 +61,30 @@ module cie_record_input (
   logic               sample_valid;
   logic               sample_last;
   logic               sample_parity;
-  logic signed [26:0] sample_cx_low;
-  logic signed [26:0] sample_cx_high;
-  logic signed [29:0] sample_dy_low;
-  logic signed [28:0] sample_dy_high;
+  logic signed [18:0] sample_cx;
+  logic signed [21:0] sample_dy;
+  logic               sample_carry;
   logic signed [24:0] sample_limit_low;
   logic signed [24:0] sample_limit_high;
   logic signed [24:0] sample_limit_zero;
   logic signed [24:0] sample_limit_edge;
-  logic signed [25:0] sample_limit_class;
+  logic signed [25:0] sample_limit_ready;
+  logic signed [25:0] sample_limit_within;
+  logic signed [25:0] sample_limit_next;
   logic [2:0]         sample_zero_class;
   logic [2:0]         sample_edge_class;
+  logic signed [17:0] sample_c;
+  logic signed [17:0] sample_d;
   logic signed [19:0] sample_ty;
   logic [11:0]        sample_height;
   logic [15:0]        sample_base;
+  logic [15:0]        sample_final;
+  logic signed [24:0] sample_offset;
+  logic [67:0]        tile_set;
+  logic               sample_stale;
 
-  logic signed [41:0] sum;
+  logic signed [34:0] product_cx;
+  logic signed [37:0] product_dy;
   logic               below_low;
   logic               below_high;
   logic               below_zero;
@@ -84,7 +93,7 @@ module cie_record_input (
   logic               in_tile;
   logic [2:0]         row_class;
   logic [2:0]         live_class;
-  logic [11:0]        row_in_tile;
+  logic [15:0]        row_found;
 
   logic [2:0]         stored_class;
   logic               stored_parity;
@@ -96,22 +105,23 @@ module cie_record_input (
   logic               stored_within;
   logic               last_ready;
   logic               last_within;
-  logic               view_ready;
-  logic               view_within;
+  logic               settled_ready;
+  logic               settled_within;
+  logic               live_counts;
   logic [7:0]         waiting;
   logic [7:0]         waiting_next;
   logic               queue_full;
-  logic               all_ready;
-  logic               next_row_missing;
+  logic               some_waiting;
+  logic               four_waiting;
+  logic               hold_settled;
+  logic               hold_live;
+  logic               hold;
   logic               row_unknown;
 
   logic               found_valid;
   logic               found_inside;
   logic               found_last;
-  logic [11:0]        found_row;
-  logic [11:0]        found_height;
-  logic [15:0]        found_base;
-  logic [15:0]        candidate;
+  logic [15:0]        found_row;
   logic [15:0]        last_row;
 
   // Rows compare modulo 2^16 through the sign of their difference.
@@ -166,13 +176,16 @@ module cie_record_input (
   // Entry affine copy and tile base
   // ---------------------------------------------------------------------------
 
+  // The copy loads one clock after the take. A shadow write can still land on
+  // the take edge itself, and the lock holds the set from then on, so every
+  // group of the tile loads the same values.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_c      <= 18'sd0;
       entry_d      <= 18'sh10000;
       entry_ty     <= 20'sd0;
       entry_height <= 12'd1024;
-    end else if (take_now) begin
+    end else if (commit_take) begin
       entry_c      <= shadow_c;
       entry_d      <= shadow_d;
       entry_ty     <= shadow_ty;
@@ -180,11 +193,13 @@ module cie_record_input (
     end
   end
 
+  assign base_height = commit_take ? shadow_height : entry_height;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_base <= 16'd0;
     end else if (accepted && record_last) begin
-      tile_base <= tile_base + {4'd0, entry_height};
+      tile_base <= tile_base + {4'd0, base_height};
     end
   end
 
@@ -192,15 +207,31 @@ module cie_record_input (
   // Row at entry, products and limits
   // ---------------------------------------------------------------------------
 
-  // A sampled record that is not yet accepted and starts a tile will use the
-  // shadow set if the commit is still pending at its handshake.
-  assign use_shadow  = ~accepted & first_record & commit_pending;
-  assign coef_c      = use_shadow ? shadow_c : entry_c;
-  assign coef_d      = use_shadow ? shadow_d : entry_d;
-  assign coef_ty     = use_shadow ? shadow_ty : entry_ty;
-  assign coef_height = use_shadow ? shadow_height : entry_height;
+  // A tile's first record is sampled with the shadow set while a commit is
+  // pending, and so is the clock after the take, before the entry copy
+  // loads. The select is registered, one copy for each coefficient, so that
+  // no late signal reaches the multipliers. A sample that its lag leaves on
+  // the wrong set is caught by the stale test of the throttle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      use_shadow <= 4'd0;
+    end else begin
+      use_shadow <= {4{first_record & commit_pending}};
+    end
+  end
+
+  assign coef_c      = use_shadow[0] ? shadow_c : entry_c;
+  assign coef_d      = use_shadow[1] ? shadow_d : entry_d;
+  assign coef_ty     = use_shadow[2] ? shadow_ty : entry_ty;
+  assign coef_height = use_shadow[3] ? shadow_height : entry_height;
   assign record_x    = record_info[34:19];
   assign record_y    = record_info[18:0];
+
+  // The limits have no bits below 2^16 of the products, so only the carry
+  // out of the low product halves reaches the row tests. The sample keeps
+  // that carry and the upper halves, since the low bits settle early.
+  assign product_cx = coef_c * $signed({1'b0, record_x});
+  assign product_dy = coef_d * $signed({1'b0, record_y});
 
   // Rows ahead of the base still to be completed, as a signed distance
   assign ahead = 17'($signed(rows_complete - 16'd1 - tile_base));
@@ -214,39 +245,46 @@ module cie_record_input (
   end
 
   always_ff @(posedge clk) begin
-    sample_last        <= record_last;
-    sample_parity      <= rows_complete[0];
-    sample_cx_low      <= coef_c * $signed({1'b0, record_x[7:0]});
-    sample_cx_high     <= coef_c * $signed({1'b0, record_x[15:8]});
-    sample_dy_low      <= coef_d * $signed({1'b0, record_y[9:0]});
-    sample_dy_high     <= coef_d * $signed({1'b0, record_y[18:10]});
-    sample_limit_low   <= -25'sd128 - 25'(coef_ty);
-    sample_limit_high  <= $signed({6'd0, coef_height, 7'd0}) + 25'sd1 - 25'(coef_ty);
-    sample_limit_zero  <= -25'(coef_ty);
-    sample_limit_edge  <= $signed({6'd0, coef_height - 12'd1, 7'd0}) + 25'sd1 - 25'(coef_ty);
-    sample_limit_class <= 26'($signed({ahead, 7'd0})) - 26'(coef_ty);
-    sample_zero_class  <= {ahead >= -17'sd1, ahead >= 17'sd0, ahead >= 17'sd1};
-    sample_edge_class  <= {$signed({5'd0, coef_height}) - 17'sd2 <= ahead, $signed({5'd0, coef_height}) - 17'sd1 <= ahead, $signed({5'd0, coef_height}) <= ahead};
-    sample_ty          <= coef_ty;
-    sample_height      <= coef_height;
-    sample_base        <= tile_base;
+    sample_last         <= record_last;
+    sample_parity       <= rows_complete[0];
+    sample_cx           <= 19'(product_cx >>> 16);
+    sample_dy           <= 22'(product_dy >>> 16);
+    sample_carry        <= 1'((17'(product_cx[15:0]) + 17'(product_dy[15:0])) >> 16);
+    sample_limit_low    <= -25'sd128 - 25'(coef_ty);
+    sample_limit_high   <= $signed({6'd0, coef_height, 7'd0}) + 25'sd1 - 25'(coef_ty);
+    sample_limit_zero   <= -25'(coef_ty);
+    sample_limit_edge   <= $signed({6'd0, coef_height - 12'd1, 7'd0}) + 25'sd1 - 25'(coef_ty);
+    sample_limit_ready  <= 26'($signed({ahead, 7'd0})) - 26'(coef_ty);
+    sample_limit_within <= 26'($signed({ahead, 7'd0})) + 26'sd128 - 26'(coef_ty);
+    sample_limit_next   <= 26'($signed({ahead, 7'd0})) + 26'sd256 - 26'(coef_ty);
+    sample_zero_class   <= {ahead >= -17'sd1, ahead >= 17'sd0, ahead >= 17'sd1};
+    sample_edge_class   <= {$signed({5'd0, coef_height}) - 17'sd2 <= ahead, $signed({5'd0, coef_height}) - 17'sd1 <= ahead, $signed({5'd0, coef_height}) <= ahead};
+    sample_c            <= coef_c;
+    sample_d            <= coef_d;
+    sample_ty           <= coef_ty;
+    sample_height       <= coef_height;
+    sample_base         <= tile_base;
+    sample_final        <= tile_base + {4'd0, coef_height} - 16'd1;
+    sample_offset       <= $signed({2'd0, tile_base, 7'd0}) + 25'(coef_ty);
   end
 
   // ---------------------------------------------------------------------------
   // Row class against the completed rows
   // ---------------------------------------------------------------------------
 
-  // Each limit is compared with the product sum directly, which keeps the
-  // carry chains in parallel. Class bit j is set when the row is at most
-  // rows_complete - 2 + j, so bit 0 means ready and bit 1 within the
+  // Each test is the sign of the product sum less its limit, one carry chain
+  // per limit and all of them in parallel. Class bit j is set when the row is
+  // at most rows_complete - 2 + j, so bit 0 means ready and bit 1 within the
   // completed rows.
-  assign sum = 42'(sample_cx_low) + (42'(sample_cx_high) <<< 8) + 42'(sample_dy_low) + (42'(sample_dy_high) <<< 10);
+  function automatic logic below(input logic signed [18:0] cx, input logic signed [21:0] dy, input logic carry, input logic signed [25:0] limit);
+    return $signed(28'(cx) + 28'(dy) + 28'(carry) - 28'(limit)) < 0;
+  endfunction
 
-  assign below_low   = sum < (42'(sample_limit_low) <<< 16);
-  assign below_high  = sum < (42'(sample_limit_high) <<< 16);
-  assign below_zero  = sum < (42'(sample_limit_zero) <<< 16);
-  assign below_edge  = sum < (42'(sample_limit_edge) <<< 16);
-  assign below_class = {sum < ((42'(sample_limit_class) + 42'sd256) <<< 16), sum < ((42'(sample_limit_class) + 42'sd128) <<< 16), sum < (42'(sample_limit_class) <<< 16)};
+  assign below_low   = below(sample_cx, sample_dy, sample_carry, 26'(sample_limit_low));
+  assign below_high  = below(sample_cx, sample_dy, sample_carry, 26'(sample_limit_high));
+  assign below_zero  = below(sample_cx, sample_dy, sample_carry, 26'(sample_limit_zero));
+  assign below_edge  = below(sample_cx, sample_dy, sample_carry, 26'(sample_limit_edge));
+  assign below_class = {below(sample_cx, sample_dy, sample_carry, sample_limit_next), below(sample_cx, sample_dy, sample_carry, sample_limit_within), below(sample_cx, sample_dy, sample_carry, sample_limit_ready)};
 
   assign in_tile = ~below_low & below_high;
 
@@ -287,19 +325,41 @@ module cie_record_input (
   assign last_ready  = precedes(last_row, rows_complete - 16'd1);
   assign last_within = precedes(last_row, rows_complete);
 
-  assign view_ready  = last_ready & (~(accepted | accepted_1) | live_ready) & (~accepted_2 | stored_ready);
-  assign view_within = last_within & (~(accepted | accepted_1) | live_within) & (~accepted_2 | stored_within);
+  assign settled_ready  = last_ready & (~accepted_2 | stored_ready);
+  assign settled_within = last_within & (~accepted_2 | stored_within);
+  assign live_counts    = accepted | accepted_1;
 
-  assign waiting_next     = waiting - {7'd0, issued};
-  assign queue_full       = waiting_next[7];
-  assign all_ready        = (waiting_next >= 8'd4) & view_ready;
-  assign next_row_missing = (waiting_next != 8'd0) & view_within & ~view_ready;
+  assign waiting_next = waiting - {7'd0, issued};
+  assign queue_full   = waiting_next[7];
+  assign some_waiting = waiting_next != 8'd0;
+  assign four_waiting = waiting_next >= 8'd4;
+
+  // The record stream is held while Q >= 4 and L <= C-2, or while Q >= 1 and
+  // L = C-1. The live classes come last, so the hold is formed for each of
+  // them and chosen at the end. A live record that is ready is also within
+  // the completed rows, so three cases cover them.
+  assign hold_settled = (four_waiting & settled_ready) | (some_waiting & settled_within & ~settled_ready);
+  assign hold_live    = some_waiting & settled_within;
+
+  always_comb begin
+    if (!live_counts || live_ready) begin
+      hold = hold_settled;
+    end else if (live_within) begin
+      hold = hold_live;
+    end else begin
+      hold = 1'b0;
+    end
+  end
 
   // A record taken without an early sample has no class yet, so the next
-  // handshake waits one more clock.
-  assign row_unknown = accepted & ~sample_valid;
+  // handshake waits one more clock. So does a record whose early sample used
+  // other values than its tile's set, which happens when a shadow write lands
+  // on the take edge or the commit state changed in the clock before.
+  assign tile_set     = commit_take ? {shadow_c, shadow_d, shadow_ty, shadow_height} : {entry_c, entry_d, entry_ty, entry_height};
+  assign sample_stale = {sample_c, sample_d, sample_ty, sample_height} != tile_set;
+  assign row_unknown  = accepted & (~sample_valid | sample_stale);
 
-  assign ready_next = ~bist_running & ~handshake & ~row_unknown & ~queue_full & ~all_ready & ~next_row_missing;
+  assign ready_next = ~bist_running & ~handshake & ~row_unknown & ~queue_full & ~hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -315,13 +375,17 @@ module cie_record_input (
   // Largest row L and pace limit
   // ---------------------------------------------------------------------------
 
+  // The absolute row is formed before it is held, with the tile base folded
+  // into the row sum, so that L takes it through a single compare.
   always_comb begin
-    if (below_zero) begin
-      row_in_tile = 12'd0;
+    if (sample_last) begin
+      row_found = sample_final;
+    end else if (below_zero) begin
+      row_found = sample_base;
     end else if (!below_edge) begin
-      row_in_tile = sample_height - 12'd1;
+      row_found = sample_final;
     end else begin
-      row_in_tile = 12'((sum + (42'(sample_ty) <<< 16)) >>> 23);
+      row_found = 16'((28'(sample_cx) + 28'(sample_dy) + 28'(sample_carry) + 28'(sample_offset)) >>> 7);
     end
   end
 
@@ -337,21 +401,17 @@ module cie_record_input (
     if (accepted_1) begin
       found_inside <= in_tile;
       found_last   <= sample_last;
-      found_row    <= row_in_tile;
-      found_height <= sample_height;
-      found_base   <= sample_base;
+      found_row    <= row_found;
     end
   end
-
-  assign candidate = found_last ? found_base + {4'd0, found_height} - 16'd1 : found_base + {4'd0, found_row};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       last_row   <= 16'hFFFF;
       pace_limit <= 16'd1;
     end else begin
-      if (found_valid && (found_inside || found_last) && precedes(last_row, candidate)) begin
-        last_row <= candidate;
+      if (found_valid && (found_inside || found_last) && precedes(last_row, found_row)) begin
+        last_row <= found_row;
       end
       pace_limit <= last_row + 16'd2;
     end

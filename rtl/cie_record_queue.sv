@@ -12,6 +12,7 @@ module cie_record_queue (
   output logic         record_valid,
   output logic [191:0] record_data,
   input  logic         record_ready,
+  output logic         record_set_load,
   input  logic         bist_en,
   input  logic         bist_ce,
   input  logic         bist_we,
@@ -144,6 +145,11 @@ module cie_record_queue (
   always_ff @(posedge record_clk) begin
     record_data <= ram_data;
   end
+
+  // A record that starts a new set loads the registration's affine set as it
+  // enters the read register, so the multipliers behind it see the set
+  // without a select in front of them.
+  assign record_set_load = record_load & ram_data[135];
 
   // ---------------------------------------------------------------------------
   // Checks

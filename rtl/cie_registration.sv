@@ -15,6 +15,7 @@ module cie_registration (
   input  logic [11:0]  shadow_height,
   input  logic         record_valid,
   input  logic [191:0] record_data,
+  input  logic         record_set_load,
   output logic         record_ready,
   output logic         cluster_valid,
   input  logic         cluster_take,
@@ -29,9 +30,9 @@ module cie_registration (
   output logic [63:0]  cluster_observed,
   output logic [63:0]  cluster_corrected,
   output logic         cluster_observed_missing,
-  output logic         cluster_corrected_missing,
   output logic         cluster_last,
-  output logic         cluster_new_set
+  output logic         cluster_new_set,
+  output logic         cluster_set_load
 );
 
   // ---------------------------------------------------------------------------
@@ -45,6 +46,7 @@ module cie_registration (
   logic               observed_missing;
   logic               corrected_missing;
 
+  logic               set_clk;
   logic signed [17:0] active_a;
   logic signed [17:0] active_b;
   logic signed [17:0] active_c;
@@ -53,15 +55,12 @@ module cie_registration (
   logic signed [19:0] active_ty;
   logic [11:0]        active_height;
   logic [15:0]        tile_base;
-
-  logic signed [17:0] coef_a;
-  logic signed [17:0] coef_b;
-  logic signed [17:0] coef_c;
-  logic signed [17:0] coef_d;
-  logic signed [17:0] coef_tx;
-  logic signed [19:0] coef_ty;
-  logic [11:0]        coef_height;
   logic [15:0]        final_row_of_tile;
+
+  logic signed [34:0] product_ax;
+  logic signed [37:0] product_by;
+  logic signed [34:0] product_cx;
+  logic signed [37:0] product_dy;
 
   logic               first_load;
   logic               first_valid;
@@ -69,15 +68,13 @@ module cie_registration (
   logic               second_load;
   logic               second_clk;
 
-  // First stage: products and per-cluster limits
-  logic signed [26:0] ax_low;
-  logic signed [26:0] ax_high;
-  logic signed [29:0] by_low;
-  logic signed [28:0] by_high;
-  logic signed [26:0] cx_low;
-  logic signed [26:0] cx_high;
-  logic signed [29:0] dy_low;
-  logic signed [28:0] dy_high;
+  // First stage: upper product halves, carries and limits
+  logic signed [18:0] ax_upper;
+  logic signed [21:0] by_upper;
+  logic               x_carry;
+  logic signed [18:0] cx_upper;
+  logic signed [21:0] dy_upper;
+  logic               y_carry;
   logic signed [17:0] first_tx;
   logic signed [19:0] x_limit_low;
   logic signed [19:0] x_limit_high;
@@ -89,6 +86,7 @@ module cie_registration (
   logic signed [24:0] y_limit_clamp;
   logic signed [24:0] y_limit_edge;
   logic signed [24:0] top_offset;
+  logic signed [24:0] bottom_offset;
   logic [15:0]        base_row;
   logic [15:0]        base_row_below;
   logic [15:0]        final_row;
@@ -97,13 +95,10 @@ module cie_registration (
   logic [63:0]        first_observed;
   logic [63:0]        first_corrected;
   logic               first_observed_missing;
-  logic               first_corrected_missing;
   logic               first_last;
   logic               first_new_set;
 
-  // Second stage
-  logic signed [41:0] x_sum;
-  logic signed [41:0] y_sum;
+  // Second stage: edges, clamps and rows
   logic [15:0]        x_position;
   logic [22:0]        top_position;
   logic [15:0]        bottom_row;
@@ -139,17 +134,17 @@ module cie_registration (
   assign first_load   = record_valid & record_ready;
   assign record_ready = ~first_valid | second_ready;
 
-  // The marked cluster already uses the new set, so the set is taken from the
-  // shadow for it and copied as it enters the first stage.
-  assign coef_a      = record_new_set ? shadow_a : active_a;
-  assign coef_b      = record_new_set ? shadow_b : active_b;
-  assign coef_c      = record_new_set ? shadow_c : active_c;
-  assign coef_d      = record_new_set ? shadow_d : active_d;
-  assign coef_tx     = record_new_set ? shadow_tx : active_tx;
-  assign coef_ty     = record_new_set ? shadow_ty : active_ty;
-  assign coef_height = record_new_set ? shadow_height : active_height;
+  // The set loads as the marked record enters the queue's read register, one
+  // edge before it reaches the first stage and on the edge where the record
+  // before it leaves. The shadow set is locked from the commit take on.
+  cie_clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (rst | record_set_load),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge set_clk) begin
     if (rst) begin
       active_a      <= 18'sh10000;
       active_b      <= 18'sd0;
@@ -158,7 +153,7 @@ module cie_registration (
       active_tx     <= 18'sd0;
       active_ty     <= 20'sd0;
       active_height <= 12'd1024;
-    end else if (first_load && record_new_set) begin
+    end else begin
       active_a      <= shadow_a;
       active_b      <= shadow_b;
       active_c      <= shadow_c;
@@ -169,13 +164,13 @@ module cie_registration (
     end
   end
 
-  assign final_row_of_tile = tile_base + {4'd0, coef_height} - 16'd1;
+  assign final_row_of_tile = tile_base + {4'd0, active_height} - 16'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_base <= 16'd0;
     end else if (first_load && record_last) begin
-      tile_base <= tile_base + {4'd0, coef_height};
+      tile_base <= tile_base + {4'd0, active_height};
     end
   end
 
@@ -190,39 +185,45 @@ module cie_registration (
     .gated_clk   (first_clk)
   );
 
-  // Limits are in units of 1/128 pixel and are compared with the product sums
-  // before the translation is added, so the edge tests run beside the sums.
+  assign product_ax = active_a * $signed({1'b0, record_x});
+  assign product_by = active_b * $signed({1'b0, record_y});
+  assign product_cx = active_c * $signed({1'b0, record_x});
+  assign product_dy = active_d * $signed({1'b0, record_y});
+
+  // The limits, in units of 1/128 pixel, have no bits below 2^16 of the
+  // products, so each sum keeps the upper product halves and the carry out
+  // of the low halves. The limits are offset by the translation, so the edge
+  // tests run beside the position sums. Missing fields are cleared here for
+  // the multipliers of the issue stage.
   always_ff @(posedge first_clk) begin
-    ax_low                  <= coef_a * $signed({1'b0, record_x[7:0]});
-    ax_high                 <= coef_a * $signed({1'b0, record_x[15:8]});
-    by_low                  <= coef_b * $signed({1'b0, record_y[9:0]});
-    by_high                 <= coef_b * $signed({1'b0, record_y[18:10]});
-    cx_low                  <= coef_c * $signed({1'b0, record_x[7:0]});
-    cx_high                 <= coef_c * $signed({1'b0, record_x[15:8]});
-    dy_low                  <= coef_d * $signed({1'b0, record_y[9:0]});
-    dy_high                 <= coef_d * $signed({1'b0, record_y[18:10]});
-    first_tx                <= coef_tx;
-    x_limit_low             <= -20'sd128 - 20'(coef_tx);
-    x_limit_high            <= 20'sd65537 - 20'(coef_tx);
-    x_limit_zero            <= -20'(coef_tx);
-    x_limit_edge            <= 20'sd65409 - 20'(coef_tx);
-    y_limit_low             <= -25'sd128 - 25'(coef_ty);
-    y_limit_high            <= $signed({6'd0, coef_height, 7'd0}) + 25'sd1 - 25'(coef_ty);
-    y_limit_zero            <= -25'(coef_ty);
-    y_limit_clamp           <= $signed({6'd0, coef_height - 12'd1, 7'd0}) + 25'sd1 - 25'(coef_ty);
-    y_limit_edge            <= $signed({6'd0, coef_height - 12'd1, 7'd0}) - 25'(coef_ty);
-    top_offset              <= $signed({2'd0, tile_base, 7'd0}) + 25'(coef_ty);
-    base_row                <= tile_base;
-    base_row_below          <= tile_base + 16'd1;
-    final_row               <= final_row_of_tile;
-    next_base               <= final_row_of_tile + 16'd1;
-    first_info              <= record_data[191:137];
-    first_observed          <= record_data[127:64];
-    first_corrected         <= record_data[63:0];
-    first_observed_missing  <= observed_missing;
-    first_corrected_missing <= corrected_missing;
-    first_last              <= record_last;
-    first_new_set           <= record_new_set;
+    ax_upper               <= 19'(product_ax >>> 16);
+    by_upper               <= 22'(product_by >>> 16);
+    x_carry                <= 1'((17'(product_ax[15:0]) + 17'(product_by[15:0])) >> 16);
+    cx_upper               <= 19'(product_cx >>> 16);
+    dy_upper               <= 22'(product_dy >>> 16);
+    y_carry                <= 1'((17'(product_cx[15:0]) + 17'(product_dy[15:0])) >> 16);
+    first_tx               <= active_tx;
+    x_limit_low            <= -20'sd128 - 20'(active_tx);
+    x_limit_high           <= 20'sd65537 - 20'(active_tx);
+    x_limit_zero           <= -20'(active_tx);
+    x_limit_edge           <= 20'sd65409 - 20'(active_tx);
+    y_limit_low            <= -25'sd128 - 25'(active_ty);
+    y_limit_high           <= $signed({6'd0, active_height, 7'd0}) + 25'sd1 - 25'(active_ty);
+    y_limit_zero           <= -25'(active_ty);
+    y_limit_clamp          <= $signed({6'd0, active_height - 12'd1, 7'd0}) + 25'sd1 - 25'(active_ty);
+    y_limit_edge           <= $signed({6'd0, active_height - 12'd1, 7'd0}) - 25'(active_ty);
+    top_offset             <= $signed({2'd0, tile_base, 7'd0}) + 25'(active_ty);
+    bottom_offset          <= $signed({2'd0, tile_base, 7'd0}) + 25'sd128 + 25'(active_ty);
+    base_row               <= tile_base;
+    base_row_below         <= tile_base + 16'd1;
+    final_row              <= final_row_of_tile;
+    next_base              <= final_row_of_tile + 16'd1;
+    first_info             <= record_data[191:137];
+    first_observed         <= observed_missing ? 64'd0 : record_data[127:64];
+    first_corrected        <= corrected_missing ? 64'd0 : record_data[63:0];
+    first_observed_missing <= observed_missing;
+    first_last             <= record_last;
+    first_new_set          <= record_new_set;
   end
 
   always_ff @(posedge clk) begin
@@ -237,22 +238,24 @@ module cie_registration (
   // Second stage
   // ---------------------------------------------------------------------------
 
-  assign x_sum = 42'(ax_low) + (42'(ax_high) <<< 8) + 42'(by_low) + (42'(by_high) <<< 10);
-  assign y_sum = 42'(cx_low) + (42'(cx_high) <<< 8) + 42'(dy_low) + (42'(dy_high) <<< 10);
+  // Sign of the upper halves and carry less a limit
+  function automatic logic below(input logic signed [18:0] upper_x, input logic signed [21:0] upper_y, input logic carry, input logic signed [24:0] limit);
+    return $signed(27'(upper_x) + 27'(upper_y) + 27'(carry) - 27'(limit)) < 0;
+  endfunction
 
-  assign x_outside = (x_sum < (42'(x_limit_low) <<< 16)) | (x_sum >= (42'(x_limit_high) <<< 16));
-  assign x_at_zero = x_sum < (42'(x_limit_zero) <<< 16);
-  assign x_at_edge = x_sum >= (42'(x_limit_edge) <<< 16);
-  assign y_outside = (y_sum < (42'(y_limit_low) <<< 16)) | (y_sum >= (42'(y_limit_high) <<< 16));
-  assign y_at_zero = y_sum < (42'(y_limit_zero) <<< 16);
-  assign y_clamped = y_sum >= (42'(y_limit_clamp) <<< 16);
-  assign y_at_edge = y_sum >= (42'(y_limit_edge) <<< 16);
+  assign x_outside = below(ax_upper, by_upper, x_carry, 25'(x_limit_low)) | ~below(ax_upper, by_upper, x_carry, 25'(x_limit_high));
+  assign x_at_zero = below(ax_upper, by_upper, x_carry, 25'(x_limit_zero));
+  assign x_at_edge = ~below(ax_upper, by_upper, x_carry, 25'(x_limit_edge));
+  assign y_outside = below(cx_upper, dy_upper, y_carry, y_limit_low) | ~below(cx_upper, dy_upper, y_carry, y_limit_high);
+  assign y_at_zero = below(cx_upper, dy_upper, y_carry, y_limit_zero);
+  assign y_clamped = ~below(cx_upper, dy_upper, y_carry, y_limit_clamp);
+  assign y_at_edge = ~below(cx_upper, dy_upper, y_carry, y_limit_edge);
 
   // The tile base is folded into the row sums, so they give the absolute row
   // above the seven fraction bits.
-  assign x_position   = 16'((x_sum + (42'(first_tx) <<< 16)) >>> 16);
-  assign top_position = 23'((y_sum + (42'(top_offset) <<< 16)) >>> 16);
-  assign bottom_row   = 16'((y_sum + ((42'(top_offset) + 42'sd128) <<< 16)) >>> 23);
+  assign x_position   = 16'(27'(ax_upper) + 27'(by_upper) + 27'(x_carry) + 27'(first_tx));
+  assign top_position = 23'(27'(cx_upper) + 27'(dy_upper) + 27'(y_carry) + 27'(top_offset));
+  assign bottom_row   = 16'((27'(cx_upper) + 27'(dy_upper) + 27'(y_carry) + 27'(bottom_offset)) >> 7);
 
   always_comb begin
     if (x_at_zero) begin
@@ -298,20 +301,19 @@ module cie_registration (
   );
 
   always_ff @(posedge second_clk) begin
-    cluster_outside           <= x_outside | y_outside;
-    cluster_top               <= top;
-    cluster_bottom            <= bottom;
-    cluster_next_base         <= next_base;
-    cluster_column            <= x_clamped[15:7];
-    cluster_x_fraction        <= x_clamped[6:0];
-    cluster_y_fraction        <= y_fraction;
-    cluster_info              <= first_info;
-    cluster_observed          <= first_observed;
-    cluster_corrected         <= first_corrected;
-    cluster_observed_missing  <= first_observed_missing;
-    cluster_corrected_missing <= first_corrected_missing;
-    cluster_last              <= first_last;
-    cluster_new_set           <= first_new_set;
+    cluster_outside          <= x_outside | y_outside;
+    cluster_top              <= top;
+    cluster_bottom           <= bottom;
+    cluster_next_base        <= next_base;
+    cluster_column           <= x_clamped[15:7];
+    cluster_x_fraction       <= x_clamped[6:0];
+    cluster_y_fraction       <= y_fraction;
+    cluster_info             <= first_info;
+    cluster_observed         <= first_observed;
+    cluster_corrected        <= first_corrected;
+    cluster_observed_missing <= first_observed_missing;
+    cluster_last             <= first_last;
+    cluster_new_set          <= first_new_set;
   end
 
   always_ff @(posedge clk) begin
@@ -321,5 +323,8 @@ module cie_registration (
       cluster_valid <= first_valid;
     end
   end
+
+  // The issue stage loads its partial sum set as the marked cluster enters it
+  assign cluster_set_load = second_load & first_new_set;
 
 endmodule

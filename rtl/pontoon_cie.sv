@@ -226,6 +226,7 @@ module pontoon_cie #(
   logic         record_valid;
   logic [191:0] record_data;
   logic         record_ready;
+  logic         record_set_load;
 
   logic         cluster_valid;
   logic         cluster_take;
@@ -240,9 +241,9 @@ module pontoon_cie #(
   logic [63:0]  cluster_observed;
   logic [63:0]  cluster_corrected;
   logic         cluster_observed_missing;
-  logic         cluster_corrected_missing;
   logic         cluster_last;
   logic         cluster_new_set;
+  logic         cluster_set_load;
 
   logic [14:0]  nb_weight_top_even;
   logic [14:0]  nb_weight_top_odd;
@@ -277,24 +278,25 @@ module pontoon_cie #(
   );
 
   cie_record_queue u_recq (
-    .clk          (core_clk_group[2]),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .queue_write  (queue_write),
-    .queue_data   (queue_data),
-    .record_valid (record_valid),
-    .record_data  (record_data),
-    .record_ready (record_ready),
-    .bist_en      (bist_en),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_wdata   (bist_wdata),
-    .bist_cmp     (bist_cmp),
-    .bist_exp     (bist_exp),
-    .bist_clear   (bist_clear),
-    .bist_fail    (bist_fail[10:8])
+    .clk             (core_clk_group[2]),
+    .rst             (core_rst),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .queue_write     (queue_write),
+    .queue_data      (queue_data),
+    .record_valid    (record_valid),
+    .record_data     (record_data),
+    .record_ready    (record_ready),
+    .record_set_load (record_set_load),
+    .bist_en         (bist_en),
+    .bist_ce         (bist_ce),
+    .bist_we         (bist_we),
+    .bist_addr       (bist_addr),
+    .bist_wdata      (bist_wdata),
+    .bist_cmp        (bist_cmp),
+    .bist_exp        (bist_exp),
+    .bist_clear      (bist_clear),
+    .bist_fail       (bist_fail[10:8])
   );
 
   cie_registration u_regn (
@@ -310,6 +312,7 @@ module pontoon_cie #(
     .shadow_height             (shadow_height),
     .record_valid              (record_valid),
     .record_data               (record_data),
+    .record_set_load           (record_set_load),
     .record_ready              (record_ready),
     .cluster_valid             (cluster_valid),
     .cluster_take              (cluster_take),
@@ -324,9 +327,9 @@ module pontoon_cie #(
     .cluster_observed          (cluster_observed),
     .cluster_corrected         (cluster_corrected),
     .cluster_observed_missing  (cluster_observed_missing),
-    .cluster_corrected_missing (cluster_corrected_missing),
     .cluster_last              (cluster_last),
-    .cluster_new_set           (cluster_new_set)
+    .cluster_new_set           (cluster_new_set),
+    .cluster_set_load          (cluster_set_load)
   );
 
   cie_issue #(
@@ -353,9 +356,9 @@ module pontoon_cie #(
     .cluster_observed          (cluster_observed),
     .cluster_corrected         (cluster_corrected),
     .cluster_observed_missing  (cluster_observed_missing),
-    .cluster_corrected_missing (cluster_corrected_missing),
     .cluster_last              (cluster_last),
     .cluster_new_set           (cluster_new_set),
+    .cluster_set_load          (cluster_set_load),
     .issued                    (issued),
     .guard_limit               (guard_limit),
     .event_overwritten         (event_overwritten),
