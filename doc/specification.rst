@@ -216,7 +216,7 @@ copies held by the stages that use them. The groups are given in this table.
      - Loaded when the tile's first cluster reaches
    * - Entry affine copy
      - c, d, ty, H
-     - record acceptance (section 4.2)
+     - record acceptance, one clock after the handshake (section 4.2)
    * - Affine set
      - a, b, c, d, tx, ty, H
      - registration
@@ -286,9 +286,13 @@ accepted record that lies inside the tile's rows. When a tile's last record
 the next tile's base, so that the writer can finish the tile.
 
 ``s_axis_rec_tready`` is a register. It is low in the clock after every
-acceptance, and for one clock more when the record was accepted in the
-first clock of its ``tvalid``, so records are accepted at most once every
-two clocks. It is also low while any of the following holds:
+acceptance, so records are accepted at most once every two clocks. It is
+low for one clock more when the record was accepted in the first clock of
+its ``tvalid``, because its row was not sampled yet, and when the early
+sample of a tile's first record used other coefficients than the tile's
+set (a shadow write on the edge that takes the commit, or a commit that
+became pending or was dropped in the clock before the handshake). It is
+also low while any of the following holds:
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +304,7 @@ two clocks. It is also low while any of the following holds:
      - no transfer into logic in reset
    * - The record queue holds 128 records
      - queue full
-   * - Q >= 4 and L <= C-2
+   * - Q >= 5 and L <= C-2
      - every accepted record is ready, so a further one would wait behind
        them and break the latency bound (design review R5)
    * - Q >= 1 and L = C-1
@@ -308,7 +312,12 @@ two clocks. It is also low while any of the following holds:
        new record whose rows are buffered would wait behind it (design
        review, second review case 6)
 
-Q is the number of records accepted and not yet issued to the lanes.
+Q is the number of records accepted and not yet issued to the lanes. A
+record takes six clocks from its handshake until it issues, so at one
+record every two clocks three records are always in that pipe, and the
+limit of five leaves the sustained stream untouched. A record accepted
+with four ahead of it and every row ready waits at most two clocks for
+its lane slot.
 
 4.3 Pixel writer
 ----------------

@@ -377,7 +377,7 @@ module cie_issue #(
   // A cluster whose top row is at least T - 1 keeps the record order, and the
   // guard must then have kept its rows.
   overwritten_only_out_of_order : assert property (
-    @(posedge clk) disable iff (rst) !(issue && overwritten) || precedes(cluster_top + 16'd1, largest_top)
+    @(posedge clk) disable iff (rst !== 1'b0) !(issue && overwritten) || precedes(cluster_top + 16'd1, largest_top)
   );
 
 endmodule

@@ -23,6 +23,11 @@ module cie_record_input (
   output logic [191:0] queue_data
 );
 
+  // A record takes six clocks from its handshake until it issues, so three
+  // records are in that pipe at one every two clocks. A fifth record
+  // accepted with four ahead and every row ready would wait behind them.
+  localparam logic [7:0] BACKLOG_LIMIT = 8'd5;
+
   // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
@@ -112,7 +117,7 @@ module cie_record_input (
   logic [7:0]         waiting_next;
   logic               queue_full;
   logic               some_waiting;
-  logic               four_waiting;
+  logic               backlog_full;
   logic               hold_settled;
   logic               hold_live;
   logic               hold;
@@ -332,13 +337,13 @@ module cie_record_input (
   assign waiting_next = waiting - {7'd0, issued};
   assign queue_full   = waiting_next[7];
   assign some_waiting = waiting_next != 8'd0;
-  assign four_waiting = waiting_next >= 8'd4;
+  assign backlog_full = waiting_next >= BACKLOG_LIMIT;
 
-  // The record stream is held while Q >= 4 and L <= C-2, or while Q >= 1 and
+  // The record stream is held while Q >= 5 and L <= C-2, or while Q >= 1 and
   // L = C-1. The live classes come last, so the hold is formed for each of
   // them and chosen at the end. A live record that is ready is also within
   // the completed rows, so three cases cover them.
-  assign hold_settled = (four_waiting & settled_ready) | (some_waiting & settled_within & ~settled_ready);
+  assign hold_settled = (backlog_full & settled_ready) | (some_waiting & settled_within & ~settled_ready);
   assign hold_live    = some_waiting & settled_within;
 
   always_comb begin

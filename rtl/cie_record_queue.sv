@@ -156,7 +156,7 @@ module cie_record_queue (
   // ---------------------------------------------------------------------------
 
   queue_never_overflows : assert property (
-    @(posedge clk) disable iff (rst) !(queue_write && stored == 8'd128)
+    @(posedge clk) disable iff (rst !== 1'b0) !(queue_write && stored == 8'd128)
   );
 
 endmodule

@@ -253,7 +253,7 @@ module cie_row_buffer (
   // ---------------------------------------------------------------------------
 
   no_read_during_write : assert property (
-    @(posedge clk) disable iff (rst) (read_hit & write_hit) == 4'd0
+    @(posedge clk) disable iff (rst !== 1'b0) (read_hit & write_hit) == 4'd0
   );
 
 endmodule

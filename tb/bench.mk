@@ -21,6 +21,7 @@ BENCH_RUNS       := workload:1 backpressure:2 reset_core:3 reset_lite:4 reset_bo
                     tiles:7 lag:8 burst:9 fullscale:10 tap:11 bist:12:+mem_fault=u_bank_s2_p1
 
 VERILATOR        ?= verilator
+BENCH_JOBS       ?= 2
 BENCH_VERILATED  := $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 
 .PHONY: bench bench-verilator xprop
@@ -67,7 +68,7 @@ bench: $(BENCH_LIST)
 # The sign-off bench check runs in Verilator, so the bench is kept running there
 $(BENCH_VERILATED): $(BENCH_LIST) $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_MODELS) $(RTL_SOURCES)
 	@mkdir -p $(@D)
-	@$(VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	@$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  -Mdir $(@D) -o $(BENCH_TOP) -f $(BENCH_LIST) --top-module $(BENCH_TOP) > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
 
