@@ -62,8 +62,8 @@ for {set group 0} {$group < 4} {incr group} {
 
 # The tester drives and reads every pin in shift mode. Each interface is held
 # to the clock of the scan group that holds its registers.
-set_port_budget [at_mean_arrival shift_clk3] 2000 $pixel_inputs  $pixel_outputs
-set_port_budget [at_mean_arrival shift_clk3] 2000 $record_inputs $record_outputs
+set_port_budget [at_mean_arrival shift_clk0] 2000 $pixel_inputs  $pixel_outputs
+set_port_budget [at_mean_arrival shift_clk0] 2000 $record_inputs $record_outputs
 set_port_budget [at_mean_arrival shift_clk2] 2000 $result_inputs $result_outputs
 set_port_budget [at_mean_arrival shift_clk3] 2000 $lite_inputs   $lite_outputs
 

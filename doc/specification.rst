@@ -590,20 +590,19 @@ The scan groups by unit are given in this table.
    * - Group
      - Units
    * - 0
-     - row buffer wrappers and neighborhood registers, bilinear gather,
-       crosstalk
+     - pixel writer, row buffer wrappers and neighborhood registers,
+       bilinear gather, record input
    * - 1
-     - registration, issue
+     - record queue wrappers, registration, issue, core status
    * - 2
-     - record queue wrappers, base call, result output, core status, memory
-       BIST, core reset synchronizer
+     - crosstalk, phasing, result output, memory BIST
    * - 3
-     - pixel writer, record input, phasing, register interface and its
-       reset synchronizer (lite domain)
+     - base call, register interface (lite domain), both reset
+       synchronizers
 
-The assignment balances the groups by their flip-flop counts in the
-synthesized netlist (24.6%, 23.8%, 25.2% and 25.5% at LANES = 2, run
-``synth-lanes2``), so units that lie apart on the die share a group.
+The groups follow the regions of the floorplan as far as their flip-flop
+counts allow (25.8%, 23.9%, 23.6% and 26.7% at LANES = 2, run 06), so that
+each group's chains stay short.
 
 Clock gates take their test enable from ``scan_en``, except the row
 buffer's bank gates, which are held off in test mode, because the banks are
@@ -767,11 +766,11 @@ The RTL has one module a file. The units, their instance names in
      - shift ring, group clock gates, five group clock multiplexers
    * - u_core_rst, u_lite_rst
      - cie_reset_sync
-     - 2, 3
+     - 3
      - reset synchronizers with the test-mode hold
    * - u_pix
      - cie_pixel_writer
-     - 3
+     - 0
      - pixel input register, row counters, pacing and guard rules
    * - u_rowbuf
      - cie_row_buffer
@@ -780,11 +779,11 @@ The RTL has one module a file. The units, their instance names in
        neighborhood registers
    * - u_recin
      - cie_record_input
-     - 3
+     - 0
      - record input register, row at entry, L, throttle, commit take
    * - u_recq
      - cie_record_queue
-     - 2
+     - 1
      - three queue wrappers ``u_slice<k>``, pointers, read register
    * - u_regn
      - cie_registration
@@ -800,15 +799,15 @@ The RTL has one module a file. The units, their instance names in
      - bilinear gather lanes
    * - u_xtalk
      - cie_crosstalk
-     - 0
+     - 2
      - crosstalk lanes
    * - u_phase
      - cie_phasing
-     - 3
+     - 2
      - phasing lanes
    * - u_call
      - cie_base_call
-     - 2
+     - 3
      - base call and quality
    * - u_out
      - cie_result_output
@@ -820,7 +819,7 @@ The RTL has one module a file. The units, their instance names in
      - AXI4-Lite slave, shadow set, commit request, interrupt
    * - u_status
      - cie_core_status
-     - 2
+     - 1
      - commit lock, event counters and sticky events for the lite domain
    * - u_bist
      - cie_mbist

@@ -54,6 +54,10 @@ module cie_record_input (
   logic [15:0]        tile_base;
 
   logic [3:0]         use_shadow;
+  logic signed [17:0] near_c;
+  logic signed [17:0] near_d;
+  logic signed [19:0] near_ty;
+  logic [11:0]        near_height;
   logic signed [17:0] coef_c;
   logic signed [17:0] coef_d;
   logic signed [19:0] coef_ty;
@@ -225,10 +229,20 @@ module cie_record_input (
     end
   end
 
-  assign coef_c      = use_shadow[0] ? shadow_c : entry_c;
-  assign coef_d      = use_shadow[1] ? shadow_d : entry_d;
-  assign coef_ty     = use_shadow[2] ? shadow_ty : entry_ty;
-  assign coef_height = use_shadow[3] ? shadow_height : entry_height;
+  // Local copy of the shadow set. The register interface sits across the
+  // die, so the copy takes the wire and the multipliers start here. A sample
+  // taken with a copy one clock old is caught by the same stale test.
+  always_ff @(posedge clk) begin
+    near_c      <= shadow_c;
+    near_d      <= shadow_d;
+    near_ty     <= shadow_ty;
+    near_height <= shadow_height;
+  end
+
+  assign coef_c      = use_shadow[0] ? near_c : entry_c;
+  assign coef_d      = use_shadow[1] ? near_d : entry_d;
+  assign coef_ty     = use_shadow[2] ? near_ty : entry_ty;
+  assign coef_height = use_shadow[3] ? near_height : entry_height;
   assign record_x    = record_info[34:19];
   assign record_y    = record_info[18:0];
 

@@ -78,7 +78,7 @@ module pontoon_cie #(
   );
 
   cie_reset_sync u_core_rst (
-    .clk       (core_clk_group[2]),
+    .clk       (core_clk_group[3]),
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .rst       (core_rst)
@@ -165,7 +165,7 @@ module pontoon_cie #(
   cie_pixel_writer #(
     .LANES (LANES)
   ) u_pix (
-    .clk               (core_clk_group[3]),
+    .clk               (core_clk_group[0]),
     .rst               (core_rst),
     .bist_running      (bist_running),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
@@ -257,7 +257,7 @@ module pontoon_cie #(
   logic         nb_new_set;
 
   cie_record_input u_recin (
-    .clk               (core_clk_group[3]),
+    .clk               (core_clk_group[0]),
     .rst               (core_rst),
     .bist_running      (bist_running),
     .s_axis_rec_tdata  (s_axis_rec_tdata),
@@ -278,7 +278,7 @@ module pontoon_cie #(
   );
 
   cie_record_queue u_recq (
-    .clk             (core_clk_group[2]),
+    .clk             (core_clk_group[1]),
     .rst             (core_rst),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
@@ -441,7 +441,7 @@ module pontoon_cie #(
   cie_crosstalk #(
     .LANES (LANES)
   ) u_xtalk (
-    .clk                   (core_clk_group[0]),
+    .clk                   (core_clk_group[2]),
     .rst                   (core_rst),
     .scan_en               (scan_en),
     .stall                 (stall),
@@ -485,7 +485,7 @@ module pontoon_cie #(
   cie_phasing #(
     .LANES (LANES)
   ) u_phase (
-    .clk                   (core_clk_group[3]),
+    .clk                   (core_clk_group[2]),
     .rst                   (core_rst),
     .scan_en               (scan_en),
     .stall                 (stall),
@@ -509,7 +509,7 @@ module pontoon_cie #(
   );
 
   cie_base_call u_call (
-    .clk              (core_clk_group[2]),
+    .clk              (core_clk_group[3]),
     .rst              (core_rst),
     .scan_en          (scan_en),
     .stall            (stall),
@@ -604,7 +604,7 @@ module pontoon_cie #(
   );
 
   cie_core_status u_status (
-    .clk               (core_clk_group[2]),
+    .clk               (core_clk_group[1]),
     .rst               (core_rst),
     .commit_request    (commit_request),
     .commit_take       (commit_take),
