@@ -59,6 +59,14 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# gatesyn reads the 1 ns bound on the TAP synchronizer inputs as a path due
+# some 80 ps after launch and then relaxes the whole core clock (FLOW-042).
+# Those inputs are one inverter from a register, so synthesis leaves them
+# out; layout and sign-off keep the bound of the flow constraints.
+set_false_path -from [get_clocks {core_clk shift_clk2}] -to [get_clocks tck]
+set_false_path -from [get_clocks tck] -to [get_clocks {core_clk shift_clk2}]
+
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # ------------------------------------------------------------------------------
