@@ -61,6 +61,42 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - -
      - 60,393 / 15,083
+   * - 05
+     - global placement
+     - 2
+     - -43
+     - -1,027
+     - +30
+     - -
+     - -
+     - 63,010 / 15,845
+   * - 06
+     - global placement
+     - 2
+     - -138
+     - -10,895
+     - +24
+     - -
+     - -
+     - 63,010 / 15,845
+   * - 07
+     - global placement
+     - 2
+     - -168
+     - -13,816
+     - +27
+     - -
+     - -
+     - 63,010 / 15,845
+   * - 09
+     - placement repair
+     - 2
+     - -12
+     - -
+     - +27
+     - -
+     - -
+     - 63,710 / 15,919
 
 The records are:
 
@@ -71,3 +107,8 @@ The records are:
 - ``run03.rst``: guard minimum over two clocks, synthesis with the
   sign-off derate, scan groups balanced.
 - ``run04.rst``: synthesis aimed at 80% of the period, rejected.
+- ``run05.rst``: placement after the RTL re-pipelining.
+- ``run06.rst``: scan groups assigned again, by count and by region
+  (runs 06 and 07).
+- ``run08.rst``: relaxation removed and repair at placement (runs 08 and
+  09).
