@@ -290,8 +290,9 @@ acceptance, so records are accepted at most once every two clocks. It is
 low for one clock more when the record was accepted in the first clock of
 its ``tvalid``, because its row was not sampled yet, and when the early
 sample of a tile's first record used other coefficients than the tile's
-set (a shadow write on the edge that takes the commit, or a commit that
-became pending or was dropped in the clock before the handshake). It is
+set (a shadow write on the edge that takes the commit or in the clock
+before it, or a commit that became pending or was dropped in the clock
+before the handshake). It is
 also low while any of the following holds:
 
 .. list-table::

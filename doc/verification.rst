@@ -104,10 +104,12 @@ The checks made on every clock or event are given in this table.
    * - ``m_axis_res_*``
      - ``tvalid`` held and data stable until ``tready`` (assertion)
    * - ``s_axis_rec_tready``
-     - low in the clock after every acceptance; high when no throttle
-       condition can hold (no record outstanding, or L at least C, or fewer
-       than four outstanding and L below C-1, with the queue not full); low
-       when a record waits for row L+1 with rows up to L complete
+     - low in the clock after every acceptance, and in the clock after that
+       when the record was accepted in the first clock of its ``tvalid``;
+       high when no throttle condition can hold (no record outstanding, or L
+       at least C, or fewer than five outstanding and L below C-1, with the
+       queue not full); low when a record waits for row L+1 with rows up to
+       L complete
    * - ``s_axis_pix_tready``
      - high inside a row; a row F starts only with F at most L+2 and at most
        N+3; a row that may start by the model's lower bounds must start
@@ -118,7 +120,9 @@ The checks made on every clock or event are given in this table.
        the fourth edge after the core pin rises
    * - Memory BIST
      - pixel and record ``tready`` low from 6 to 2000 core clocks after the
-       start request
+       start request; STATUS bit 2 set while it runs; BIST_STATUS equal to
+       done alone without a planted fault, and to done, fail and the planted
+       memory's bit with one; BIST_STATUS 0 after the core reset
    * - ``s_axil_*``
      - response within two lite clocks of acceptance, ``bvalid`` and
        ``rvalid`` held with stable data until ready (assertions), response
@@ -133,12 +137,15 @@ The checks made on every clock or event are given in this table.
    * - Latency
      - at most 26 clocks from the accepting edge to the result's ``tvalid``
        for records whose rows were complete 3 clocks before acceptance, with
-       ``m_axis_res_tready`` high from 30 clocks before acceptance on
+       ``m_axis_res_tready`` high from the edge before acceptance on
 
 L, C, N and Q are those of specification section 4. The bench tracks C from
 the pixel beats it delivered and L and the issue rows from the records it
 delivered, and uses them only as bounds: a rule that needs an exact value is
-checked only while no record or row has moved for 4 clocks.
+checked only while no record or row has moved for 4 clocks. The record driver
+notes the edge on which it raised ``tvalid`` for each record, so the extra
+clock after a record accepted in its first clock is known exactly and is
+required, not merely allowed.
 
 1.5 Readings of the specification
 ---------------------------------
@@ -153,8 +160,21 @@ given in this table.
    * - Question
      - Reading
    * - Is the list of reasons for a low ``s_axis_rec_tready`` complete?
-     - Yes. Outside the clock after an acceptance, the reset, the memory
-       test, a full queue and the two throttle conditions, it is high.
+     - Yes. Outside the clock after an acceptance, the extra clock of
+       specification section 4.2, the reset, the memory test, a full queue
+       and the two throttle conditions, it is high.
+   * - In which clock does a commit request, a shadow write or a lite reset
+       reach the record input?
+     - Not given. The extra clock after a tile's first record is therefore
+       allowed, not required, when within the 8 clocks up to its acceptance
+       a commit request was accepted, a lite reset dropped a pending commit,
+       or a shadow write was accepted during a pending commit, and the
+       shadow and active values of c, d, ty or H differed.
+   * - Must ``m_axis_res_tready`` be high before acceptance for the latency
+       bound to apply?
+     - From the edge before acceptance on, because the stall is registered
+       once and a stall on that edge holds the records ahead of the new
+       one.
    * - A handshake on the third edge after a reset pin falls
      - Allowed and lost, because the ready was registered on the second edge.
        From the fourth edge on, none is allowed.
@@ -228,9 +248,11 @@ review.
      - R1
      - ``latency_clocks``
    * - ``burst``
-     - bursts of back-to-back records whose rows are buffered, a record
-       falling back one row behind a record that waits for its row
-     - R5, P6
+     - bursts of back-to-back records whose rows are buffered, one burst
+       with results held and the lanes empty, in which exactly five records
+       are accepted, then released, a record falling back one row behind a
+       record that waits for its row
+     - R5, P6, the limit Q >= 5
      - ``latency_clocks``
    * - ``fullscale``
      - pixels between 37,536 and 65,535 and below 4,096, strong negative
@@ -239,21 +261,24 @@ review.
      - ``latency_clocks``
    * - ``tap``
      - IDCODE after ``jtag_trst_n`` with TCK stopped, IR capture, BYPASS
-       and unlisted codes, TMS reset, ``jtag_trst_n`` in Shift-DR, a passing
-       memory test, core reset, traffic
-     - R6
+       and unlisted codes, TMS reset, ``jtag_trst_n`` in Shift-DR, a memory
+       test with no fault between two tiles (done 1, fail 0, every memory
+       bit 0, STATUS bit 2 cleared), core reset, BIST_STATUS 0, traffic
+     - R6, specification section 7.2
      - ``latency_clocks``
    * - ``bist``
      - memory test started during traffic with ``+mem_fault=u_bank_s2_p1``,
        ``jtag_trst_n`` during the run, the failing memory's bit, core reset,
        traffic
      - specification section 7.2
-     -
+     - ``latency_clocks``
 
 The sign-off runs use the seeds 1 to 12 in the order of the table, and
-``bist`` adds ``+mem_fault=u_bank_s2_p1``. With ``+mem_fault`` the bench
-expects exactly the named memory to fail and clears bit 5 of every pixel and
-queue word so that traffic after the test is unaffected.
+``bist`` adds ``+mem_fault=u_bank_s2_p1``. The memory models then hold bit 5
+of every word of the named instance at 0. The ``bist`` run expects exactly
+that memory to fail and clears bit 5 of every pixel and queue word, so that
+traffic after the test is unaffected. It fails without ``+mem_fault``,
+because ``tap`` already covers the passing test.
 
 3 Figures
 =========
@@ -261,9 +286,40 @@ queue word so that traffic after the test is unaffected.
 ``FIGURE latency_clocks N`` is the largest latency over the records that meet
 the condition of the latency check in section 1.4. ``FIGURE
 clocks_per_cluster X`` is the number of core clocks between results 300 and
-2,230 of the workload divided by the results between them. The window ends
-before the tile's last row, where records have no row below them but the
-throttle's condition L = C-1 still holds and lets one record in at a time.
+2,100 of the workload divided by the results between them. Result 2,100 is
+the first record of row 14 of the 16-row tile. The workload set's ty and tilt
+move up to half a row, so later records of row 14 register into the last
+row, where records have no row below them but the throttle's condition
+L = C-1 still holds and lets one record in at a time. A window that reached
+into those records read 2.134.
+
+The figures of the sign-off runs are given in this table. Both simulators
+print the same values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - ``latency_clocks``
+     - ``clocks_per_cluster``
+   * - ``workload``
+     - 23
+     - 2.000
+   * - ``edges``, ``tiles``, ``lag``, ``fullscale``, ``tap``, ``bist``
+     - 23
+     -
+   * - ``burst``
+     - 25
+     -
+   * - ``backpressure``, ``reset_core``, ``reset_lite``, ``reset_both``
+     - no record meets the condition
+     -
+
+The records taken in ``burst`` just after the results are released wait
+behind four others, which gives 25. With 10% of result clocks held low,
+``bist`` reached 26, the bound itself, in 29 of 180 other seeds and never
+more.
 
 4 Four-state check
 ==================
@@ -303,6 +359,18 @@ A run passes when the simulator exits 0 and the last line the bench prints is
 The following are not checked: a lite reset while a taken commit is still
 loading, the order of a counter clear or an interrupt clear against an event
 in the same clock, the ``tuser`` framing rule, unaligned addresses, strobes on
-the write-1 registers, ``LANES`` = 4, and ``scan_out``. The throttle
-condition Q >= 4 with L <= C-2 is covered only through the latency check,
-because Q is not visible at the ports.
+the write-1 registers, ``LANES`` = 4, and ``scan_out``.
+
+Q is not visible at the ports, so the throttle condition Q >= 5 with
+L <= C-2 is checked exactly only in the held burst of ``burst``, where no
+record issues and Q equals the records outstanding. Elsewhere the count of
+outstanding records is only an upper bound of Q. A limit of four or of eight
+fails that run (tready low with four outstanding, or eight accepted and a
+latency of 31).
+
+The extra ``s_axis_rec_tready`` clock after a tile's first record whose
+early sample used other coefficients than the tile's set is allowed, not
+required (section 1.5), and no run produces it. Runs keep c, d, ty and H
+unchanged in every commit near a tile's first record, because the model
+needs the rows of each record to be certain. A shadow write accepted on the
+edge that takes a commit is not modelled either, and no run makes one.
