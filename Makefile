@@ -18,7 +18,8 @@ SYNTH_SDC     := constraints/flow.sdc
 # the flow and the RTL alone.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-.PHONY: all synth floorplan place cts ci-flow check-flow check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place cts grt route final stage-timing route-pictures signoff signoff-timing \
+        check-bumps check-bumps-bad ci-flow check-flow check-floorplan check-floorplan-bad \
         check-flow-bad equiv early timing picture clean-flow
 all: place
 
@@ -39,8 +40,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_TOOL)
 
 # Kit views as the flow resolves them, for the steps outside it
-KIT_VARIABLES = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES
-$(BUILD)/kit.mk: flow/config.mk
+KIT_VARIABLES = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES
+$(BUILD)/kit.mk: flow/config.mk Makefile
 	@mkdir -p $(BUILD)
 	@for name in $(KIT_VARIABLES); do \
 	  $(ORFS) print-$$name | sed -n "s/^$$name: /KIT_$$name = /p"; \
@@ -56,6 +57,8 @@ FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl
 CTS_HOOKS       := flow/cts.tcl flow/post_cts.tcl
+ROUTE_HOOKS     := flow/global_route.tcl
+FINAL_HOOKS     := flow/final.tcl flow/post_final.tcl
 
 synth: $(SYNTH_NETLIST)
 
@@ -77,9 +80,36 @@ place: $(RESULTS)/3_place.def
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(ORFS) do-place
 
+# Hold in the test modes is repaired after the tree, each mode in a session
+# of its own, on top of the flow's repair.
+HOLD_MODES := shift capture
+
 cts: $(RESULTS)/4_cts.def
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) flow/mode_hold.tcl
 	$(ORFS) do-cts
+	for mode in $(HOLD_MODES); do \
+	  SLOW_LIB_FILES="$(KIT_SLOW_LIB_FILES)" FAST_LIB_FILES="$(KIT_FAST_LIB_FILES)" PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" DB_FILE=$@ SDC_FILE=constraints/$$mode.sdc \
+	    $(PNR_RUN) flow/mode_hold.tcl > $(dir $(subst /results/,/logs/,$@))4_2_$${mode}_hold.log 2>&1 || exit 1; \
+	  grep -E "^$$mode (before|after)" $(dir $(subst /results/,/logs/,$@))4_2_$${mode}_hold.log; \
+	done
+
+grt: $(RESULTS)/5_1_grt.def
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.def
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final step writes its own DEF, without the routing blockages of the
+# keep-out, ahead of extraction.
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_HOOKS)
+	$(ORFS) do-finish
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	DB_FILE=$< DEF_FILE=$@ $(PNR_RUN) flow/save_def.tcl > $(@:.def=.def.log)
@@ -132,8 +162,115 @@ $(BUILD)/place.png: $(RESULTS)/3_place.def scripts/picture.tcl
 	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
 
+# Slack of every mode at both corners after the tree, global routing and
+# extraction. Each mode reads its constraints in a session of its own.
+MODES := func shift capture mbist
+
+stage-timing: $(BUILD)/timing_4_cts.txt $(BUILD)/timing_5_1_grt.txt $(BUILD)/timing_6_final.txt
+
+$(BUILD)/timing_4_cts.txt:    STAGE_PARASITICS = placement
+$(BUILD)/timing_5_1_grt.txt:  STAGE_PARASITICS = global_route
+$(BUILD)/timing_6_final.txt:  STAGE_PARASITICS = $(RESULTS)/6_final.spef
+$(BUILD)/timing_6_final.txt:  $(RESULTS)/6_final.spef
+
+$(BUILD)/timing_%.txt: $(RESULTS)/%.odb flow/report_modes.tcl $(SDC_FILES)
+	mkdir -p $(BUILD)/timing_$*
+	for mode in $(MODES); do \
+	  SLOW_LIB_FILES="$(KIT_SLOW_LIB_FILES)" FAST_LIB_FILES="$(KIT_FAST_LIB_FILES)" PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+	  DB_FILE=$< PARASITICS=$(STAGE_PARASITICS) SDC_FILE=constraints/$$mode.sdc REPORT_DIR=$(BUILD)/timing_$* \
+	    $(PNR_RUN) flow/report_modes.tcl > $(BUILD)/timing_$*/$$mode.log 2>&1 || { tail $(BUILD)/timing_$*/$$mode.log; exit 1; }; \
+	done
+	grep -h "setup WNS" $(BUILD)/timing_$*/*.log > $@
+	cat $@
+
+# Routed layout, and the congestion map of the placement that global routing
+# met, each from the layout's DEF
+route-pictures: $(BUILD)/route.png $(BUILD)/congestion.png
+
+$(BUILD)/route.png: $(RESULTS)/6_final.def scripts/picture.tcl
+	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/route_picture.log 2>&1
+
+$(BUILD)/congestion.png: $(RESULTS)/5_1_grt.def flow/congestion_picture.tcl
+	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1
+
 clean-flow:
 	rm -rf $(BUILD)
 
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The project's own checks of the targets that the sign-off command leaves out
+SIGNOFF_CHECKS ?= check-bumps check-scan check-vt check-skew check-shift-ir
+SIGNOFF_OUT     = $(BUILD)/signoff
+SIGNOFF_FILES   = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+
+# One whole run of the command, then the checks, which all run even after a
+# failure. The verdict is the command's last line.
+signoff: $(SIGNOFF_FILES)
+	mkdir -p $(BUILD)
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) \
+	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+	tail -1 $(BUILD)/signoff.log | tee $(BUILD)/signoff_verdict.txt
+	status=$$(cat $(BUILD)/signoff.status); \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) THREADS=$(THREADS) \
+	      WORKLOAD_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	done; \
+	exit $$status
+
+# The bump feed points of the sign-off configuration must be those that the
+# final layout's M9 straps give, or the drop analysis reads a stale grid.
+BUMPS_CONFIG ?= signoff/$(DESIGN_NAME).toml
+NUMBERS       = grep -oE '[0-9]+\.[0-9]+'
+
+check-bumps: $(RESULTS)/6_final.def flow/bump_sources.tcl
+	mkdir -p $(BUILD)
+	$(KIT_VIEWS) DEF_FILE=$< $(PNR_RUN) flow/bump_sources.tcl > $(BUILD)/bump_sources.log 2>&1 || \
+	    { tail $(BUILD)/bump_sources.log; exit 1; }
+	grep "^sources\." $(BUILD)/bump_sources.log | $(NUMBERS) > $(BUILD)/bump_sources.layout
+	sed -n '/^\[power\]/,$$p' $(BUMPS_CONFIG) | sed -n '/^sources\./,$$p' | $(NUMBERS) > $(BUILD)/bump_sources.config
+	@if test -s $(BUILD)/bump_sources.layout && \
+	    diff $(BUILD)/bump_sources.config $(BUILD)/bump_sources.layout > /dev/null; then \
+	  echo "pass  bump feed points in $(BUMPS_CONFIG) match the final layout"; \
+	else \
+	  echo "FAIL  bump feed points in $(BUMPS_CONFIG) differ from the final layout, which gives:"; \
+	  grep -E "^(sources|Farthest)" $(BUILD)/bump_sources.log; exit 1; \
+	fi
+
+# A configuration with one VSS point moved off its strap must fail.
+check-bumps-bad:
+	$(MAKE) --no-print-directory check-bumps BUMPS_CONFIG=tests/cases/bumps_bad.toml > $(BUILD)/check_bumps_bad.txt 2>&1; \
+	status=$$?; cat $(BUILD)/check_bumps_bad.txt; \
+	test $$status -ne 0 && grep -q "^FAIL  bump feed points" $(BUILD)/check_bumps_bad.txt
+
+# Timing and electrical checks alone, between layouts
+signoff-timing: $(SIGNOFF_FILES)
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical \
+	    --out $(BUILD)/signoff_timing
+
 .PHONY: FORCE
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The test command of the project. Sign-off judges the lock, the design
+# description, the bench, its coverage and its mutants; the flow runs
+# through global placement with its checks, equivalence and the early
+# sign-off; each own check is also shown rejecting its bad input.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci signoff-ci ci-checks
+ci: signoff-ci ci-flow check-floorplan-bad check-flow-bad ci-checks
+
+# The scan flush and the Vt count run on the placed layout in CI.
+ci-checks: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-scan check-vt check-scan-bad check-vt-bad \
+	    CHECK_LAYOUT=$(RESULTS)/3_place.odb
+
+signoff-ci:
+	signoff run signoff/$(DESIGN_NAME).toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci

@@ -56,3 +56,32 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(DESIGN_DIR)/pins.tcl
 
 export PLACE_DENSITY       = 0.65
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(DESIGN_DIR)/cts.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
+
+# Repair waits for the tree and the constraints read against it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
+
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/global_route.tcl
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(DESIGN_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL  = $(DESIGN_DIR)/post_final.tcl

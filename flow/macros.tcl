@@ -60,12 +60,29 @@ set slice_x     [list $queue_x \
                       [expr {$queue_x + 2 * ($slice_width + $channel)}]]
 set slice_orientation {R180 MX MX}
 
+# A pin column that lies on an M5 track gets vias straight onto its pins,
+# whose M4 ends come too close to the macro's own supply bars, and detailed
+# routing leaves hundreds of spacing faults there. Each slice moves by less
+# than half a track so that its pins lie midway between two M5 tracks. The
+# pins sit 12 nm inside the pin edge, which is the west edge in R0 and MX.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_pitch
+set pin_inset 12
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   if {![regexp {u_slice(\d)\.} [$inst getName] -> slice]} {
     utl::error FLW 102 "Queue macro [$inst getName] has no slice number in its name."
   }
-  place_macro -macro_name [$inst getName] -location [list [lindex $slice_x $slice] $core_y0] \
-      -orientation [lindex $slice_orientation $slice]
+  set orientation [lindex $slice_orientation $slice]
+  set x [expr {round([lindex $slice_x $slice] * $dbu)}]
+  if {$orientation in {R0 MX}} {
+    set pin_x [expr {$x + $pin_inset}]
+  } else {
+    set pin_x [expr {$x + [[$inst getMaster] getWidth] - $pin_inset}]
+  }
+  set x [expr {$x + $track_pitch / 2 - ($pin_x - $track_origin) % $track_pitch}]
+  place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] $core_y0] \
+      -orientation $orientation
   $inst setPlacementStatus FIRM
 }

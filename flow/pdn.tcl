@@ -49,8 +49,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Default via arrays on the upper cut layers break the kit's cut spacing. The
-# cuts there get an explicit pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# cuts there get an explicit pitch. The stack from M5 to M8 leaves pads on M6
+# and M7 as tall as the M8 strap, over the 640 nm that the rules allow on
+# those layers, so it keeps to seven rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------

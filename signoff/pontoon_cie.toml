@@ -5,10 +5,17 @@
 include = "signoff/pontoon_cie.limits.toml"
 design  = "design.json"
 
+# The chip divides lite_clk from the core clock, so the two keep one phase.
+related_clocks = [["core_clk", "lite_clk"]]
+
+# The flow's build folder; another may be given with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/pontoon_cie.v"
-def   = "build/flow/orfs/results/asap7/pontoon_cie/base/6_final.def"
-gds   = "build/flow/orfs/results/asap7/pontoon_cie/base/6_final.gds"
+synth = "$build/synth/pontoon_cie.v"
+def   = "$build/orfs/results/asap7/pontoon_cie/base/6_final.def"
+gds   = "$build/orfs/results/asap7/pontoon_cie/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -51,3 +58,69 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The bumps stand on a 50 um grid from 25 um past the lower-left corner, VDD
+# and VSS in a checkerboard. Each feeds its own net's M9 strap at the point
+# nearest its centre. The points are those that flow/bump_sources.tcl finds
+# on the final DEF of the 231.768 x 154.440 um outline, and make check-bumps
+# holds them to the layout.
+[power]
+sources.VDD = [["M9", 24.150, 25.000], ["M9", 24.150, 125.000], ["M9", 74.150, 75.000],
+               ["M9", 124.150, 25.000], ["M9", 124.150, 125.000], ["M9", 174.150, 75.000],
+               ["M9", 224.150, 25.000], ["M9", 224.150, 125.000]]
+sources.VSS = [["M9", 25.850, 75.000], ["M9", 75.850, 25.000], ["M9", 75.850, 125.000],
+               ["M9", 125.850, 75.000], ["M9", 175.850, 25.000], ["M9", 175.850, 125.000],
+               ["M9", 225.850, 75.000]]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_rec_tdata[128]", "s_axis_rec_tdata[129]", "s_axis_rec_tdata[130]",
+          "s_axis_rec_tdata[131]", "s_axis_rec_tdata[132]", "s_axis_rec_tdata[133]",
+          "s_axis_rec_tdata[134]", "s_axis_rec_tdata[135]", "s_axis_rec_tdata[136]"]
+reason = "record bits 136 to 128 are ignored by the interface; the result fields take their place"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are words, so the byte address bits select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+          "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "the widest register field ends at bit 21, so the top byte lane writes nothing"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register interface answers only OKAY and SLVERR"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_request", "u_bist.done", "u_bist.fail", "u_bist.fail_mask"]
+reason = "the BIST request and its status cross between the TAP clock and the core through two-flop synchronizers; the status is stable while done is 1"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rst.u_sync.sync_meta"]
+reason = "the core reset pin is asynchronous and enters its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lite_rst_n"]
+to     = ["u_lite_rst.u_sync.sync_meta"]
+reason = "the register interface reset pin is asynchronous and enters its own synchronizer"
