@@ -44,7 +44,8 @@ The testbench is made of the parts given in this table.
    * - ``tb/cie_tb_checks.svh``
      - per-clock output rules, protocol assertions
    * - ``tb/cie_tb_tasks.svh``
-     - register access, resets, traffic, checkpoints, memory test
+     - register access, random coefficient sets, resets, traffic, records on
+       rounding steps, checkpoints, memory test
    * - ``tb/cie_tb_runs_*.svh``
      - the twelve runs
    * - ``tests/xprop/cie_xprop_tb.sv``
@@ -87,7 +88,48 @@ when the record was accepted and when its result leaves: a result is compared
 with the valid neighborhood, the missing one or either, as these bounds allow,
 and every missing neighborhood of an inside record counts as overwritten.
 
-1.4 Checks
+1.4 Coefficients and positions
+------------------------------
+
+Record x positions are drawn over the whole 16-bit range and y positions are
+spread evenly over each row, so that every fraction, and with it every weight
+bit, occurs. Besides the fixed sets of each run, some runs use random sets,
+drawn from a stream of their own. Their M, k1, k2 and k3 are random 16-bit
+words shifted right by zero to three places, so that small and full-scale
+values of either sign and every Booth digit occur. Their quality tables hold
+random thresholds and qualities in no order, because the rule of
+specification section 2.7 takes the lowest match. A random affine set keeps
+the magnitude of c at most 2^-9 (a tilt under one row across the slice) and
+d between 0.9375 and 1.015625, which keeps the record order rule of
+specification section 4.6, and draws a, b and tx so that some positions fall
+past the left and right edges of the tile. The runs that use random sets are
+given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Random parts
+   * - ``backpressure``
+     - affine set, M, k1 to k3 and quality table of tiles 1 and 2
+   * - ``tiles``
+     - M of tile 1, M, k1 to k3 and quality table of tiles 2 and 3, M of
+       tile 4 without the shift
+   * - ``lag``
+     - M, k1 to k3 and quality table, with ty of minus one row
+
+S is the crosstalk sum divided by 2^28 and rounded down, so an R that is
+off by one unit changes S only where that sum lies within one coefficient of
+a multiple of 2^28. With the full-scale M of tile 4 of ``tiles`` about one
+position in 4,600 does so for a given channel and direction. Every record of
+that tile is placed at such a step. The testbench draws its x until the
+model's S changes when R of one channel is raised by one, or lowered by one,
+and takes the four channels and the two directions in turn. It makes at most
+40,000 draws a record, and the run fails when a channel and direction has
+fewer than two records on a step. The search adds about 0.3 s to the run.
+
+1.5 Checks
 ----------
 
 The checks made on every clock or event are given in this table.
@@ -147,7 +189,7 @@ notes the edge on which it raised ``tvalid`` for each record, so the extra
 clock after a record accepted in its first clock is known exactly and is
 required, not merely allowed.
 
-1.5 Readings of the specification
+1.6 Readings of the specification
 ---------------------------------
 
 Where the documents leave a choice open, the testbench takes the reading
@@ -208,9 +250,10 @@ review.
      - R4, throughput, power activity
      - ``clocks_per_cluster``, ``latency_clocks``
    * - ``backpressure``
-     - three tiles with 35 to 40% gaps on every stream, register traffic
-       with random delays and strobes, unmapped and read-only accesses, a
-       read meeting a write of one register, counter clearing
+     - three tiles with 35 to 40% gaps on every stream, the last two with a
+       random set, register traffic with random delays and strobes, unmapped
+       and read-only accesses, a read meeting a write of one register,
+       counter clearing
      - stream and AXI4-Lite protocol
      -
    * - ``reset_core``
@@ -230,21 +273,24 @@ review.
      - Q4
      -
    * - ``edges``
-     - registered x and y from -129 to 128 H + 1, missing marks, a lost
-       neighborhood carried into the next cycle, three records that break
-       the order rule, two framing faults, interrupt enables
+     - registered x and y from -129 to 128 H + 1, three steps either side
+       of every clamp, missing marks, a lost neighborhood carried into the
+       next cycle, three records that break the order rule, two framing
+       faults, interrupt enables
      - P2, P4, Q1
      - ``latency_clocks``
    * - ``tiles``
      - five tiles, commits well before, within a few clocks of and after a
        tile's first record, a locked write answered SLVERR, records on every
        last row, heavy last rows so the next tile starts with its rows
-       buffered
+       buffered, random sets, a last tile of records on rounding steps
      - R3, P1, P3, P5
      - ``latency_clocks``
    * - ``lag``
-     - records held back for 3000 clocks and three times mid-tile, then a
-       tile of records far ahead of the pixels that fills the queue
+     - records held back for 3000 clocks, then 30 records registered between
+       -128 and -1 in y, which must let the writer go on, records held
+       back three times mid-tile, then a tile of records far ahead of the
+       pixels that fills the queue, with a random set
      - R1
      - ``latency_clocks``
    * - ``burst``
@@ -284,7 +330,7 @@ because ``tap`` already covers the passing test.
 =========
 
 ``FIGURE latency_clocks N`` is the largest latency over the records that meet
-the condition of the latency check in section 1.4. ``FIGURE
+the condition of the latency check in section 1.5. ``FIGURE
 clocks_per_cluster X`` is the number of core clocks between results 300 and
 2,100 of the workload divided by the results between them. Result 2,100 is
 the first record of row 14 of the 16-row tile. The workload set's ty and tilt
@@ -370,7 +416,12 @@ latency of 31).
 
 The extra ``s_axis_rec_tready`` clock after a tile's first record whose
 early sample used other coefficients than the tile's set is allowed, not
-required (section 1.5), and no run produces it. Runs keep c, d, ty and H
+required (section 1.6), and no run produces it. Runs keep c, d, ty and H
 unchanged in every commit near a tile's first record, because the model
 needs the rows of each record to be certain. A shadow write accepted on the
 edge that takes a commit is not modelled either, and no run makes one.
+
+Two mutants of the sign-off draw survive every run. Bit 14 of the pixel
+writer's front row stuck at 0 shows only after 16,384 rows, and the shift
+ring of the clock unit without its reset needs test mode, which no run
+enters.
