@@ -97,6 +97,15 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - -
      - 63,710 / 15,919
+   * - 10
+     - routed, sign-off
+     - 2
+     - -44
+     - -46
+     - +7
+     - 0
+     - 0
+     - 63,710 / 15,919
 
 The records are:
 
@@ -112,3 +121,4 @@ The records are:
   (runs 06 and 07).
 - ``run08.rst``: relaxation removed and repair at placement (runs 08 and
   09).
+- ``run10.rst``: first routed layout and whole sign-off run.

@@ -124,3 +124,11 @@ scheme = "reset"
 from   = ["lite_rst_n"]
 to     = ["u_lite_rst.u_sync.sync_meta"]
 reason = "the register interface reset pin is asynchronous and enters its own synchronizer"
+
+# ------------------------------------------------------------------------------
+# Register matching
+# ------------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_call.*", "u_gather.*", "u_xtalk.*", "u_phase.*"]
+reason    = "synthesis re-forms the carry-save rows that these units register between multiplier stages, so a row's sum and carry words differ bit by bit while their sum is the RTL's; the placed netlist is proved equal to the RTL by the project's equivalence check"
