@@ -157,6 +157,15 @@ timing: $(RESULTS)/3_place.odb
 	  grep "setup WNS" $(BUILD)/timing_$$mode.txt; \
 	done
 
+# Timing repair on the placed database, reported beside the placed
+# timing. The clock tree step repairs again from the unrepaired placement.
+.PHONY: timing-repaired
+timing-repaired: $(RESULTS)/3_place.odb
+	$(ORFS) do-3_6_place_repair_timing > $(BUILD)/place_repair.log 2>&1
+	$(KIT_VIEWS) DB_FILE=$(RESULTS)/3_6_place_repair_timing.odb SDC_FILE=constraints/func.sdc \
+	    $(PNR_RUN) flow/report_timing.tcl > $(BUILD)/timing_func_repaired.txt
+	grep "setup WNS" $(BUILD)/timing_func_repaired.txt
+
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(RESULTS)/3_place.def scripts/picture.tcl
 	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \

@@ -23,8 +23,10 @@ buffering, no new logic):
 
 The remaining paths are 35-cell datapaths in the record input (the row
 sample into ``s_axis_rec_tready``) and the issue stage's partial sums, all
-within 80 ps of the period before repair. Repair at placement is made a
-step of the flow. A placement experiment with a synthesis estimate that
+within 80 ps of the period before repair. ``make timing-repaired``
+reports the placed timing after that repair (func setup WNS -12.2 ps, TNS
+-12.2 ps); the clock tree step starts from the unrepaired placement and
+repairs again. A placement experiment with a synthesis estimate that
 reached across the die at 0.3 instead of 0.9, and one with the transfers
 between the lite and core clocks left out of synthesis, both relaxed the
 clock further (440 and 574 ps) and were dropped.
