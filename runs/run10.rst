@@ -62,7 +62,8 @@ Causes and next steps:
   the base call, gather, crosstalk and phasing multipliers, which synthesis
   re-forms with an unchanged sum. The equivalence proof of the placed
   netlist against the RTL passes, so those units are listed as re-formed
-  in the sign-off configuration.
+  in the sign-off configuration. The rtl check alone then passes (7 of 7
+  items; 560 of 38,251 compare points rest on random cycles).
 
 .. image:: run10_route.png
    :width: 600
