@@ -33,18 +33,20 @@ testbench of `tb/` as sign-off runs it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func and mbist, SS 0.63 V 100 C | 0 ps | -51 ps (2 endpoints, record input) | 10 |
+| Setup, func and mbist, SS 0.63 V 100 C | 0 ps | -43.6 ps on 2 record-input endpoints (sign-off) | 10 |
 | Setup, shift and capture, SS | 0 ps | +260 ps, +633 ps | 10 |
 | Hold, every mode, SS and FF | 0 ps | +7 ps worst (FF) | 10 |
 | Placed timing, func at SS | within 50 ps | -78 ps, -12 ps after placement repair | 09 |
 | Throughput | at most 2.0 clocks per cluster | 2.000 | bench |
-| Latency, record to result | at most 26 clocks | 23 (25 in the held burst) | bench |
-| Placed instances | planned 50,000, ceiling 100,000 | about 74,000 | 10 |
+| Latency, record to result | at most 26 clocks | 23, 25 in the held burst, 26 at worst over 180 further BIST-run seeds | bench |
+| Synthesized cells | planned 50,000, ceiling 100,000 | 63,710 | 09 |
 | SLVT share | at most 28% | 7.5% | 10 |
 | Scan groups | 25% each within 2 points | 25.8, 23.9, 23.6, 26.7% | 09 |
 | Scan chains | 16, balanced within one flip-flop | 16, within one | 09 |
-| Skew, core with memory pins, and each shift group | 80 ps | 28 ps (core), 143 ps shift group 3 (earlier layout) | route trial |
-| Static drop per rail at the workload | 2.4% | VDD 2.66%, VSS 4.22% (earlier layout) | route trial |
+| Skew, core with memory pins, and each shift group | 80 ps | 63.7 ps core at SS, 39.1 ps worst shift group (estimated wires, a lower bound) | 10 |
+| Port registers from their clock's mean | 25 ps | 22.5 ps | 10 |
+| Static drop per rail at the workload | 2.4% | VDD 2.66%, VSS 4.22% | 10 |
+| Static drop in shift, at 1.25 x the larger power | 3% | VDD 3.88%, VSS 4.52% (routing trial, before run 10) | trial |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench |
 | Coverage | 90% lines and branches | 98.6%, 95.5% | bench |
 
