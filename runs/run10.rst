@@ -41,6 +41,13 @@ violation. Sign-off lines:
          fail drop/VSS: 4.2151 % (at most 2.4) at u_recq.u_slice1.u_ram
    FAIL  rtl          5 of 6 items passed
          fail registers: 848 of 11510 registers' next states differ
+   PASS  clocks       47 of 47 items passed
+   PASS  sdc          45 of 45 items passed
+   PASS  constrained  33 of 33 items passed
+   PASS  goals        2 of 2 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL pontoon_cie (not signed off): 25 passed; failed: rtl, ir,
+   slack, record
 
 Own checks on the same layout: 16 chains flushed (785/785/785/786,
 712/712/712/713, 702/703/703/703, 793/794/794/794), SLVT 7.5% of the cells,
