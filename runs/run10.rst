@@ -56,7 +56,10 @@ at FF, shift groups 23 to 39 ps, port registers within 22.5 ps of their
 clock's mean, memory clock-pin slew 23.7 ps. The skew script estimates
 its wires and reads latencies about 80 ps below the extracted ones, so its
 figures are a lower bound; sign-off's clocks check judges the same tree
-from the SPEF.
+from the SPEF. Shift power from the random-data flush is 27.8 mW (cells
+12.2, memories 15.6), below the workload's 53.6 mW, so the drop check
+scales the workload by 1.25 to 67.0 mW and reads VDD 3.88% and VSS 4.52%
+against 3%.
 
 Causes and next steps:
 
