@@ -70,16 +70,10 @@ module cie_record_input (
   logic               sample_valid;
   logic               sample_last;
   logic               sample_parity;
-  logic signed [18:0] sample_cx;
-  logic signed [21:0] sample_dy;
-  logic               sample_carry;
-  logic signed [24:0] sample_limit_low;
-  logic signed [24:0] sample_limit_high;
-  logic signed [24:0] sample_limit_zero;
-  logic signed [24:0] sample_limit_edge;
-  logic signed [25:0] sample_limit_ready;
-  logic signed [25:0] sample_limit_within;
-  logic signed [25:0] sample_limit_next;
+  logic signed [16:0] sample_row;
+  logic               sample_exact;
+  logic signed [17:0] sample_ahead [3];
+  logic [11:0]        sample_edge;
   logic [2:0]         sample_zero_class;
   logic [2:0]         sample_edge_class;
   logic signed [17:0] sample_c;
@@ -88,12 +82,12 @@ module cie_record_input (
   logic [11:0]        sample_height;
   logic [15:0]        sample_base;
   logic [15:0]        sample_final;
-  logic signed [24:0] sample_offset;
   logic [67:0]        tile_set;
   logic               sample_stale;
 
   logic signed [34:0] product_cx;
   logic signed [37:0] product_dy;
+  logic signed [39:0] position;
   logic               below_low;
   logic               below_high;
   logic               below_zero;
@@ -246,11 +240,14 @@ module cie_record_input (
   assign record_x    = record_info[34:19];
   assign record_y    = record_info[18:0];
 
-  // The limits have no bits below 2^16 of the products, so only the carry
-  // out of the low product halves reaches the row tests. The sample keeps
-  // that carry and the upper halves, since the low bits settle early.
+  // The row tests compare T = floor((c x + d y) / 2^16) + ty with multiples
+  // of 128, so the sample keeps the row offset floor(T / 128) and whether T
+  // is an exact multiple of 128. The offset ty joins the sum of the products
+  // at 2^16, so one sum of products forms both, and the tests that follow are
+  // short compares of registered values.
   assign product_cx = coef_c * $signed({1'b0, record_x});
   assign product_dy = coef_d * $signed({1'b0, record_y});
+  assign position   = 40'(product_cx) + 40'(product_dy) + 40'($signed({coef_ty, 16'd0}));
 
   // Rows ahead of the base still to be completed, as a signed distance
   assign ahead = 17'($signed(rows_complete - 16'd1 - tile_base));
@@ -266,16 +263,12 @@ module cie_record_input (
   always_ff @(posedge clk) begin
     sample_last         <= record_last;
     sample_parity       <= rows_complete[0];
-    sample_cx           <= 19'(product_cx >>> 16);
-    sample_dy           <= 22'(product_dy >>> 16);
-    sample_carry        <= 1'((17'(product_cx[15:0]) + 17'(product_dy[15:0])) >> 16);
-    sample_limit_low    <= -25'sd128 - 25'(coef_ty);
-    sample_limit_high   <= $signed({6'd0, coef_height, 7'd0}) + 25'sd1 - 25'(coef_ty);
-    sample_limit_zero   <= -25'(coef_ty);
-    sample_limit_edge   <= $signed({6'd0, coef_height - 12'd1, 7'd0}) + 25'sd1 - 25'(coef_ty);
-    sample_limit_ready  <= 26'($signed({ahead, 7'd0})) - 26'(coef_ty);
-    sample_limit_within <= 26'($signed({ahead, 7'd0})) + 26'sd128 - 26'(coef_ty);
-    sample_limit_next   <= 26'($signed({ahead, 7'd0})) + 26'sd256 - 26'(coef_ty);
+    sample_row          <= 17'(position >>> 23);
+    sample_exact        <= position[22:16] == 7'd0;
+    sample_ahead[0]     <= 18'(ahead);
+    sample_ahead[1]     <= 18'(ahead) + 18'sd1;
+    sample_ahead[2]     <= 18'(ahead) + 18'sd2;
+    sample_edge         <= coef_height - 12'd1;
     sample_zero_class   <= {ahead >= -17'sd1, ahead >= 17'sd0, ahead >= 17'sd1};
     sample_edge_class   <= {$signed({5'd0, coef_height}) - 17'sd2 <= ahead, $signed({5'd0, coef_height}) - 17'sd1 <= ahead, $signed({5'd0, coef_height}) <= ahead};
     sample_c            <= coef_c;
@@ -284,26 +277,29 @@ module cie_record_input (
     sample_height       <= coef_height;
     sample_base         <= tile_base;
     sample_final        <= tile_base + {4'd0, coef_height} - 16'd1;
-    sample_offset       <= $signed({2'd0, tile_base, 7'd0}) + 25'(coef_ty);
   end
 
   // ---------------------------------------------------------------------------
   // Row class against the completed rows
   // ---------------------------------------------------------------------------
 
-  // Each test is the sign of the product sum less its limit, one carry chain
-  // per limit and all of them in parallel. Class bit j is set when the row is
-  // at most rows_complete - 2 + j, so bit 0 means ready and bit 1 within the
+  // Each test is T against a limit, rewritten as the row offset R = T >>> 7
+  // against a row. Class bit j is set when the row is at most
+  // rows_complete - 2 + j, so bit 0 means ready and bit 1 within the
   // completed rows.
-  function automatic logic below(input logic signed [18:0] cx, input logic signed [21:0] dy, input logic carry, input logic signed [25:0] limit);
-    return $signed(28'(cx) + 28'(dy) + 28'(carry) - 28'(limit)) < 0;
+  //   T < -128             R < -1
+  //   T < 0                R < 0
+  //   T < 128 h + 1        R < h, or R = h and T is a multiple of 128
+  //   T < 128 A + 128 j    R < A + j
+  function automatic logic at_most(input logic signed [16:0] row, input logic exact, input logic [11:0] limit);
+    return (row < $signed({5'd0, limit})) | ((row == $signed({5'd0, limit})) & exact);
   endfunction
 
-  assign below_low   = below(sample_cx, sample_dy, sample_carry, 26'(sample_limit_low));
-  assign below_high  = below(sample_cx, sample_dy, sample_carry, 26'(sample_limit_high));
-  assign below_zero  = below(sample_cx, sample_dy, sample_carry, 26'(sample_limit_zero));
-  assign below_edge  = below(sample_cx, sample_dy, sample_carry, 26'(sample_limit_edge));
-  assign below_class = {below(sample_cx, sample_dy, sample_carry, sample_limit_next), below(sample_cx, sample_dy, sample_carry, sample_limit_within), below(sample_cx, sample_dy, sample_carry, sample_limit_ready)};
+  assign below_low   = sample_row < -17'sd1;
+  assign below_zero  = sample_row[16];
+  assign below_high  = at_most(sample_row, sample_exact, sample_height);
+  assign below_edge  = at_most(sample_row, sample_exact, sample_edge);
+  assign below_class = {18'(sample_row) < sample_ahead[2], 18'(sample_row) < sample_ahead[1], 18'(sample_row) < sample_ahead[0]};
 
   assign in_tile = ~below_low & below_high;
 
@@ -394,8 +390,8 @@ module cie_record_input (
   // Largest row L and pace limit
   // ---------------------------------------------------------------------------
 
-  // The absolute row is formed before it is held, with the tile base folded
-  // into the row sum, so that L takes it through a single compare.
+  // The absolute row is formed before it is held, as the tile base plus the
+  // row offset, so that L takes it through a single compare.
   always_comb begin
     if (sample_last) begin
       row_found = sample_final;
@@ -404,7 +400,7 @@ module cie_record_input (
     end else if (!below_edge) begin
       row_found = sample_final;
     end else begin
-      row_found = 16'((28'(sample_cx) + 28'(sample_dy) + 28'(sample_carry) + 28'(sample_offset)) >>> 7);
+      row_found = sample_base + 16'(sample_row);
     end
   end
 
