@@ -692,12 +692,23 @@ are placed in order.
 8.5 Power grid
 --------------
 
-Cells use rails on M1 and M2. Vertical M5 straps join the rails and the
-macros' M4 pins, and the main grid is M8 (horizontal) and M9 (vertical).
-Signals use M1 to M7. The bumps lie on a 50 um grid over the whole outline,
-25 um in from the lower-left corner, VDD and VSS alternating in a
-checkerboard. M9 runs as a VDD and VSS pair under every bump column, and
-each bump feeds its own net's strap inside its footprint.
+Cells use rails on M1 and M2. Vertical M5 straps, 0.12 um wide, run as VDD
+and VSS pairs every 5.4 um and join the rails; over the macros they run
+every 1.35 um and join the macros' M4 pins. The main grid is M8
+(horizontal) and M9 (vertical), each a VDD and VSS pair every 6.25 um, with
+straps 1.92 um wide and 1.2 um apart and the VDD strap on the low side of
+its pair. No M6 or M7 straps are needed. Signals use M1 to M7.
+
+The bumps lie on a 50 um grid over the whole outline, 25 um in from the
+lower-left corner, VDD and VSS alternating in a checkerboard. Since 6.25 um
+divides 50 um, a pair of straps is centred on every bump row and column, and
+each bump feeds its own net's M9 strap inside its footprint, at the point
+nearest its centre (0.65 um from it).
+
+The first grid, a single M9 pair under each bump column over M8 straps of
+1.6 um every 6.4 um, read a static drop of 2.66% (VDD) and 4.22% (VSS) at
+the workload (run 10): each bump's current spread along one strap, and the
+narrow record-queue macros were crossed by one or two M5 straps a net.
 
 8.6 Static drop
 ---------------

@@ -25,24 +25,41 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Vertical straps that join the rails and the macros' M4 pins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# Main grid. M8 runs across the core, and M9 runs as a VDD and VSS pair under
-# each bump column. Bump columns stand every 50 um from 25 um past the
-# lower-left corner. A pair that would leave the core moves in to fit.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.0
+# Main grid. M8 (horizontal) and M9 (vertical) run as VDD and VSS pairs at a
+# pitch of 6.25 um, which divides the 50 um bump pitch, so that a pair is
+# centred on every bump row and column and each bump stands over a strap of
+# its own net. Within a pair the VDD strap lies on the low side. The straps
+# are 1.92 um wide, under the 2 um that the rules allow, and 1.2 um apart,
+# over the 1 um that wide metal needs. The single pair under each bump column
+# of the first grid gave a static drop of 2.66% (VDD) and 4.22% (VSS) at the
+# workload (run 10): current from a bump spread only along one strap before
+# it reached M8.
+set block   [ord::get_db_block]
+set dbu     [expr {double([$block getDbUnitsPerMicron])}]
+set core    [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / $dbu}]
+set core_y0 [expr {[$core yMin] / $dbu}]
 
-# Each pair is its own stripe set, with a pitch wider than the core, so that
-# a pair can move in at the east edge without shifting the others. The
-# offset places the first strap's centre line.
-set m9_width  1.6
-set half_pair 1.6
-set block     [ord::get_db_block]
-set dbu       [expr {double([$block getDbUnitsPerMicron])}]
-set core_x0   [expr {[[$block getCoreArea] xMin] / $dbu}]
-set core_x1   [expr {[[$block getCoreArea] xMax] / $dbu}]
-for {set column 25.0} {$column < [[$block getDieArea] xMax] / $dbu} {set column [expr {$column + 50.0}]} {
-  set centre [expr {min($column, $core_x1 - $half_pair - $m9_width)}]
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {2 * $half_pair - $m9_width}] \
-      -pitch 1000.0 -offset [expr {$centre - $half_pair - $core_x0}] -starts_with POWER
+set strap_width 1.92
+set pair_pitch  6.25
+set half_pair   1.56
+set bump_offset 25.0
+
+# Centre line of the first VDD strap at or past the core's low edge, counted
+# back from the first bump row or column
+proc first_strap {edge bump_offset half_pair pair_pitch strap_width} {
+  set centre [expr {$bump_offset - $half_pair}]
+  while {$centre - $pair_pitch - $strap_width / 2.0 >= $edge} {
+    set centre [expr {$centre - $pair_pitch}]
+  }
+  return $centre
+}
+
+foreach {layer edge} [list M8 $core_y0 M9 $core_x0] {
+  set first [first_strap $edge $bump_offset $half_pair $pair_pitch $strap_width]
+  add_pdn_stripe -grid core -layer $layer -width $strap_width \
+      -spacing [expr {2 * $half_pair - $strap_width}] -pitch $pair_pitch \
+      -offset [expr {$first - $edge}] -starts_with POWER
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -61,4 +78,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0} \
     -orient {R0 R180 MX MY}
+# The core's M5 straps cross a narrow macro only once or twice a net, and the
+# record-queue macros then read the worst drop. Over the macros M5 runs at a
+# quarter of the core's pitch and joins M8 directly.
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 7

@@ -69,12 +69,12 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # on the final DEF of the 231.768 x 154.440 um outline, and make check-bumps
 # holds them to the layout.
 [power]
-sources.VDD = [["M9", 24.150, 25.000], ["M9", 24.150, 125.000], ["M9", 74.150, 75.000],
-               ["M9", 124.150, 25.000], ["M9", 124.150, 125.000], ["M9", 174.150, 75.000],
-               ["M9", 224.150, 25.000], ["M9", 224.150, 125.000]]
-sources.VSS = [["M9", 25.850, 75.000], ["M9", 75.850, 25.000], ["M9", 75.850, 125.000],
-               ["M9", 125.850, 75.000], ["M9", 175.850, 25.000], ["M9", 175.850, 125.000],
-               ["M9", 225.850, 75.000]]
+sources.VDD = [["M9", 24.350, 25.000], ["M9", 24.350, 125.000], ["M9", 74.350, 75.000],
+               ["M9", 124.350, 25.000], ["M9", 124.350, 125.000], ["M9", 174.350, 75.000],
+               ["M9", 224.350, 25.000], ["M9", 224.350, 125.000]]
+sources.VSS = [["M9", 25.650, 75.000], ["M9", 75.650, 25.000], ["M9", 75.650, 125.000],
+               ["M9", 125.650, 75.000], ["M9", 175.650, 25.000], ["M9", 175.650, 125.000],
+               ["M9", 225.650, 75.000]]
 
 # ------------------------------------------------------------------------------
 # Structure
