@@ -215,12 +215,14 @@ clean-flow:
 SIGNOFF_CHECKS ?= check-bumps check-scan check-vt check-skew check-shift-ir
 SIGNOFF_OUT     = $(BUILD)/signoff
 SIGNOFF_FILES   = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS  ?=
 
 # One whole run of the command, then the checks, which all run even after a
 # failure. The verdict is the command's last line.
 signoff: $(SIGNOFF_FILES)
 	mkdir -p $(BUILD)
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) \
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	tail -1 $(BUILD)/signoff.log | tee $(BUILD)/signoff_verdict.txt
 	status=$$(cat $(BUILD)/signoff.status); \

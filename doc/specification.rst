@@ -629,16 +629,45 @@ before traffic resumes.
 
 The outline is a 3:2 rectangle. Its area is chosen so that the standard
 cells after scan replacement plus the macros fill 53% of the core area less
-the keep-out. With A_cell and A_macro the cell and macro areas and the
-keep-out one twelfth of the outline:
+the keep-out. The core lies m = 1.08 um inside the die on every side, and
+the keep-out is one twelfth of the outline (section 8.2). With A_cell and
+A_macro the cell and macro areas:
 
 .. code-block:: text
 
-   W * H * (11/12) * 0.53 = A_cell + A_macro,   W = 1.5 H
+   (W - 2m)(H - 2m) - W H / 12 = (A_cell + A_macro) / 0.53,   W = 1.5 H
+   1.375 H^2 - 5 m H + 4 m^2   = (A_cell + A_macro) / 0.53
 
-The macros take 8 x 16.72 x 42.0 + 3 x 8.36 x 33.6 = 6461 um2. The outline
-is fixed from the first full synthesis at RTL freeze and recorded in the run
-table.
+H is then rounded to 2m plus a whole number of 0.27 um rows, that number
+being 4 modulo 8 so that the core's north edge lies on the macros' 48 nm pin
+grid, and W to a whole number of 0.216 um sites at 1.5 H or just above.
+
+The macros take 8 x 16.72 x 42.0 + 3 x 8.36 x 33.6 = 6460.6 um2. The outline
+was fixed at RTL freeze from the synthesis of the frozen RTL (run 11):
+
+.. list-table::
+   :header-rows: 0
+   :widths: 50 50
+
+   * - Standard cells, after scan replacement
+     - 9495.6 + 861.5 = 10357.1 um2
+   * - Macros
+     - 6460.6 um2
+   * - Area needed at 53%
+     - 16817.7 / 0.53 = 31731.5 um2
+   * - Height from the quadratic
+     - 153.88 um, rounded to 564 rows: 2 x 1.08 + 564 x 0.27 = 154.440 um
+   * - Width
+     - 1.5 x 154.440 = 231.66 um, rounded up to 1073 sites: 231.768 um
+   * - Die area
+     - 231.768 x 154.440 um = 35794 um2 (0.0358 mm2)
+   * - Core less keep-out
+     - 229.608 x 152.280 - 231.768 x 154.440 / 12 = 31981.9 um2
+   * - Starting utilization
+     - 16817.7 / 31981.9 = 52.6%
+
+The layout flow takes this outline as fixed (``OUTLINE_UM``); it changes
+only with the RTL, for a reason given in the run table.
 
 8.2 Keep-out
 ------------

@@ -36,9 +36,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline follows the synthesized area until RTL freeze. From then on
-# OUTLINE_UM, the width and height in um, fixes it. A fixed height must hold
-# 4 rows modulo 8 in the core, as outline.tcl explains.
+# The outline followed the synthesized area until RTL freeze. OUTLINE_UM, the
+# width and height in um, now fixes it at what the frozen RTL gives at 53%
+# (specification, section 8.1). A fixed height must hold 4 rows modulo 8 in
+# the core, as outline.tcl explains.
+export OUTLINE_UM          = 231.768 154.440
 export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
