@@ -14,6 +14,34 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Port buffer of clk
+# ------------------------------------------------------------------------------
+
+# clk reaches the four group clock multiplexers straight from its port, and
+# the tree builder roots each core tree at a multiplexer's output. A buffer
+# at the port gives the port a single load and every core register the same
+# added delay, so skew and the port budgets, which count from the mean
+# arrival, are unchanged.
+set block       [ord::get_db_block]
+set clk_net     [$block findNet clk]
+set clk_loads   [$clk_net getITerms]
+set clk_buffer  [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] u_clocks.clk_port_buffer]
+set clk_driven  [odb::dbNet_create $block u_clocks.clk_port_net]
+$clk_driven setSigType CLOCK
+foreach iterm $clk_loads {
+  $iterm disconnect
+  $iterm connect $clk_driven
+}
+[$clk_buffer findITerm A] connect $clk_net
+[$clk_buffer findITerm Y] connect $clk_driven
+set clk_pin [lindex [[lindex [$clk_net getBTerms] 0] getBPins] 0]
+set clk_box [$clk_pin getBBox]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+$clk_buffer setLocation [$clk_box xMin] [expr {[$clk_box yMin] - 2 * $row_height}]
+$clk_buffer setPlacementStatus PLACED
+puts "Port buffer of clk: [llength $clk_loads] loads moved behind u_clocks.clk_port_buffer"
+
+# ------------------------------------------------------------------------------
 # Lite tree delay
 # ------------------------------------------------------------------------------
 
@@ -22,7 +50,6 @@ estimate_parasitics -placement
 # input of the lite clock mux delay it to the core tree's mean at SS. The
 # mux's test input is left alone, because the builder already balanced the
 # shift clock of group 3 there.
-set block        [ord::get_db_block]
 set lite_mux     [$block findInst u_clocks.u_lite_mux.u_mux]
 set mux_input    [$lite_mux findITerm A1]
 set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
