@@ -194,11 +194,17 @@ $(BUILD)/timing_%.txt: $(RESULTS)/%.odb flow/report_modes.tcl $(SDC_FILES)
 
 # Routed layout, and the congestion map of the placement that global routing
 # met, each from the layout's DEF
-route-pictures: $(BUILD)/route.png $(BUILD)/congestion.png
+route-pictures: $(BUILD)/route.png $(BUILD)/route_grid.png $(BUILD)/congestion.png
 
+# The routed picture leaves out the M8 and M9 grid, which covers the whole
+# core; the second picture shows it.
 $(BUILD)/route.png: $(RESULTS)/6_final.def scripts/picture.tcl
+	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 HIDE_LAYERS="V7 M8 V8 M9" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl > $(BUILD)/route_picture.log 2>&1
+
+$(BUILD)/route_grid.png: $(RESULTS)/6_final.def scripts/picture.tcl
 	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/route_picture.log 2>&1
+	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/route_grid_picture.log 2>&1
 
 $(BUILD)/congestion.png: $(RESULTS)/5_1_grt.def flow/congestion_picture.tcl
 	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
@@ -228,7 +234,7 @@ signoff: $(SIGNOFF_FILES)
 	status=$$(cat $(BUILD)/signoff.status); \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) THREADS=$(THREADS) \
-	      WORKLOAD_REPORT=$(SIGNOFF_OUT)/report.json || status=1; \
+	      WORKLOAD_REPORT=$(SIGNOFF_OUT)/report.json SKEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	done; \
 	exit $$status
 

@@ -44,8 +44,16 @@ foreach net [$block getNets] {
   }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$routed} {
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  # The sign-off run's own extraction of this corner, when there is one
+  if {!$routed} {
+    utl::error CHK 31 "A SPEF was given for $layout, which is not routed."
+  }
+  read_spef $::env(SPEF_FILE)
+  puts "note: parasitics from $::env(SPEF_FILE)"
+} elseif {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  puts "note: parasitics extracted here from the routed wires"
 } else {
   estimate_parasitics -placement
   puts "note: $layout is not routed, so wires are estimated from placement"

@@ -91,7 +91,9 @@ check-vt-bad:
 
 # $(call skew_sessions,LAYOUT,FOLDER)
 # One session for each corner and mode, so that no corner's clock latency
-# leaks into another's.
+# leaks into another's. With SKEW_SPEF_DIR, each corner reads the sign-off
+# run's SPEF of that corner (CORNER.spef) in place of its own extraction.
+SKEW_SPEF_DIR ?=
 define skew_sessions
 	mkdir -p $(2)
 	@status=0; \
@@ -99,6 +101,7 @@ define skew_sessions
 	  echo "Skew at $(corner) in $(mode) mode"; \
 	  $(KIT_VIEWS) LIB_FILES="$(LIB_FILES_$(corner))" CORNER=$(corner) MODE=$(mode) \
 	      SDC_FILE=constraints/$(mode).sdc LAYOUT_FILE=$(1) \
+	      SPEF_FILE=$(if $(SKEW_SPEF_DIR),$(SKEW_SPEF_DIR)/$(corner).spef) \
 	      $(PNR_RUN) scripts/check_skew.tcl > $(2)/$(corner)_$(mode).log 2>&1 || status=1; \
 	  grep -E "^(pass|FAIL|note|Error|      [cl])" $(2)/$(corner)_$(mode).log;)) \
 	echo $$status > $(2)/status
