@@ -106,6 +106,24 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 63,710 / 15,919
+   * - 11
+     - routed, sign-off
+     - 2
+     - +21
+     - 0
+     - +8
+     - 0
+     - 0
+     - 62,998 / 15,825
+   * - 12
+     - routed, sign-off
+     - 2
+     - +24
+     - 0
+     - +6
+     - 0
+     - 0
+     - 62,998 / 15,825
 
 The records are:
 
@@ -122,3 +140,10 @@ The records are:
 - ``run08.rst``: relaxation removed and repair at placement (runs 08 and
   09).
 - ``run10.rst``: first routed layout and whole sign-off run.
+- ``run11.rst``: the record-row RTL change, the power grid of strap pairs
+  every 6.25 um, and the second whole sign-off run.
+- ``run12.rst``: the clk port buffer; the whole sign-off passes, and its
+  figures are recorded in ``signoff.csv``.
+
+``signoff.csv`` is written by the sign-off command's ``--record`` (run 12)
+and is not edited by hand.
