@@ -29,7 +29,7 @@ interface): 25.8, 23.9, 23.6 and 26.7%.
 
 Its worst path, ``u_issue.corrected_term`` to ``u_issue.nb_partial``, was a
 ripple-carry chain of 30 full adders. Synthesis had relaxed the whole core
-clock (FLOW-042) on a 1 ns bound of a TAP synchronizer input that it read as
+clock on a 1 ns bound of a TAP synchronizer input that it read as
 due 80 ps after launch, and so built that sum slow. Stitching the chains
 after the final global placement instead of the first (run 07) gave
 -167.5 ps, so the stitch stays after the first placement.

@@ -28,11 +28,12 @@ twelve runs with the same figures (latency 23, 25 in the held burst, 2.000
 clocks per cluster), the mutants are caught as before (28 of 30, 18 of 20,
 the same two survivors), and synthesis gives 62,998 cells against 63,710.
 
-Synthesis still relaxes the core clock (FLOW-042): its estimate now names
-the issue stage's partial sums as the latest path. A trial that timed the
-ports from the registers' edge in synthesis (a zero network latency) was
-laid out beside the unchanged synthesis script and ended 3 ps worse at the
-final database (+12.6 against +15.5 ps), so the script is unchanged.
+Synthesis still relaxes the core clock to what its estimate finds in
+reach, and that estimate now names the issue stage's partial sums as the
+latest path. A trial that timed the ports from the registers' edge in
+synthesis (a zero network latency) was laid out beside the unchanged
+synthesis script and ended 3 ps worse at the final database (+12.6 against
++15.5 ps), so the script is unchanged.
 
 Power grid
 ==========

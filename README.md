@@ -59,8 +59,8 @@ testbench of `tb/` as sign-off runs it.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench |
 | Coverage | 90% lines and branches | 98.6%, 95.5% | bench |
 
-Known limits of this state: synthesis still relaxes the core clock on its
-own estimate (FLOW-042, runs 06 to 11), so some datapaths are built as
+Known limits of this state: synthesis still relaxes the core clock when its
+own estimate misses it (runs 06 to 11), so some datapaths are built as
 ripple chains and rely on layout repair; the DRC deck runs on a sample of
 the die's windows (77 of 384 in run 12); the memories have typical timing
 views only, so paths through them are estimates; and two mutants survive
