@@ -12,7 +12,7 @@ RTL_SOURCES    = $(shell sed -e 's/\#.*//' $(RTL_FILE_LIST) 2>/dev/null)
 
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
-SYNTH_SDC     := constraints/flow.sdc
+SYNTH_SDC     := constraints/synth.sdc
 
 # DFFHQx4 has no scan twin, and the scan and clock gate cells are placed by
 # the flow and the RTL alone.
@@ -73,7 +73,7 @@ floorplan: $(RESULTS)/2_floorplan.def
 $(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_HOOKS)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 
 place: $(RESULTS)/3_place.def
@@ -218,7 +218,7 @@ clean-flow:
 # ------------------------------------------------------------------------------
 
 # The project's own checks of the targets that the sign-off command leaves out
-SIGNOFF_CHECKS ?= check-bumps check-scan check-vt check-skew check-shift-ir
+SIGNOFF_CHECKS ?= check-bumps check-scan check-vt check-skew check-shift-ir margins
 SIGNOFF_OUT     = $(BUILD)/signoff
 SIGNOFF_FILES   = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 # --record writes the run's figures to runs/signoff.csv
@@ -234,7 +234,8 @@ signoff: $(SIGNOFF_FILES)
 	status=$$(cat $(BUILD)/signoff.status); \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) THREADS=$(THREADS) \
-	      WORKLOAD_REPORT=$(SIGNOFF_OUT)/report.json SKEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	      WORKLOAD_REPORT=$(SIGNOFF_OUT)/report.json SKEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	      MARGINS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	done; \
 	exit $$status
 
