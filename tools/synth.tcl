@@ -59,21 +59,13 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# gatesyn reads the 1 ns bound on the TAP synchronizer inputs as a path due
-# some 80 ps after launch and then relaxes the whole core clock (FLOW-042).
-# Those inputs are one inverter from a register, so synthesis leaves them
-# out; layout and sign-off keep the bound of the flow constraints.
-set_false_path -from [get_clocks {core_clk shift_clk2}] -to [get_clocks tck]
-set_false_path -from [get_clocks tck] -to [get_clocks {core_clk shift_clk2}]
-
-
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
-report_results          > $out/results.txt
-report_cell_usage -flat > $out/cell_usage.txt
-report_estimate         > $out/estimate.txt
+report_results                > $out/results.txt
+report_cell_usage -flat       > $out/cell_usage.txt
+report_estimate -path_count 4 > $out/estimate.txt
 write_netlist $out/$top.v
