@@ -72,8 +72,11 @@ export LAYOUT_SDC_FILE        = $(PROJECT_DIR)/constraints/flow.sdc
 
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
+# Hold is repaired 15 ps past zero. Sign-off read 4 ps less than a 10 ps
+# repair margin left (run 12), and a top that times the block flat reads its
+# hold 4 to 6 ps worse again.
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
 
 # ------------------------------------------------------------------------------
 # Routing

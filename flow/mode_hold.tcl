@@ -29,7 +29,7 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 # The margin is that of the flow's own hold repair (HOLD_SLACK_MARGIN).
-set hold_margin 10
+set hold_margin 15
 
 set mode [file rootname [file tail $::env(SDC_FILE)]]
 puts [format "%s before: hold slow %.1f fast %.1f ps" $mode \

@@ -5,7 +5,7 @@
 # tools/sim.mk is included by the Makefile.
 
 .PHONY: check-scan check-scan-bad check-vt check-vt-bad check-skew check-skew-bad \
-        check-shift-ir check-shift-ir-bad
+        check-shift-ir check-shift-ir-bad margins
 
 CHECKS          := build/checks
 CHECK_LAYOUT    ?= $(RESULTS)/6_final.odb
@@ -152,3 +152,24 @@ check-shift-ir-bad:
 	test "$$(cat $(CHECKS)/shift_ir_bad/status)" != 0
 	grep -q "^pass  workload_power       200.0 mW" $(CHECKS)/shift_ir_bad/power.log
 	grep -q "^FAIL  VDD_drop" $(CHECKS)/shift_ir_bad/power.log
+
+# ------------------------------------------------------------------------------
+# Margins by path class
+# ------------------------------------------------------------------------------
+
+# Worst setup and hold of register paths, each interface's ports and the
+# scan group boundaries, one session for each corner and mode, on the
+# sign-off run's SPEF of that corner.
+MARGINS_SPEF_DIR ?= build/signoff/$(DESIGN_NAME)/parasitics
+
+margins:
+	mkdir -p $(CHECKS)/margins
+	@status=0; \
+	$(foreach corner,SS FF,$(foreach mode,func mbist shift capture, \
+	  $(KIT_VIEWS) LIB_FILES="$(LIB_FILES_$(corner))" CORNER=$(corner) MODE=$(mode) \
+	      SDC_FILE=constraints/$(mode).sdc LAYOUT_FILE=$(CHECK_LAYOUT) \
+	      SPEF_FILE=$(MARGINS_SPEF_DIR)/$(corner).spef \
+	      $(PNR_RUN) scripts/margins.tcl > $(CHECKS)/margins/$(corner)_$(mode).log 2>&1 || status=1; \
+	  grep -q "^[0-9]* classes" $(CHECKS)/margins/$(corner)_$(mode).log || status=1;)) \
+	grep -h -E "^(func|mbist|shift|capture) " $(CHECKS)/margins/*_*.log > $(CHECKS)/margins/table.txt; \
+	cat $(CHECKS)/margins/table.txt; exit $$status
