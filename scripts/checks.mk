@@ -1,11 +1,11 @@
 # ==============================================================================
-# checks.mk    Scan, Vt, skew and shift drop checks beside sign-off
+# checks.mk    Scan, BIST, Vt, skew and shift drop checks beside sign-off
 # ==============================================================================
 
 # tools/sim.mk is included by the Makefile.
 
-.PHONY: check-scan check-scan-bad check-vt check-vt-bad check-skew check-skew-bad \
-        check-shift-ir check-shift-ir-bad
+.PHONY: check-scan check-scan-bad check-netlist-bist check-vt check-vt-bad \
+        check-skew check-skew-bad check-shift-ir check-shift-ir-bad
 
 CHECKS          := build/checks
 CHECK_LAYOUT    ?= $(RESULTS)/6_final.odb
@@ -70,6 +70,49 @@ check-scan-bad:
 	grep -q "FAIL  chain  5  group 1  length" $(CHECKS)/scan_bad/sim.log
 	grep -q "FAIL  chain 10  group 2  pattern lost" $(CHECKS)/scan_bad/sim.log
 	grep -q "^2 chains failed" $(CHECKS)/scan_bad/sim.log
+
+# ------------------------------------------------------------------------------
+# TAP and memory BIST on the final netlist
+# ------------------------------------------------------------------------------
+
+BIST_NETLIST ?= $(RESULTS)/6_final.v
+BIST_FAULTS  := u_bank_s0_p0 u_bank_s0_p1 u_bank_s1_p0 u_bank_s1_p1 u_bank_s2_p0 u_bank_s2_p1 \
+                u_bank_s3_p0 u_bank_s3_p1 u_slice0 u_slice1 u_slice2
+
+# $(call netlist_bist,NETLIST,FOLDER,RUNS)
+# A run is NAME or NAME:PLUSARG, and a run named after a memory plants a
+# stuck bit in it. Each run leaves NAME.log and NAME.status in FOLDER, and
+# passes when the simulator exits 0 and the last line is NETLIST BIST PASS.
+define netlist_bist
+	rm -rf $(2) && mkdir -p $(2)
+	@test -s $(1) || { echo "FAIL  netlist $(1) is missing"; exit 1; }
+	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(1) > $(2)/netlist_rvt.v
+	printf '%s\n' scripts/netlist_bist_tb.sv $(2)/netlist_rvt.v $(CELL_MODELS) $(MEMORY_MODELS) > $(2)/files.f
+	@for run in $(3); do \
+	  name=$${run%%:*}; extra=; case $$run in *:*) extra=$${run#*:};; esac; \
+	  fault=; case $$name in pass) ;; *) fault=+mem_fault=$$name;; esac; \
+	  begin=$$(date +%s); \
+	  $(call sim_netlist,$(2)/files.f,netlist_bist_tb,+seed=1 $$fault $$extra) > $(2)/$$name.log 2>&1; \
+	  status=$$?; seconds=$$(( $$(date +%s) - begin )); \
+	  last=$$(grep -v '^$$' $(2)/$$name.log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "NETLIST BIST PASS" ]; then echo 0 > $(2)/$$name.status; \
+	  else echo 1 > $(2)/$$name.status; fi; \
+	  if [ $$name = pass ]; then grep -E "^pass|FAIL|^FIGURE|checks," $(2)/$$name.log | cut -c1-160; \
+	  else grep -E "BIST_STATUS 0x[0-9a-f]+, |FAIL" $(2)/$$name.log | sed "s/^/$$name  /" | cut -c1-160; fi; \
+	  echo "run $$name: $$last, simulator exit $$status, $$seconds s"; \
+	done
+endef
+
+# One run without a fault, then one with a stuck bit in each memory in turn,
+# each of which must report exactly that memory.
+check-netlist-bist:
+	$(call netlist_bist,$(BIST_NETLIST),$(CHECKS)/netlist_bist,pass $(BIST_FAULTS))
+	@failed=$$(cat $(CHECKS)/netlist_bist/*.status | grep -cv '^0$$'); \
+	if [ $$failed -eq 0 ] && [ $$(ls $(CHECKS)/netlist_bist/*.status | wc -l) -eq $(words pass $(BIST_FAULTS)) ]; then \
+	  echo "pass  TAP and memory BIST on $(BIST_NETLIST): $(words $(BIST_FAULTS)) planted faults reported"; \
+	else \
+	  echo "FAIL  TAP and memory BIST on $(BIST_NETLIST): $$failed of $(words pass $(BIST_FAULTS)) runs failed"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Vt mix
