@@ -4,7 +4,7 @@
 
 # tools/sim.mk is included by the Makefile.
 
-.PHONY: check-scan check-scan-bad check-netlist-bist check-vt check-vt-bad \
+.PHONY: check-scan check-scan-bad check-netlist-bist check-netlist-bist-bad check-vt check-vt-bad \
         check-skew check-skew-bad check-shift-ir check-shift-ir-bad
 
 CHECKS          := build/checks
@@ -113,6 +113,23 @@ check-netlist-bist:
 	else \
 	  echo "FAIL  TAP and memory BIST on $(BIST_NETLIST): $$failed of $(words pass $(BIST_FAULTS)) runs failed"; exit 1; \
 	fi
+
+# The wrapper of bank (2, 1) loses its compare. The run without a fault
+# still passes, so the run with a stuck bit in that bank must be the one to
+# fail. A checker told to expect no failure must reject a planted fault.
+BIST_BAD_CELL = u_rowbuf.u_bank_s2_p1.bist_fail$$_DFFE_PP_
+
+check-netlist-bist-bad:
+	mkdir -p $(CHECKS)/netlist_bist_bad_netlist
+	awk -v 'cell=$(BIST_BAD_CELL)' -f tests/cases/bist_bad.awk $(BIST_NETLIST) \
+	    > $(CHECKS)/netlist_bist_bad_netlist/netlist.v
+	$(call netlist_bist,$(CHECKS)/netlist_bist_bad_netlist/netlist.v,$(CHECKS)/netlist_bist_bad,pass u_bank_s2_p1)
+	test "$$(cat $(CHECKS)/netlist_bist_bad/pass.status)" = 0
+	test "$$(cat $(CHECKS)/netlist_bist_bad/u_bank_s2_p1.status)" != 0
+	grep -q "FAIL  BIST_STATUS 0x0001, expected 0x0083" $(CHECKS)/netlist_bist_bad/u_bank_s2_p1.log
+	$(call netlist_bist,$(BIST_NETLIST),$(CHECKS)/netlist_bist_inverted,u_bank_s2_p1:+expect_pass)
+	test "$$(cat $(CHECKS)/netlist_bist_inverted/u_bank_s2_p1.status)" != 0
+	grep -q "FAIL  BIST_STATUS 0x0083, expected 0x0001" $(CHECKS)/netlist_bist_inverted/u_bank_s2_p1.log
 
 # ------------------------------------------------------------------------------
 # Vt mix
