@@ -218,7 +218,7 @@ clean-flow:
 # ------------------------------------------------------------------------------
 
 # The project's own checks of the targets that the sign-off command leaves out
-SIGNOFF_CHECKS ?= check-bumps check-scan check-vt check-skew check-shift-ir
+SIGNOFF_CHECKS ?= check-bumps check-scan check-netlist-bist check-vt check-skew check-shift-ir
 SIGNOFF_OUT     = $(BUILD)/signoff
 SIGNOFF_FILES   = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 # --record writes the run's figures to runs/signoff.csv
