@@ -376,7 +376,120 @@ one register read, that no stream ``tvalid``, ``tready`` or ``tlast``, no
 AXI4-Lite valid, ready or response, ``irq`` or ``jtag_tdo`` is unknown. It
 prints ``XPROP PASS`` and must run in a four-state simulator.
 
-5 Running
+5 TAP and memory BIST on the final netlist
+==========================================
+
+The make target ``check-netlist-bist`` simulates the final netlist of the
+layout (``6_final.v``) with the testbench ``netlist_bist_tb``
+(``scripts/netlist_bist_tb.sv``). The netlist runs in four states from an
+unknown start and without timing, with the kit's RVT cell models and the
+memory models of ``models/``. LVT and SLVT cells are renamed to their RVT
+twins, which have the same function. The testbench drives and reads the
+ports alone, and probes bound to the two memory models count the writes and
+reads of every word. Every input is driven from time zero, each reset is
+held for its minimum length (specification, section 6.3), the core clock
+runs at 1.0 ns and ``jtag_tck`` at 20 ns. ``make signoff`` runs the target
+among its own checks.
+
+5.1 Checks
+----------
+
+The checks of one run are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Check
+   * - Reset
+     - pixel and record ``tready`` 1 after the core and lite resets
+   * - IDCODE
+     - 0x10C1E001 read after ``jtag_trst_n`` with TCK stopped, with IR
+       0001, after five TCK cycles with TMS high and after ``jtag_trst_n``
+       in Shift-DR
+   * - Instructions
+     - IR capture 0001, and BYPASS (captures 0, 24 bits delayed by one) on
+       1111 and on the twelve other codes not listed
+   * - BIST_STATUS
+     - 0 after reset
+   * - Start
+     - no memory access before the request, BIST_CTRL reading 1 after the
+       request and 0 after ``jtag_trst_n`` in the middle of the run
+   * - Memories
+     - every word of each of the eleven memories written 5 times and read
+       5 times, with no access on an unknown enable or address, and no
+       access in the 100 core clocks after done
+   * - Streams
+     - both ``tready`` low from the first memory access to the last
+   * - Result
+     - BIST_STATUS read until done, within 20,000 core clocks of the
+       request, and equal to done alone, or with a planted fault to done,
+       fail and the bit of that memory alone
+   * - Core reset
+     - BIST_STATUS 0 after ``rst_n`` of 4 core clocks
+   * - ``jtag_tdo``
+     - known in every TCK cycle and 0 outside Shift-IR and Shift-DR
+
+5.2 Runs
+--------
+
+The target makes twelve runs. The first plants no fault. Each of the others
+names one memory in ``+mem_fault`` (``u_bank_s0_p0`` to ``u_bank_s3_p1``,
+``u_slice0`` to ``u_slice2``), whose model then holds bit 5 of every word at
+0, so that the run must report exactly that memory. A run passes when the
+simulator exits 0 and the last line of its log is ``NETLIST BIST PASS``. The
+target prints the pass and FAIL lines of the first run, the BIST_STATUS line
+of each other run and one verdict line, and fails unless all twelve runs
+pass. The logs are kept in ``build/checks/netlist_bist``.
+
+``check-netlist-bist-bad`` shows the check rejecting two bad cases. In a
+copy of the netlist the fail flip-flop of the bank (2, 1) wrapper takes a
+constant input (``tests/cases/bist_bad.awk``). The run without a fault still
+passes, and the run with a stuck bit in that bank fails with
+``FAIL  BIST_STATUS 0x0001, expected 0x0083``. A run with that fault and
+``+expect_pass``, which makes the testbench expect no failure, fails with
+``FAIL  BIST_STATUS 0x0083, expected 0x0001``.
+
+5.3 Results
+-----------
+
+The results on the final netlist of run 12 are given in this table. Both
+targets passed, and ``check-netlist-bist`` took 18 s at two simulator
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Value
+   * - Checks of each run
+     - 38, none failed
+   * - Memories tested
+     - 11, eight of 256 words with 1,280 writes and 1,280 reads each, and
+       three of 128 words with 640 writes and 640 reads each
+   * - Core clocks from the first memory access to the last
+     - 2,815
+   * - Core clocks from the request to done seen at the TAP
+     - 3,395, with 7 BIST_STATUS reads
+   * - BIST_STATUS without a fault
+     - 0x0001
+   * - BIST_STATUS with a fault in bank (2, 1), queue slice 1
+     - 0x0083, 0x0803
+   * - Planted faults reported by their own bit alone
+     - 11 of 11
+   * - TCK cycles of a run
+     - 924
+
+The netlist runs without timing, so the check shows function alone. Setup
+and hold in the mbist mode are checked by sign-off. The memory models are the
+project's own, and the planted fault is a stuck bit of every word, so the
+coupling and address faults that March C- also finds are not shown. The
+register interface's BIST bit and traffic before and after the test are
+covered on the RTL only, by the ``tap`` and ``bist`` runs.
+
+6 Running
 =========
 
 The make fragment ``tb/bench.mk`` gives the targets in this table. The
@@ -399,7 +512,7 @@ A run passes when the simulator exits 0 and the last line the bench prints is
 ``BENCH PASS``. The memory and kit cell simulation models come from
 ``models/`` and the kit's ``verilog/stdcell`` folder.
 
-6 Limits
+7 Limits
 ========
 
 The following are not checked: a lite reset while a taken commit is still
