@@ -34,6 +34,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tb/bench.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) PROJECT_DIR=$(CURDIR) \

@@ -34,7 +34,8 @@ close $file
 # Each chain is walked from scan_out back to scan_in through buffers,
 # inverters and the flip-flops' scan inputs. The kit's scan flip-flops have
 # QN alone, so the polarity at scan_out is the parity of the flip-flops and
-# inverters on the way.
+# inverters on the way. Each flip-flop also keeps the parity from its state
+# to scan_out.
 proc driver_of {net} {
   if {$net eq "NULL"} { return "" }
   foreach bterm [$net getBTerms] {
@@ -58,12 +59,13 @@ proc trace_chain {chain} {
   if {$bterm eq "NULL"} { return [list error "scan_out\[$chain\] is missing"] }
   set net [$bterm getNet]
   set flops {}
+  set unload {}
   set inversions 0
   for {set step 0} {$step < 100000} {incr step} {
     lassign [driver_of $net] kind source pin
     if {$kind eq "port"} {
       if {$source ne "scan_in\[$chain\]"} { return [list error "starts at port $source"] }
-      return [list ok $flops [expr {$inversions % 2}]]
+      return [list ok $flops [expr {$inversions % 2}] $unload]
     }
     if {$kind ne "inst"} {
       return [list error "[expr {$net eq "NULL" ? "an open pin" : "net [$net getName]"}] has no driver"]
@@ -73,6 +75,7 @@ proc trace_chain {chain} {
     if {$scan_input ne "NULL"} {
       set flops [linsert $flops 0 [$source getName]]
       if {$pin eq "QN"} { incr inversions }
+      set unload [linsert $unload 0 [expr {$inversions % 2}]]
       set net [$scan_input getNet]
     } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
@@ -88,6 +91,7 @@ proc trace_chain {chain} {
 
 set table [open $::env(TABLE_FILE) w]
 set faults 0
+set traced {}
 puts "chain group listed traced polarity order"
 for {set chain 0} {$chain < 16} {incr chain} {
   set names [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : {}}]
@@ -97,7 +101,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     incr faults
     continue
   }
-  lassign $trace -> flops polarity
+  lassign $trace -> flops polarity unload
+  dict set traced $chain [list $flops $polarity $unload]
   set order [expr {$flops eq $names ? "as listed" : "differs from the listing"}]
   puts [format "%5d %5d %6d %6d %8d %s" $chain [expr {$chain / 4}] [llength $names] [llength $flops] \
       $polarity $order]
@@ -106,9 +111,48 @@ for {set chain 0} {$chain < 16} {incr chain} {
 close $table
 
 # ------------------------------------------------------------------------------
+# Chain order for test patterns
+# ------------------------------------------------------------------------------
+
+# Position 1 is the flip-flop next to scan_in. Load is the parity from
+# scan_in to the flip-flop's state, unload the parity from its state to
+# scan_out.
+if {[info exists ::env(ORDER_FILE)] && !$faults} {
+  set rule [string repeat = 78]
+  set file [open $::env(ORDER_FILE) w]
+  puts $file "# $rule"
+  puts $file [format "# %-18s %s" [file tail $::env(ORDER_FILE)] "Scan chain order of the final layout"]
+  puts $file "# Written by scripts/scan_shift.tcl from the final layout (make views)."
+  puts $file "# $rule"
+  puts $file ""
+  puts $file [format "%-5s  %-5s  %-12s  %-12s  %6s  %9s" chain group scan_in scan_out length inversion]
+  dict for {chain entry} $traced {
+    lassign $entry flops polarity
+    puts $file [format "%5d  %5d  %-12s  %-12s  %6d  %9d" $chain [expr {$chain / 4}] \
+                    "scan_in\[$chain\]" "scan_out\[$chain\]" [llength $flops] $polarity]
+  }
+  dict for {chain entry} $traced {
+    lassign $entry flops polarity unload
+    puts $file ""
+    puts $file "chain $chain group [expr {$chain / 4}] scan_in\[$chain\] scan_out\[$chain\] length [llength $flops]"
+    puts $file [format "%8s  %4s  %6s  %s" position load unload flip-flop]
+    foreach name $flops after $unload {
+      incr position
+      puts $file [format "%8d  %4d  %6d  %s" $position [expr {($polarity - $after) % 2}] $after \
+                      [string map {\\ ""} $name]]
+    }
+    unset position
+  }
+  close $file
+  puts "wrote $::env(ORDER_FILE)"
+}
+
+# ------------------------------------------------------------------------------
 # Netlist
 # ------------------------------------------------------------------------------
 
-write_verilog $::env(NETLIST_FILE)
+if {[info exists ::env(NETLIST_FILE)]} {
+  write_verilog $::env(NETLIST_FILE)
+}
 
 exit [expr {$faults > 0}]

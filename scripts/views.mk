@@ -1,0 +1,115 @@
+# ==============================================================================
+# views.mk    Hand-off views of the final layout and their checks
+# ==============================================================================
+
+.PHONY: views
+
+VIEWS         := build/views
+VIEW          := $(VIEWS)/$(DESIGN_NAME)
+VIEW_REPORTS  := $(VIEWS)/reports
+VIEW_LOGS     := $(VIEWS)/logs
+
+# The final layout, the sign-off run and the own checks that the views and
+# reports are taken from. Each may point at another build.
+VIEWS_LAYOUT  ?= $(RESULTS)
+VIEWS_SIGNOFF ?= $(BUILD)/signoff
+VIEWS_CHECKS  ?= $(CHECKS)
+
+VIEW_MODES    := func shift
+VIEW_CORNERS  := SS FF
+SDC_MODES     := func shift capture mbist
+
+VIEW_MODELS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(mode)_$(corner).lib))
+VIEW_FILES     = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v $(VIEW_MODELS) \
+                 $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef) \
+                 $(foreach mode,$(SDC_MODES),$(VIEW)_$(mode).sdc) \
+                 $(VIEW)_scan_chains.txt $(VIEWS)/sources.txt
+
+# Parasitics of each corner: the sign-off run's own extraction once there is
+# one, else the flow's
+VIEWS_SPEF_SS  = $(firstword $(wildcard $(VIEWS_SIGNOFF)/parasitics/SS.spef) $(VIEWS_LAYOUT)/6_final.spef)
+VIEWS_SPEF_FF  = $(firstword $(wildcard $(VIEWS_SIGNOFF)/parasitics/FF.spef) $(VIEWS_LAYOUT)/6_final.spef)
+
+VIEW_SDC_INPUTS = constraints/environment.sdc constraints/ports.sdc
+VIEW_LAYOUT_DB  = $(VIEWS_LAYOUT)/6_final.odb
+
+# Mode and corner of a view named NAME_MODE_CORNER
+view_mode   = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+views: $(VIEW_FILES)
+
+# ------------------------------------------------------------------------------
+# Layout, abstract and netlists
+# ------------------------------------------------------------------------------
+
+$(VIEW).gds: $(VIEWS_LAYOUT)/6_final.gds
+	@mkdir -p $(VIEW_LOGS)
+	cp $< $@
+
+$(VIEW).lef: $(VIEW_LAYOUT_DB) flow/views_lef.tcl flow/views_header.tcl
+	@mkdir -p $(VIEW_LOGS)
+	@echo "Abstract $@"
+	@LAYOUT_FILE=$< LEF_FILE=$@ $(PNR_RUN) flow/views_lef.tcl > $(VIEW_LOGS)/lef.log 2>&1 || { tail $(VIEW_LOGS)/lef.log; exit 1; }
+	grep -E "^Obstruction" $(VIEW_LOGS)/lef.log
+
+$(VIEW).v $(VIEW)_physical.v &: $(VIEW_LAYOUT_DB) flow/views_netlist.tcl flow/views_header.tcl
+	@mkdir -p $(VIEW_LOGS)
+	@echo "Netlists $(VIEW).v $(VIEW)_physical.v"
+	@LAYOUT_FILE=$< NETLIST_FILE=$(VIEW).v PHYSICAL_NETLIST_FILE=$(VIEW)_physical.v \
+	    $(PNR_RUN) flow/views_netlist.tcl > $(VIEW_LOGS)/netlist.log 2>&1 || { tail $(VIEW_LOGS)/netlist.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Timing models and mode constraints
+# ------------------------------------------------------------------------------
+
+# Each model is written in a session of its own with one corner loaded, from
+# the mode's constraints without the port environment.
+$(VIEW)_%.lib: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) flow/views_model.tcl flow/views_header.tcl \
+               constraints/views/func.sdc constraints/views/shift.sdc constraints/func.sdc constraints/shift.sdc \
+               $(VIEW_SDC_INPUTS)
+	@mkdir -p $(VIEW_LOGS)
+	@echo "Timing model $@"
+	@LIB_FILES="$(LIB_FILES_$(call view_corner,$*))" SPEF_FILE=$(VIEWS_SPEF_$(call view_corner,$*)) \
+	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) LAYOUT_FILE=$(VIEW_LAYOUT_DB) \
+	SDC_FILE=constraints/views/$(call view_mode,$*).sdc MODEL_FILE=$@ \
+	    $(PNR_RUN) flow/views_model.tcl > $(VIEW_LOGS)/model_$*.log 2>&1 || { tail $(VIEW_LOGS)/model_$*.log; exit 1; }
+	@grep -E "setup WNS" $(VIEW_LOGS)/model_$*.log
+
+# The constraints of each mode as the timer holds them at SS, for the top
+$(VIEW)_%.sdc: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_SS) flow/views_model.tcl flow/views_header.tcl \
+               constraints/views/%.sdc constraints/%.sdc constraints/func.sdc $(VIEW_SDC_INPUTS)
+	@mkdir -p $(VIEW_LOGS)
+	@echo "Constraints $@"
+	@LIB_FILES="$(LIB_FILES_SS)" SPEF_FILE=$(VIEWS_SPEF_SS) MODE=$* CORNER=SS LAYOUT_FILE=$(VIEW_LAYOUT_DB) \
+	SDC_FILE=constraints/views/$*.sdc SDC_OUT=$@ \
+	    $(PNR_RUN) flow/views_model.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 || { tail $(VIEW_LOGS)/sdc_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Parasitics and scan chains
+# ------------------------------------------------------------------------------
+
+$(VIEW)_SS.spef: $(VIEWS_SPEF_SS)
+	@mkdir -p $(VIEW_LOGS)
+	cp $< $@
+
+$(VIEW)_FF.spef: $(VIEWS_SPEF_FF)
+	@mkdir -p $(VIEW_LOGS)
+	cp $< $@
+
+# The order is traced in the final netlist and must equal the listing that
+# the stitching left.
+$(VIEW)_scan_chains.txt: $(VIEW_LAYOUT_DB) $(VIEWS_LAYOUT)/scan_chains.txt scripts/scan_shift.tcl
+	@mkdir -p $(VIEW_LOGS)
+	@echo "Scan chain order $@"
+	@LAYOUT_FILE=$< CHAIN_FILE=$(VIEWS_LAYOUT)/scan_chains.txt TABLE_FILE=$(VIEW_LOGS)/scan_table.txt ORDER_FILE=$@ \
+	    $(PNR_RUN) scripts/scan_shift.tcl > $(VIEW_LOGS)/scan.log 2>&1 || { grep -E "traced|rror" $(VIEW_LOGS)/scan.log; exit 1; }
+	@if grep -q "differs from the listing" $(VIEW_LOGS)/scan.log; then \
+	  grep "differs" $(VIEW_LOGS)/scan.log; rm -f $@; exit 1; \
+	fi
+
+$(VIEWS)/sources.txt: $(filter-out $(VIEWS)/sources.txt,$(VIEW_FILES))
+	@{ echo "layout      $(VIEWS_LAYOUT)/6_final.odb"; \
+	  echo "parasitics  SS $(VIEWS_SPEF_SS)"; \
+	  echo "parasitics  FF $(VIEWS_SPEF_FF)"; } > $@
+	@cat $@
