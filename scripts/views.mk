@@ -2,7 +2,7 @@
 # views.mk    Hand-off views of the final layout and their checks
 # ==============================================================================
 
-.PHONY: views
+.PHONY: views views-reports
 
 VIEWS         := build/views
 VIEW          := $(VIEWS)/$(DESIGN_NAME)
@@ -37,7 +37,7 @@ VIEW_LAYOUT_DB  = $(VIEWS_LAYOUT)/6_final.odb
 view_mode   = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) views-reports
 
 # ------------------------------------------------------------------------------
 # Layout, abstract and netlists
@@ -113,3 +113,39 @@ $(VIEWS)/sources.txt: $(filter-out $(VIEWS)/sources.txt,$(VIEW_FILES))
 	  echo "parasitics  SS $(VIEWS_SPEF_SS)"; \
 	  echo "parasitics  FF $(VIEWS_SPEF_FF)"; } > $@
 	@cat $@
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+VIEW_PORT_REPORTS = $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_REPORTS)/timing/$(mode)_$(corner)_ports.txt))
+
+views-reports: $(VIEW_REPORTS)/timing/summary.txt $(VIEW_PORT_REPORTS) \
+               $(VIEW_REPORTS)/ir/summary.txt $(VIEW_REPORTS)/power/summary.txt
+
+VIEW_REPORT_RUN = SIGNOFF_DIR=$(VIEWS_SIGNOFF) CHECKS_DIR=$(VIEWS_CHECKS) LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml \
+                  CONFIG_FILE=signoff/$(DESIGN_NAME).toml LEF_FILE=$(VIEW).lef tclsh scripts/views_reports.tcl
+
+$(VIEW_REPORTS)/timing/summary.txt: $(VIEWS_SIGNOFF)/report.json scripts/views_reports.tcl
+	@REPORT_DIR=$(dir $@) $(VIEW_REPORT_RUN) timing
+
+$(VIEW_REPORTS)/ir/summary.txt: $(VIEWS_SIGNOFF)/report.json $(VIEWS_CHECKS)/shift_ir/power.log $(VIEW).lef \
+                                scripts/views_reports.tcl
+	@REPORT_DIR=$(dir $@) $(VIEW_REPORT_RUN) ir
+
+$(VIEW_REPORTS)/power/summary.txt: $(VIEWS_SIGNOFF)/report.json $(VIEWS_CHECKS)/shift_ir/power.log \
+                                   scripts/views_reports.tcl
+	@REPORT_DIR=$(dir $@) $(VIEW_REPORT_RUN) power
+
+# Interface slack and port register latency are not among sign-off's
+# reports. Each mode and corner is timed in a session of its own on the
+# sign-off run's parasitics, with the mode's constraints as sign-off reads
+# them.
+$(VIEW_REPORTS)/timing/%_ports.txt: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) flow/views_ports.tcl \
+                                    $(wildcard constraints/*.sdc)
+	@mkdir -p $(dir $@) $(VIEW_LOGS)
+	@echo "Interfaces $@"
+	@LIB_FILES="$(LIB_FILES_$(call view_corner,$*))" SPEF_FILE=$(VIEWS_SPEF_$(call view_corner,$*)) \
+	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) LAYOUT_FILE=$(VIEW_LAYOUT_DB) \
+	SDC_FILE=constraints/$(call view_mode,$*).sdc REPORT_FILE=$@ \
+	    $(PNR_RUN) flow/views_ports.tcl > $(VIEW_LOGS)/ports_$*.log 2>&1 || { tail $(VIEW_LOGS)/ports_$*.log; exit 1; }
