@@ -2,7 +2,7 @@
 # views.mk    Hand-off views of the final layout and their checks
 # ==============================================================================
 
-.PHONY: views views-reports
+.PHONY: views views-reports check-views check-views-bad
 
 VIEWS         := build/views
 VIEW          := $(VIEWS)/$(DESIGN_NAME)
@@ -149,3 +149,67 @@ $(VIEW_REPORTS)/timing/%_ports.txt: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_SS) $(VIEWS_S
 	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) LAYOUT_FILE=$(VIEW_LAYOUT_DB) \
 	SDC_FILE=constraints/$(call view_mode,$*).sdc REPORT_FILE=$@ \
 	    $(PNR_RUN) flow/views_ports.tcl > $(VIEW_LOGS)/ports_$*.log 2>&1 || { tail $(VIEW_LOGS)/ports_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Checks of the views
+# ------------------------------------------------------------------------------
+
+VIEW_CHECKS := $(VIEWS)/checks
+
+# A model's port arcs may differ from flat timing by 5 ps, half the hold
+# uncertainty of every clock, so that a model error can take at most half of
+# the margin that the top keeps for hold. The ports carry the 10 fF load of
+# the mode's environment.
+ARC_TOLERANCE ?= 5
+PROBE_LOAD    ?= 10
+
+# $(call lef_check,LEF,REPORT)
+lef_check = LEF_FILE=$(1) DEF_FILE=$(VIEWS_LAYOUT)/6_final.def REPORT_FILE=$(2) \
+            CONFIG_FILE=signoff/$(DESIGN_NAME).toml SIGNAL_LAYERS="M1 M2 M3 M4 M5 M6 M7" OBSTRUCTION_PCT=90 \
+            tclsh scripts/check_views_lef.tcl
+
+# $(call arc_check,MODEL,MODE_CORNER,REPORT)
+arc_check = MODEL_FILE=$(1) MODE=$(call view_mode,$(2)) CORNER=$(call view_corner,$(2)) \
+            TABLE_FILE=$(VIEW_CHECKS)/flat_$(2).txt WRAPPER_FILE=$(VIEW_CHECKS)/wrapper_$(2).v \
+            REPORT_FILE=$(3) ARC_TOLERANCE=$(ARC_TOLERANCE) PROBE_LOAD=$(PROBE_LOAD) \
+            $(PNR_RUN) flow/views_arcs.tcl
+
+# Flat port timing of the final layout at each corner, against the clocks
+# that each model relates its arcs to
+$(VIEW_CHECKS)/flat_%.txt: $(VIEW)_%.lib $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_SS) $(VIEWS_SPEF_FF) flow/views_flat.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	@echo "Flat port timing $@"
+	@LIB_FILES="$(LIB_FILES_$(call view_corner,$*))" SPEF_FILE=$(VIEWS_SPEF_$(call view_corner,$*)) \
+	LAYOUT_FILE=$(VIEW_LAYOUT_DB) SDC_FILE=constraints/views/$(call view_mode,$*).sdc MODEL_FILE=$< \
+	TABLE_FILE=$@ WRAPPER_FILE=$(VIEW_CHECKS)/wrapper_$*.v PROBE_LOAD=$(PROBE_LOAD) \
+	    $(PNR_RUN) flow/views_flat.tcl > $(VIEW_CHECKS)/flat_$*.log 2>&1 || { tail $(VIEW_CHECKS)/flat_$*.log; exit 1; }
+
+VIEW_ARCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+
+# Every comparison runs, and the target fails at the end if any failed.
+check-views: $(VIEW).lef $(VIEW_MODELS) $(foreach arc,$(VIEW_ARCS),$(VIEW_CHECKS)/flat_$(arc).txt)
+	@status=0; \
+	echo "Abstract against the final DEF"; \
+	$(call lef_check,$(VIEW).lef,$(VIEW_CHECKS)/lef.txt) || status=1; \
+	echo "Timing models against flat timing, within $(ARC_TOLERANCE) ps"; \
+	$(foreach arc,$(VIEW_ARCS), \
+	  $(call arc_check,$(VIEW)_$(arc).lib,$(arc),$(VIEW_CHECKS)/arcs_$(arc).txt) > $(VIEW_CHECKS)/arcs_$(arc).log 2>&1 || status=1; \
+	  grep -E "^(pass|FAIL) |rror" $(VIEW_CHECKS)/arcs_$(arc).log;) \
+	grep -h -E "FAIL|note" $(foreach arc,$(VIEW_ARCS),$(VIEW_CHECKS)/arcs_$(arc).txt) | cut -c1-140 || true; \
+	exit $$status
+
+# One pin of the abstract moved along its edge, and one setup arc of the
+# functional model at SS made 20 ps longer
+VIEW_BAD := $(VIEWS)/bad
+
+check-views-bad: $(VIEW).lef $(VIEW)_func_SS.lib $(VIEW_CHECKS)/flat_func_SS.txt
+	@mkdir -p $(VIEW_BAD)
+	@LEF_FILE=$(VIEW).lef BAD_LEF_FILE=$(VIEW_BAD)/$(DESIGN_NAME).lef \
+	MODEL_FILE=$(VIEW)_func_SS.lib BAD_MODEL_FILE=$(VIEW_BAD)/$(DESIGN_NAME)_func_SS.lib \
+	    tclsh tests/cases/views_bad.tcl
+	@$(call lef_check,$(VIEW_BAD)/$(DESIGN_NAME).lef,$(VIEW_BAD)/lef.txt) > $(VIEW_BAD)/lef.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|[0-9]+ rules)" $(VIEW_BAD)/lef.log; \
+	test $$status -eq 1 && grep -q "^FAIL  pin s_axis_pix_tdata\[0\]:" $(VIEW_BAD)/lef.log
+	@$(call arc_check,$(VIEW_BAD)/$(DESIGN_NAME)_func_SS.lib,func_SS,$(VIEW_BAD)/arcs.txt) > $(VIEW_BAD)/arcs.log 2>&1; \
+	status=$$?; grep -E "^(pass|FAIL) " $(VIEW_BAD)/arcs.log; grep "FAIL$$" $(VIEW_BAD)/arcs.txt; \
+	test $$status -eq 1 && grep -q "^s_axis_pix_tdata\[0\] .*FAIL$$" $(VIEW_BAD)/arcs.txt
