@@ -2,7 +2,7 @@
 # views.mk    Hand-off views of the final layout and their checks
 # ==============================================================================
 
-.PHONY: views views-reports check-views check-views-bad
+.PHONY: views views-reports views-update check-views check-views-bad
 
 VIEWS         := build/views
 VIEW          := $(VIEWS)/$(DESIGN_NAME)
@@ -149,6 +149,16 @@ $(VIEW_REPORTS)/timing/%_ports.txt: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_SS) $(VIEWS_S
 	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) LAYOUT_FILE=$(VIEW_LAYOUT_DB) \
 	SDC_FILE=constraints/$(call view_mode,$*).sdc REPORT_FILE=$@ \
 	    $(PNR_RUN) flow/views_ports.tcl > $(VIEW_LOGS)/ports_$*.log 2>&1 || { tail $(VIEW_LOGS)/ports_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Committed copies
+# ------------------------------------------------------------------------------
+
+# The abstract and the timing models are kept in views/, where sign-off's
+# rebuilt check compares them with those just built.
+views-update: $(VIEW).lef $(VIEW_MODELS)
+	mkdir -p views
+	cp $^ views/
 
 # ------------------------------------------------------------------------------
 # Checks of the views

@@ -38,6 +38,20 @@ name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The abstract and the timing models that the top takes are committed, and
+# must equal those that make views writes from the final layout.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+# ------------------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------------------
 
