@@ -225,8 +225,14 @@ SIGNOFF_FILES   = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-# One whole run of the command, then the checks, which all run even after a
-# failure. The verdict is the command's last line.
+# One whole run of the command, then the checks, then the hand-off views and
+# reports from the run's parasitics and reports, and their checks. All run
+# even after a failure. The verdict is the command's last line.
+VIEWS_JOBS ?= 4
+
+# The command's own rebuilt check compares the committed views with those of
+# the last make views, which precedes this layout's run. It is run again
+# alone once the views of this layout are written.
 signoff: $(SIGNOFF_FILES)
 	mkdir -p $(BUILD)
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
@@ -237,6 +243,12 @@ signoff: $(SIGNOFF_FILES)
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) THREADS=$(THREADS) \
 	      WORKLOAD_REPORT=$(SIGNOFF_OUT)/report.json SKEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	done; \
+	for target in views check-views; do \
+	  $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $$target BUILD=$(BUILD) VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	done; \
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only rebuilt --out $(BUILD)/signoff_rebuilt \
+	    > $(BUILD)/signoff_rebuilt.log 2>&1 || status=1; \
+	grep -E "rebuilt" $(BUILD)/signoff_rebuilt.log; \
 	exit $$status
 
 # The bump feed points of the sign-off configuration must be those that the
