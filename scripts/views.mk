@@ -29,6 +29,7 @@ VIEW_FILES     = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v $(VIEW_MOD
 # one, else the flow's
 VIEWS_SPEF_SS  = $(firstword $(wildcard $(VIEWS_SIGNOFF)/parasitics/SS.spef) $(VIEWS_LAYOUT)/6_final.spef)
 VIEWS_SPEF_FF  = $(firstword $(wildcard $(VIEWS_SIGNOFF)/parasitics/FF.spef) $(VIEWS_LAYOUT)/6_final.spef)
+VIEWS_SPEF_TT  = $(firstword $(wildcard $(VIEWS_SIGNOFF)/parasitics/TT.spef) $(VIEWS_LAYOUT)/6_final.spef)
 
 VIEW_SDC_INPUTS = constraints/environment.sdc constraints/ports.sdc
 VIEW_LAYOUT_DB  = $(VIEWS_LAYOUT)/6_final.odb
@@ -121,21 +122,32 @@ $(VIEWS)/sources.txt: $(filter-out $(VIEWS)/sources.txt,$(VIEW_FILES))
 VIEW_PORT_REPORTS = $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_REPORTS)/timing/$(mode)_$(corner)_ports.txt))
 
 views-reports: $(VIEW_REPORTS)/timing/summary.txt $(VIEW_PORT_REPORTS) \
-               $(VIEW_REPORTS)/ir/summary.txt $(VIEW_REPORTS)/power/summary.txt
+               $(VIEW_REPORTS)/ir/summary.txt $(VIEW_REPORTS)/power/summary.txt $(VIEW_REPORTS)/power/shift.txt
 
 VIEW_REPORT_RUN = SIGNOFF_DIR=$(VIEWS_SIGNOFF) CHECKS_DIR=$(VIEWS_CHECKS) LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml \
                   CONFIG_FILE=signoff/$(DESIGN_NAME).toml LEF_FILE=$(VIEW).lef tclsh scripts/views_reports.tcl
 
 $(VIEW_REPORTS)/timing/summary.txt: $(VIEWS_SIGNOFF)/report.json scripts/views_reports.tcl
-	@REPORT_DIR=$(dir $@) $(VIEW_REPORT_RUN) timing
+	@REPORT_DIR=$(@D) $(VIEW_REPORT_RUN) timing
 
 $(VIEW_REPORTS)/ir/summary.txt: $(VIEWS_SIGNOFF)/report.json $(VIEWS_CHECKS)/shift_ir/power.log $(VIEW).lef \
                                 scripts/views_reports.tcl
-	@REPORT_DIR=$(dir $@) $(VIEW_REPORT_RUN) ir
+	@REPORT_DIR=$(@D) $(VIEW_REPORT_RUN) ir
 
 $(VIEW_REPORTS)/power/summary.txt: $(VIEWS_SIGNOFF)/report.json $(VIEWS_CHECKS)/shift_ir/power.log \
-                                   scripts/views_reports.tcl
-	@REPORT_DIR=$(dir $@) $(VIEW_REPORT_RUN) power
+                                   $(VIEW_REPORTS)/power/shift.txt scripts/views_reports.tcl
+	@REPORT_DIR=$(@D) $(VIEW_REPORT_RUN) power
+
+# Shift power by group is not among the own check's figures. It is computed
+# from the same activity on the sign-off run's typical parasitics.
+$(VIEW_REPORTS)/power/shift.txt: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_TT) $(VIEWS_CHECKS)/shift_ir/shift.vcd \
+                                 flow/views_shift_power.tcl constraints/shift.sdc $(VIEW_SDC_INPUTS)
+	@mkdir -p $(dir $@) $(VIEW_LOGS)
+	@echo "Shift power $@"
+	@LIB_FILES="$(LIB_FILES_TT)" SPEF_FILE=$(VIEWS_SPEF_TT) LAYOUT_FILE=$(VIEW_LAYOUT_DB) SDC_FILE=constraints/shift.sdc \
+	VCD_FILE=$(VIEWS_CHECKS)/shift_ir/shift.vcd VCD_SCOPE=scan_shift_tb/dut LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml \
+	REPORT_FILE=$@ $(PNR_RUN) flow/views_shift_power.tcl > $(VIEW_LOGS)/shift_power.log 2>&1 || \
+	    { tail $(VIEW_LOGS)/shift_power.log; exit 1; }
 
 # Interface slack and port register latency are not among sign-off's
 # reports. Each mode and corner is timed in a session of its own on the

@@ -367,12 +367,16 @@ if {$part eq "power"} {
   }
 
   set shift_log [read_text $checks/shift_ir/power.log]
-  if {![regexp {Shift power [^\n]*} $shift_log shift_line] ||
-      ![regexp {pass  activity[^\n]*} $shift_log activity_line]} {
-    error "the shift drop check left no shift power or activity in $checks/shift_ir/power.log"
+  set session [read_text $output/shift.txt]
+  if {![regexp {Shift power [0-9][^\n]*} $shift_log check_line] ||
+      ![regexp {pass  activity[^\n]*} $shift_log activity_line] ||
+      ![regexp {Shift power [0-9][^\n]*} $session session_line]} {
+    error "no shift power in $checks/shift_ir/power.log or $output/shift.txt"
   }
-  append text "\nScan shift of random data (the project's own check, [file tail $checks]/shift_ir):\n"
-  append text "  $shift_line\n  [regsub {^pass\s+} $activity_line {}]\n"
+  append text "\nScan shift of random data, activity of the project's own check ([file tail $checks]/shift_ir):\n"
+  append text "  [regsub {^pass\s+} $activity_line {}]\n"
+  append text "  On the sign-off run's typical parasitics (shift.txt): [string range $session_line 12 end]\n"
+  append text "  On the check's own extraction (power.log): [string range $check_line 12 end]\n"
   append text "  Memories are taken at the specification's active estimates, as in the workload.\n"
   write_text $output/summary.txt $text
 }
