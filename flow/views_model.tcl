@@ -26,6 +26,21 @@ source [file join [file dirname [info script]] views_header.tcl]
 if {[info exists ::env(MODEL_FILE)]} {
   set name [file rootname [file tail $::env(MODEL_FILE)]]
   write_timing_model -library_name $name -cell_name [[ord::get_db_block] getName] $::env(MODEL_FILE)
+
+  # The writer gives the cells' area. The top counts the block by its outline.
+  set die  [[ord::get_db_block] getDieArea]
+  set dbu  [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set area [format %.3f [expr {[$die dx] * [$die dy] / $dbu / $dbu}]]
+  set file [open $::env(MODEL_FILE)]
+  set text [read $file]
+  close $file
+  set cell [string first "  cell (" $text]
+  if {$cell < 0 || ![regexp -start $cell -indices {\n    area : [0-9.]+;} $text where]} {
+    error "the model has no cell area"
+  }
+  set file [open $::env(MODEL_FILE) w]
+  puts -nonewline $file [string replace $text {*}$where "\n    area : $area;"]
+  close $file
   rewrite_header $::env(MODEL_FILE) "/*" " */" "Timing model, $::env(MODE) mode at $::env(CORNER)"
   puts "wrote $::env(MODEL_FILE)"
 }
