@@ -16,9 +16,9 @@ SRAM macros and full scan on four staggered shift clocks.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings and their cover in
-`doc/design_review.rst`, and the verification plan in
-`doc/verification.rst`. The tools and the steps each one runs are listed in
-`tools/README.rst`.
+`doc/design_review.rst`, the verification plan in `doc/verification.rst`,
+and the hand-off views in `doc/integration.rst`. The tools and the steps
+each one runs are listed in `tools/README.rst`.
 
 ## Status
 
@@ -55,7 +55,7 @@ testbench of `tb/` as sign-off runs it.
 | Skew, core and lite with memory pins, and each shift group | 80 ps | 34.2 ps core and lite at SS, 22.0 ps worst shift group (sign-off's SPEF) | 12 |
 | Port registers from their clock's mean | 25 ps | 10.6 ps | 12 |
 | Static drop per rail at the workload (53.6 mW) | 2.4% | VDD 1.28%, VSS 1.64% | 12 |
-| Static drop at 1.25 x the larger of workload (53.6 mW) and shift (27.9 mW) power | 3% | VDD 1.42%, VSS 2.02% | 12 |
+| Static drop at 1.25 x the larger of workload (53.6 mW) and shift (27.9 mW) power | 3% | VDD 1.60%, VSS 2.05% (workload scaled; shift scaled to the same power 1.42%, 2.02%) | 12 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench |
 | Coverage | 90% lines and branches | 98.6%, 95.5% | bench |
 
@@ -78,9 +78,18 @@ input.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make timing`,
 `make final` (through the GDS), `make signoff` (the whole sign-off command,
-then the own checks on the same layout; `SIGNOFF_FLAGS=--record` records
-its figures), `make route-pictures`, `make stage-timing`, `make picture`,
-`make equiv`, `make early`, and the own checks of `scripts/checks.mk`. Builds go to `build/`, which is never committed.
+then the own checks, the hand-off views and their checks on the same
+layout; `SIGNOFF_FLAGS=--record` records its figures), `make route-pictures`,
+`make stage-timing`, `make picture`, `make equiv`, `make early`, and the own
+checks of `scripts/checks.mk`. Builds go to `build/`, which is never committed.
+
+The hand-off views for the chip (GDS, abstract, timing models, netlists,
+parasitics, mode constraints, scan chain order) and the hand-off reports
+are written by `make views` into `build/views`, and checked against the
+final layout by `make check-views`; `doc/integration.rst` describes them.
+`VIEWS_LAYOUT`, `VIEWS_SIGNOFF` and `VIEWS_CHECKS` point them at another
+build. The abstract and the timing models are also kept in `views/`, and
+`make views-update` renews them.
 
 The project needs the installed sign-off command `signoff` (its checks are
 the project's sign-off), the four flow tools named in `tools/README.rst`,
