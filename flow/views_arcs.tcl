@@ -28,11 +28,14 @@ foreach row $rows {
 # it to a propagated clock alone.
 set_propagated_clock [all_clocks]
 
-# The top times the block with the derates of the mode's environment. They
-# act on the model's delay arcs, and not on its setup and hold checks, which
-# the model writes with the derates already counted in.
-set_timing_derate -early 0.95
-set_timing_derate -late  1.05
+# The top times the block with the mode's derates of every cell and net.
+# They act on the model's delay arcs, and not on its setup and hold checks,
+# which the model writes with the derates already counted in.
+foreach row $rows {
+  if {[lindex $row 0] eq "derate"} {
+    set_timing_derate [lindex $row 1] [lindex $row 2]
+  }
+}
 set_load $::env(PROBE_LOAD) [all_outputs]
 
 set ports {}

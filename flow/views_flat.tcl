@@ -53,11 +53,21 @@ proc create_generated_clock {args} {
   mode_create_generated_clock {*}$args
 }
 
+# The derates that apply to every cell and net, which the top also applies
+set derates {}
+rename set_timing_derate mode_set_timing_derate
+proc set_timing_derate {args} {
+  if {[string is double -strict [lindex $args end]] && [llength $args] == 2} {
+    dict set ::derates [lindex $args 0] [lindex $args end]
+  }
+  mode_set_timing_derate {*}$args
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-foreach command {set_input_delay set_output_delay set_max_delay create_generated_clock} {
+foreach command {set_input_delay set_output_delay set_max_delay create_generated_clock set_timing_derate} {
   rename $command {}
   rename mode_$command $command
 }
@@ -138,6 +148,9 @@ proc slack_text {value} {
 }
 
 set file [open $::env(TABLE_FILE) w]
+dict for {side factor} $derates {
+  puts $file [list derate $side $factor]
+}
 foreach clock [lsort -unique [dict values $probes]] {
   set clock [get_clocks $clock]
   puts $file [list clock [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]] \
