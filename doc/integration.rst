@@ -231,6 +231,13 @@ made fails the target. The reports are given in this table.
    * - ``power/summary.txt``, ``power/shift.txt``
      - power of the workload (sign-off) and of shift, by group
 
+The interface reports are timed by the layout tool, which counts a
+budget's reference register at its early arrival in setup checks, where
+sign-off counts the late one. Their port setup slack can therefore lie
+below sign-off's by that register's spread: on run 12 the output
+``s_axis_pix_tready`` had 178.9 ps in func mode at SS against sign-off's
+217.6 ps.
+
 The static drop of the run 12 layout is given in this table, in percent of
 the 0.70 V supply at the typical corner. Drop is linear in power, so each
 case is also scaled to 1.25 times the larger power, the workload's.

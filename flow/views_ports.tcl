@@ -17,7 +17,10 @@ set_propagated_clock [all_clocks]
 
 set report [open $::env(REPORT_FILE) w]
 puts $report "Interfaces of [[ord::get_db_block] getName] in $mode mode at $corner"
-puts $report "Layout timer on [file tail $::env(SPEF_FILE)] with $::env(SDC_FILE), as sign-off reads it.\n"
+puts $report "Layout timer on [file tail $::env(SPEF_FILE)] with $::env(SDC_FILE), as sign-off reads it."
+puts $report "The layout timer counts a budget's reference register at its early arrival in"
+puts $report "setup checks, where sign-off counts the late one, so port setup slack here can lie"
+puts $report "below sign-off's by that register's spread; sign-off's worst figures are in summary.txt.\n"
 puts $report [format "Setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps\n" \
                   [worst_slack -max] [total_negative_slack -max] \
                   [worst_slack -min] [total_negative_slack -min]]
