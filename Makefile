@@ -225,16 +225,20 @@ SIGNOFF_FILES   = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-# One whole run of the command, then the checks, then the hand-off views and
-# reports from the run's parasitics and reports, and their checks. All run
-# even after a failure. The verdict is the command's last line.
-VIEWS_JOBS ?= 4
+# Sign-off's extraction runs first and alone, and the hand-off views are
+# built from it, so that the whole run's rebuilt check compares the committed
+# views with those of this layout. Then come the whole run, the own checks,
+# and the views' reports and checks. All run even after a failure. The
+# verdict is the whole run's last line.
+VIEWS_JOBS       ?= 4
+SIGNOFF_EXTRACT   = $(BUILD)/signoff_parasitics
 
-# The command's own rebuilt check compares the committed views with those of
-# the last make views, which precedes this layout's run. It is run again
-# alone once the views of this layout are written.
 signoff: $(SIGNOFF_FILES)
 	mkdir -p $(BUILD)
+	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --only parasitics \
+	    --out $(SIGNOFF_EXTRACT) > $(BUILD)/signoff_parasitics.log 2>&1; \
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) view-files BUILD=$(BUILD) \
+	    VIEWS_PARASITICS=$(SIGNOFF_EXTRACT)/parasitics > $(BUILD)/view_files.log 2>&1; \
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
 	tail -1 $(BUILD)/signoff.log | tee $(BUILD)/signoff_verdict.txt
@@ -245,11 +249,11 @@ signoff: $(SIGNOFF_FILES)
 	      MARGINS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	done; \
 	for target in views check-views; do \
-	  $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $$target BUILD=$(BUILD) VIEWS_SIGNOFF=$(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $$target BUILD=$(BUILD) VIEWS_SIGNOFF=$(SIGNOFF_OUT) \
+	      VIEWS_PARASITICS=$(SIGNOFF_EXTRACT)/parasitics || status=1; \
 	done; \
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) --only rebuilt --out $(BUILD)/signoff_rebuilt \
-	    > $(BUILD)/signoff_rebuilt.log 2>&1 || status=1; \
-	grep -E "rebuilt" $(BUILD)/signoff_rebuilt.log; \
+	diff -q -I '^\*DATE' $(SIGNOFF_EXTRACT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/SS.spef > /dev/null || \
+	    { echo "FAIL  the whole run's SS extraction differs from the one the views were built from"; status=1; }; \
 	exit $$status
 
 # The bump feed points of the sign-off configuration must be those that the

@@ -2,7 +2,7 @@
 # views.mk    Hand-off views of the final layout and their checks
 # ==============================================================================
 
-.PHONY: views views-reports views-update check-views check-views-bad
+.PHONY: views view-files views-reports views-update check-views check-views-bad
 
 VIEWS         := build/views
 VIEW          := $(VIEWS)/$(DESIGN_NAME)
@@ -25,11 +25,12 @@ VIEW_FILES     = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v $(VIEW_MOD
                  $(foreach mode,$(SDC_MODES),$(VIEW)_$(mode).sdc) \
                  $(VIEW)_scan_chains.txt $(VIEWS)/sources.txt
 
-# Parasitics of each corner: the sign-off run's own extraction once there is
-# one, else the flow's
-VIEWS_SPEF_SS  = $(firstword $(wildcard $(VIEWS_SIGNOFF)/parasitics/SS.spef) $(VIEWS_LAYOUT)/6_final.spef)
-VIEWS_SPEF_FF  = $(firstword $(wildcard $(VIEWS_SIGNOFF)/parasitics/FF.spef) $(VIEWS_LAYOUT)/6_final.spef)
-VIEWS_SPEF_TT  = $(firstword $(wildcard $(VIEWS_SIGNOFF)/parasitics/TT.spef) $(VIEWS_LAYOUT)/6_final.spef)
+# Parasitics of each corner: sign-off's own extraction once there is one,
+# else the flow's. make signoff extracts first, in a run of its own.
+VIEWS_PARASITICS ?= $(VIEWS_SIGNOFF)/parasitics
+VIEWS_SPEF_SS  = $(firstword $(wildcard $(VIEWS_PARASITICS)/SS.spef) $(VIEWS_LAYOUT)/6_final.spef)
+VIEWS_SPEF_FF  = $(firstword $(wildcard $(VIEWS_PARASITICS)/FF.spef) $(VIEWS_LAYOUT)/6_final.spef)
+VIEWS_SPEF_TT  = $(firstword $(wildcard $(VIEWS_PARASITICS)/TT.spef) $(VIEWS_LAYOUT)/6_final.spef)
 
 VIEW_SDC_INPUTS = constraints/environment.sdc constraints/ports.sdc
 VIEW_LAYOUT_DB  = $(VIEWS_LAYOUT)/6_final.odb
@@ -38,7 +39,8 @@ VIEW_LAYOUT_DB  = $(VIEWS_LAYOUT)/6_final.odb
 view_mode   = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-views: $(VIEW_FILES) views-reports
+views: view-files views-reports
+view-files: $(VIEW_FILES)
 
 # ------------------------------------------------------------------------------
 # Layout, abstract and netlists
