@@ -33,6 +33,7 @@ RESULTS   := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
 include tools/flow.mk
 include tools/sim.mk
 include tb/bench.mk
+include scripts/integration.mk
 include scripts/checks.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
