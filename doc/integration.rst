@@ -1,0 +1,1063 @@
+.. =============================================================================
+.. integration.rst    Pontoon-CIE integration notes for the chip
+.. =============================================================================
+
+=============================
+Pontoon-CIE integration notes
+=============================
+
+1 Block
+=======
+
+Pontoon-CIE is one slice of the sequencer's image-analysis ASIC, delivered
+as the flat ASAP7 hard block ``pontoon_cie``. It holds eleven SRAM macros,
+runs its core at 1.0 GHz and its register interface at 500 MHz, and has full
+scan on four staggered shift clocks. Its function, ports and registers are
+given in the Pontoon-CIE block specification and the Pontoon-CIE interface.
+These notes give what the chip needs to place, power, clock, reset, time and
+test the block.
+
+Every figure names the run that gave it. Run 13 is the candidate final
+layout, from the frozen RTL with hold repaired to 15 ps. The hand-off views
+(GDS, LEF abstract, Liberty models, netlist, SPEF, SDC and the scan chain
+order file) are written by ``make views`` from the final layout. The SRAM
+macros have typical Liberty views only, so every figure that rests on them,
+or on the abstract and its timing models, is marked as an estimate.
+
+The main figures of the block are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Item
+     - Value
+     - Source
+   * - Outline
+     - 231.768 x 154.440 um, 35,794 um2
+     - specification, section 8.1
+   * - Placed cells
+     - 76,654, of which 11,899 registers
+     - run 13, sign-off
+   * - Macros
+     - 8 ``fakeram_256x64``, 3 ``fakeregfile_128x64``
+     - specification, section 5
+   * - Signal layers
+     - M1 to M7, pins on M4 and M5
+     - run 13, final DEF
+   * - Supply layers
+     - M8 and M9, one supply pair (VDD, VSS)
+     - run 13, final DEF
+   * - Supply voltage
+     - 0.70 V typical, 0.63 V at SS, 0.77 V at FF
+     - kit Liberty views
+   * - Clocks
+     - 1.0 GHz core, 500 MHz register, 800 MHz test, 50 MHz TCK
+     - constraints
+
+2 Outline and keep-out
+======================
+
+2.1 Outline
+-----------
+
+The die is the rectangle from (0, 0) to (231.768, 154.440) um. The core lies
+1.08 um inside it on every side. Signals are routed on M1 to M7 and the
+supply grid takes M8 and M9 over the whole outline, so the chip cannot
+route across the block below M9, where the block's supply straps stand
+every 6.25 um. The row buffer macros lie in the west half along the north
+and south edges and the record queue macros at the centre of the south
+edge (specification, section 8.3). The east edge has no pins.
+
+2.2 Keep-out
+------------
+
+The keep-out is reserved for the chip's process monitor and thermal diode,
+which sit at the hottest logic. It is the rectangle from (144.828, 51.300)
+to (202.824, 103.140) um, 57.996 x 51.840 um or 3,006.5 um2 (8.4% of the
+outline), as the final DEF of run 13 holds it. It is W/4 by H/3 about the
+point (0.75 W, 0.5 H), widened to whole rows and sites (specification,
+section 8.2).
+
+The use of each layer over the keep-out is given in this table, as counted
+from the cells and wires of the final DEF of run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layers
+     - Use by the block
+   * - cells
+     - none (placement blockage)
+   * - M1 to M5
+     - none, no wire, via or supply strap
+   * - M6 and M7
+     - signals of the block cross it, 403 nets with 6,610 um of wire on M6 and
+       467 nets with 12,740 um on M7
+   * - M8 and M9
+     - the supply grid, straps every 6.25 um as in the rest of the outline
+
+The monitor and diode must therefore be built on M1 to M5 inside the window.
+The block leaves them no path out of it. Every layer up to M9 around and
+over the window belongs to the block, and the abstract blocks M6 to M8 over
+the whole outline. How the monitor reaches its supply and the chip's signals
+has not been settled with the chip team. It needs either a channel that the
+block keeps free on M6 or M7, or feed-through wires of the block, and
+neither is in run 13.
+
+3 Pins
+======
+
+The block has 673 signal pins, on the north, south and west edges. Pins on
+the north and south edges are M5 shapes of 0.024 x 0.084 um, and pins on the
+west edge are M4 shapes of 0.084 x 0.024 um, each at the die edge. The pins
+of one group stand 0.096 um apart. Every bus runs in bit order, bit 0 at the
+west end of the north and south edges and at the south end of the west edge.
+The supply pins VDD and VSS are the M9 straps of the whole outline (section
+4).
+
+The pins of the final layout of run 13 are given in this table, one row for
+each bus or single pin, with its span along the edge, measured from the west
+or south corner of the die. The table is printed by
+``scripts/pin_table.tcl`` from the final DEF (``make pin-table``) and is not
+edited by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 40 10 8 12 12
+
+   * - Edge
+     - Layer
+     - Pins
+     - Direction
+     - Count
+     - From (um)
+     - To (um)
+   * - north
+     - M5
+     - ``clk``
+     - input
+     - 1
+     - 120.396
+     - 120.396
+   * - north
+     - M5
+     - ``rst_n``
+     - input
+     - 1
+     - 120.492
+     - 120.492
+   * - north
+     - M5
+     - ``lite_clk``
+     - input
+     - 1
+     - 149.964
+     - 149.964
+   * - north
+     - M5
+     - ``lite_rst_n``
+     - input
+     - 1
+     - 150.060
+     - 150.060
+   * - north
+     - M5
+     - ``s_axil_awaddr[11:0]``
+     - input
+     - 12
+     - 150.156
+     - 151.212
+   * - north
+     - M5
+     - ``s_axil_awready``
+     - output
+     - 1
+     - 151.308
+     - 151.308
+   * - north
+     - M5
+     - ``s_axil_awvalid``
+     - input
+     - 1
+     - 151.404
+     - 151.404
+   * - north
+     - M5
+     - ``s_axil_wdata[31:0]``
+     - input
+     - 32
+     - 151.500
+     - 154.476
+   * - north
+     - M5
+     - ``s_axil_wready``
+     - output
+     - 1
+     - 154.572
+     - 154.572
+   * - north
+     - M5
+     - ``s_axil_wstrb[3:0]``
+     - input
+     - 4
+     - 154.668
+     - 154.956
+   * - north
+     - M5
+     - ``s_axil_wvalid``
+     - input
+     - 1
+     - 155.052
+     - 155.052
+   * - north
+     - M5
+     - ``s_axil_bready``
+     - input
+     - 1
+     - 155.148
+     - 155.148
+   * - north
+     - M5
+     - ``s_axil_bresp[1:0]``
+     - output
+     - 2
+     - 155.244
+     - 155.340
+   * - north
+     - M5
+     - ``s_axil_bvalid``
+     - output
+     - 1
+     - 155.436
+     - 155.436
+   * - north
+     - M5
+     - ``s_axil_araddr[11:0]``
+     - input
+     - 12
+     - 155.532
+     - 156.588
+   * - north
+     - M5
+     - ``s_axil_arready``
+     - output
+     - 1
+     - 156.684
+     - 156.684
+   * - north
+     - M5
+     - ``s_axil_arvalid``
+     - input
+     - 1
+     - 156.780
+     - 156.780
+   * - north
+     - M5
+     - ``s_axil_rdata[31:0]``
+     - output
+     - 32
+     - 156.876
+     - 159.852
+   * - north
+     - M5
+     - ``s_axil_rready``
+     - input
+     - 1
+     - 159.948
+     - 159.948
+   * - north
+     - M5
+     - ``s_axil_rresp[1:0]``
+     - output
+     - 2
+     - 160.044
+     - 160.140
+   * - north
+     - M5
+     - ``s_axil_rvalid``
+     - output
+     - 1
+     - 160.236
+     - 160.236
+   * - north
+     - M5
+     - ``irq``
+     - output
+     - 1
+     - 160.332
+     - 160.332
+   * - north
+     - M5
+     - ``test_clk``
+     - input
+     - 1
+     - 185.484
+     - 185.484
+   * - north
+     - M5
+     - ``test_mode``
+     - input
+     - 1
+     - 185.580
+     - 185.580
+   * - north
+     - M5
+     - ``scan_en``
+     - input
+     - 1
+     - 185.676
+     - 185.676
+   * - north
+     - M5
+     - ``scan_in[15:0]``
+     - input
+     - 16
+     - 185.772
+     - 187.212
+   * - north
+     - M5
+     - ``scan_out[15:0]``
+     - output
+     - 16
+     - 187.308
+     - 188.748
+   * - north
+     - M5
+     - ``jtag_tck``
+     - input
+     - 1
+     - 188.844
+     - 188.844
+   * - north
+     - M5
+     - ``jtag_tdi``
+     - input
+     - 1
+     - 188.940
+     - 188.940
+   * - north
+     - M5
+     - ``jtag_tdo``
+     - output
+     - 1
+     - 189.036
+     - 189.036
+   * - north
+     - M5
+     - ``jtag_tms``
+     - input
+     - 1
+     - 189.132
+     - 189.132
+   * - north
+     - M5
+     - ``jtag_trst_n``
+     - input
+     - 1
+     - 189.228
+     - 189.228
+   * - south
+     - M5
+     - ``s_axis_rec_tdata[191:0]``
+     - input
+     - 192
+     - 108.972
+     - 127.308
+   * - south
+     - M5
+     - ``s_axis_rec_tvalid``
+     - input
+     - 1
+     - 127.404
+     - 127.404
+   * - south
+     - M5
+     - ``s_axis_rec_tready``
+     - output
+     - 1
+     - 127.500
+     - 127.500
+   * - south
+     - M5
+     - ``s_axis_rec_tlast``
+     - input
+     - 1
+     - 127.596
+     - 127.596
+   * - south
+     - M5
+     - ``m_axis_res_tdata[191:0]``
+     - output
+     - 192
+     - 180.012
+     - 198.348
+   * - south
+     - M5
+     - ``m_axis_res_tvalid``
+     - output
+     - 1
+     - 198.444
+     - 198.444
+   * - south
+     - M5
+     - ``m_axis_res_tready``
+     - input
+     - 1
+     - 198.540
+     - 198.540
+   * - south
+     - M5
+     - ``m_axis_res_tlast``
+     - output
+     - 1
+     - 198.636
+     - 198.636
+   * - west
+     - M4
+     - ``s_axis_pix_tdata[127:0]``
+     - input
+     - 128
+     - 52.524
+     - 64.716
+   * - west
+     - M4
+     - ``s_axis_pix_tvalid``
+     - input
+     - 1
+     - 64.812
+     - 64.812
+   * - west
+     - M4
+     - ``s_axis_pix_tready``
+     - output
+     - 1
+     - 64.908
+     - 64.908
+   * - west
+     - M4
+     - ``s_axis_pix_tlast``
+     - input
+     - 1
+     - 65.004
+     - 65.004
+   * - west
+     - M4
+     - ``s_axis_pix_tuser``
+     - input
+     - 1
+     - 65.100
+     - 65.100
+
+4 Power
+=======
+
+4.1 Bumps and feed points
+-------------------------
+
+The block is fed from bumps on a 50 um grid over the whole outline, 25 um in
+from the lower-left corner of the die, VDD and VSS alternating in a
+checkerboard, with VDD at (25, 25) um. The outline holds 15 bumps, eight VDD
+and seven VSS. A pair of M9 straps is centred on every bump column, so each
+bump lands on its own net's strap. The feed point of a bump is the point of
+that strap nearest the bump's centre, 0.65 um from it. The feed points are
+given in this table. They are those of the sign-off configuration, which
+``make check-bumps`` holds to the final layout (run 13: the feed points
+match, the farthest 0.65 um from its bump centre).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Row (y)
+     - VDD feed points (x, y in um)
+     - VSS feed points (x, y in um)
+   * - 25.000
+     - (24.350, 25.000), (124.350, 25.000), (224.350, 25.000)
+     - (75.650, 25.000), (175.650, 25.000)
+   * - 75.000
+     - (74.350, 75.000), (174.350, 75.000)
+     - (25.650, 75.000), (125.650, 75.000), (225.650, 75.000)
+   * - 125.000
+     - (24.350, 125.000), (124.350, 125.000), (224.350, 125.000)
+     - (75.650, 125.000), (175.650, 125.000)
+
+The chip's bumps must connect to the M9 straps at these points, or at points
+of the same straps no farther from the bump centres, because the drop
+figures below were computed with ideal supplies there.
+
+4.2 Power figures
+-----------------
+
+The power figures are given in this table. The workload is the testbench's
+sustained run at one cluster per two clocks, at the typical corner, and the
+shift figure is a random-data shift through every chain at 800 MHz. Both
+include the memories at the specification's estimates (1.5 mW for each
+256x64 and 1.2 mW for each 128x64, all active), so every figure here is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Workload, TT
+     - 52.98 mW (memories 29.47, clock 3.92, leakage 1.46)
+     - run 13, sign-off
+   * - Shift of random data, TT
+     - 27.61 mW (cells 12.01, memories 15.60)
+     - run 13, ``make check-shift-ir``
+   * - Design case, 1.25 times the larger (the workload)
+     - 66.23 mW
+     - run 13
+
+Averaged over the bumps, the design case draws 94.6 mA at 0.70 V, which is
+11.8 mA for each VDD bump and 13.5 mA for each VSS bump. The split of the
+current among the bumps was not measured.
+
+4.3 Static drop
+---------------
+
+The block's own static drop, with ideal supplies at the feed points of
+section 4.1, is given in this table. The limit of the specification is 3% of
+the supply per rail at 1.25 times the larger power. Static drop is linear in
+power, so the workload's drop map scaled by 1.25 gives the design case
+(specification, section 8.6). The project's own check scales the drop of the
+shift, which spreads differently over the outline, to the same power
+instead, and its figures are given beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Case
+     - VDD
+     - VSS
+     - Source
+   * - Workload, 52.98 mW
+     - 1.35% (9.4 mV)
+     - 1.65% (11.5 mV)
+     - run 13, sign-off
+   * - Design case, 66.23 mW, the workload's drop scaled by 1.25
+     - 1.68% (11.8 mV)
+     - 2.06% (14.4 mV)
+     - run 13, scaled here
+   * - Design case, 66.23 mW, the shift drop scaled to it
+     - 1.41%
+     - 2.02%
+     - run 13, ``make check-shift-ir``
+
+This drop is the block's share only. The drops of the chip's grid, bumps and
+package add to it, and the total must stay within the 3%, which leaves the
+chip 0.94% of the supply (6.6 mV) on the worse rail, VSS, at the design
+case. These figures rest on the memories' estimated power, so they are
+estimates.
+
+5 Clocks
+========
+
+5.1 Clocks and their relation
+-----------------------------
+
+The block has four clock ports. Their relation is given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 16 44
+
+   * - Port
+     - SDC name
+     - Frequency
+     - Modes
+     - Relation
+   * - ``clk``
+     - core_clk
+     - 1.0 GHz
+     - func, mbist
+     - reference of the block
+   * - ``lite_clk``
+     - lite_clk
+     - 500 MHz
+     - func, mbist
+     - divided from ``clk`` by the chip, rising with every other ``clk``
+       edge, synchronous with it and timed with it as one domain
+   * - ``test_clk``
+     - test_clk
+     - 800 MHz
+     - shift, capture
+     - from the chip's test controller, held low in the functional modes
+   * - ``jtag_tck``
+     - tck
+     - 50 MHz
+     - all
+     - asynchronous to every other clock
+
+``clk`` and ``lite_clk`` must reach the block's ports with their rising
+edges aligned. The block delays its lite tree to the core tree's mean at SS
+(run 13: the lite registers arrive 9.7 ps after the core registers' mean at
+SS and 2.6 ps before it at FF). Any offset between the two ports adds
+directly to the skew of the paths between the core and the register
+interface.
+
+The block makes its four shift clocks from ``test_clk``. A four-state ring
+on ``test_clk`` passes one test-clock pulse in four to each scan group, so
+group g is clocked at 200 MHz on the test-clock pulses 4n + g, a quarter
+period (1.25 ns) after group g - 1. In capture mode every group takes pulse
+4n, also at 200 MHz. The ring is held in state 0 while ``test_mode`` is 0
+and starts on the first ``test_clk`` pulse of test mode, which belongs to
+group 0.
+
+5.2 Insertion delay
+-------------------
+
+The latency of the block's registers from each clock port, which the chip's
+clock trees must balance, is given in this table. It was measured on the
+final layout of run 13 with the parasitics that the run 13 sign-off
+extracted, one session for each corner and mode (``make clock-latency``,
+``scripts/clock_latency.tcl``). The latency of a register is the arrival of
+the active edge at its clock pin, midway between the early and the late
+arrival of the 5% derates, less the edge's time at the port. The port is
+driven by a BUFx4 cell, as in every mode's constraints. For a shift group
+the latency counts from the ``test_clk`` edge that the group takes. The
+range gives the earliest and latest register, and the spread between them in
+parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 12 18 12 18
+
+   * - Port
+     - Registers
+     - Count
+     - Mean at SS (ps)
+     - Range at SS (ps)
+     - Mean at FF (ps)
+     - Range at FF (ps)
+   * - ``clk``
+     - core registers
+     - 10,810
+     - 263.3
+     - 252.6 to 281.5 (28.9)
+     - 159.1
+     - 151.5 to 171.2 (19.8)
+   * - ``lite_clk``
+     - lite registers
+     - 1,013
+     - 273.0
+     - 270.7 to 274.6 (4.0)
+     - 156.5
+     - 154.6 to 158.6 (4.0)
+   * - ``test_clk``
+     - shift group 0
+     - 2,982
+     - 281.7
+     - 274.8 to 291.5 (16.8)
+     - 166.3
+     - 159.1 to 172.1 (13.0)
+   * - ``test_clk``
+     - shift group 1
+     - 2,849
+     - 286.9
+     - 282.1 to 294.4 (12.4)
+     - 167.0
+     - 161.3 to 173.4 (12.1)
+   * - ``test_clk``
+     - shift group 2
+     - 2,815
+     - 289.4
+     - 282.8 to 303.9 (21.1)
+     - 166.8
+     - 160.0 to 178.2 (18.2)
+   * - ``test_clk``
+     - shift group 3
+     - 3,177
+     - 294.8
+     - 287.9 to 305.1 (17.1)
+     - 169.1
+     - 161.5 to 179.6 (18.1)
+   * - ``test_clk``
+     - capture, every group
+     - 11,823
+     - 288.3
+     - 274.8 to 305.1 (30.3)
+     - 167.4
+     - 159.1 to 179.6 (20.5)
+   * - ``jtag_tck``
+     - TAP
+     - 72
+     - 121.6
+     - 120.0 to 129.9 (9.9)
+     - 78.0
+     - 76.6 to 81.8 (5.3)
+
+The memory clock pins hang on the core tree behind their wrappers' clock
+gates (specification, section 9). Their latency from ``clk`` is 255.8 ps on
+average (243.3 to 267.8 ps) at SS and 157.7 ps (151.6 to 162.2 ps) at FF,
+run 13. This figure rests on the pins' capacitance in the macros' typical
+views, so it is an estimate.
+
+Sign-off's own clock report of run 13 gives the same means for the core and
+lite registers to within 0.3 ps (263.6 and 273.1 ps at SS, 159.1 and 156.6
+ps at FF). The registers on each interface's port paths lie within 10.7 ps
+of their clock's mean at SS and FF (run 13, ``make check-skew``).
+
+The port budgets of section 7 count from the mean latency of each clock's
+registers. The chip's tree must therefore reach ``clk`` and ``lite_clk``
+early by the mean latency of this table, relative to the registers of the
+chip that exchange data with the block, or the chip must time the interfaces
+with the block's Liberty models, which carry these latencies. The spread is
+the block's own and needs no balancing by the chip.
+
+6 Resets
+========
+
+The block has one reset for each clock domain. ``rst_n`` and ``lite_rst_n``
+are asynchronous at the pin, pass through two-flop synchronizers in their
+own domains and then act synchronously, so their clocks must run while they
+are low. The path from each pin to its synchronizer is bounded to 1 ns.
+``jtag_trst_n`` resets the TAP asynchronously and acts with ``jtag_tck``
+stopped. The resets are given in this table (specification, section 6.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 4 core clocks
+     - the core, its pipeline, the memory BIST and the BIST status, and a
+       pending commit. Records and results in flight are lost.
+   * - ``lite_rst_n``
+     - 4 lite clocks
+     - the register interface, the shadow coefficient set, the commit
+       request and the interrupt status and enables
+   * - ``jtag_trst_n``
+     - 1 ns, no clock needed
+     - the TAP, to Test-Logic-Reset with IDCODE selected, and the BIST
+       request
+
+A domain counts as in reset from the third rising clock edge after its pin
+falls until the third rising edge after the pin rises. The first transfer
+can happen in the fourth clock after the pin rises. No port accepts a
+transfer and no output is valid while its domain is in reset.
+
+The resets are independent, and the block defines the effect of each one
+alone, so they may be asserted and released in any order. Three rules apply
+to their order with the other controls:
+
+- ``jtag_trst_n`` must be low from power-up until the TAP is first used, so
+  that the BIST request starts at 0.
+- ``test_mode`` must be 0 while ``rst_n`` or ``lite_rst_n`` is to act,
+  because test mode holds both synchronizer outputs inactive.
+- After a memory BIST run the core must be reset with ``rst_n`` before
+  traffic resumes, because the BIST overwrites the memories.
+
+7 Interface timing
+==================
+
+7.1 Budgets
+-----------
+
+Each interface has a budget, the part of the clock period that the chip uses
+outside the block, counted from the mean clock arrival at the block's
+registers (section 5.2). It applies to inputs and outputs alike, as the
+latest input arrival and as the output's required time before the next edge.
+The earliest input arrival and the outputs' hold requirement are 0 ns after
+the same mean arrival. In the shift and capture modes every pin has a budget
+of 2 ns, against the clock of the scan group that holds its registers in
+shift and against the capture clock in capture. The
+budgets are set in the mode constraints (``constraints/``) and are given
+with the measured worst slack of run 13 in this table. Setup is read at SS
+and hold at the worse of SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 12 12 12 12
+
+   * - Interface
+     - Clock
+     - Budget
+     - Setup in (ps)
+     - Setup out (ps)
+     - Hold in (ps)
+     - Hold out (ps)
+   * - Pixels (``s_axis_pix_*``)
+     - core_clk
+     - 500 ps
+     - 59.9
+     - 137.8
+     - 17.0
+     - 86.1
+   * - Records (``s_axis_rec_*``)
+     - core_clk
+     - 450 ps
+     - 81.3
+     - 230.8
+     - 21.0
+     - 73.9
+   * - Results (``m_axis_res_*``)
+     - core_clk
+     - 400 ps
+     - 155.5
+     - 210.0
+     - 37.2
+     - 38.8
+   * - AXI4-Lite and ``irq``
+     - lite_clk
+     - 800 ps
+     - 267.4
+     - 889.8
+     - 13.8
+     - 56.5
+   * - TAP (``jtag_*``)
+     - tck
+     - 2 ns
+     - 7,567.9
+     - 7,560.0
+     - 71.3
+     - 10,123.3
+   * - Scan (``scan_in``, ``scan_out``), shift mode
+     - shift_clk0 to 3
+     - 2 ns
+     - 2,591.7
+     - 2,525.8
+     - 14.7
+     - 38.5
+   * - Resets (``rst_n``, ``lite_rst_n``)
+     - none
+     - 1 ns to the synchronizer
+     - 916.8
+     - -
+     - not timed
+     - -
+
+The slacks were read by ``make margins`` (``scripts/margins.tcl``) on the
+final layout of run 13 with its sign-off parasitics, in every mode at SS and
+FF. The functional interfaces are read in the func mode, which the mbist
+mode equals. In the shift and capture modes the functional pins keep at
+least 1,983.7 ps of setup (AXI4-Lite inputs, shift, SS) and every pin at
+least 13.3 ps of hold (scan inputs, capture, FF). None of these port paths
+passes through a memory, so none rests on the memories' typical views. The
+worst register-to-register path of the block has 38.2 ps of setup (func, SS,
+where sign-off read 38.7 ps) and 11.9 ps of hold (func, FF, as sign-off
+read).
+
+7.2 Hold margin
+---------------
+
+Every hold figure of the block includes 10 ps of clock uncertainty. The
+layout flow repairs hold 15 ps past that, and after routing the flow read
+12.0 ps at FF (run 13). Sign-off read 11.9 ps, in the func and mbist modes
+at FF (run 13).
+
+A top that times the block flat reads its hold 4 to 6 ps worse than the
+block's own sign-off. This is the allowance from which the flow's 15 ps
+margin was set, not a measurement of run 13, since the block has not been
+timed flat inside a chip here. The chip must keep the block's 10 ps hold
+uncertainty on ``clk``, ``lite_clk`` and ``test_clk``, time the block with
+it, and keep every input arriving no earlier than the block's mean clock
+arrival. On those terms the worst internal hold path keeps at least 5.9 ps
+in a flat top, and the smallest hold slack at a port, 13.8 ps at the
+AXI4-Lite inputs at FF (13.3 ps at the scan inputs in capture mode), is what
+the chip may spend on clock skew at the boundary, less the same 6 ps.
+
+8 Test access
+=============
+
+8.1 Scan
+--------
+
+Every flip-flop is scanned except the TAP, the shift ring and its gates, and
+the first stage of each synchronizer. The scan flip-flops form 16 chains in
+four groups of four. ``scan_in[4g+k]`` and ``scan_out[4g+k]`` are chain k of
+group g, and group g shifts on shift clock g (section 5.1). The chains of
+run 13 are given in this table, from the scan flush of the final layout
+(``make check-scan``). An inverting chain returns at ``scan_out`` the
+complement of what it was loaded with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 24 16 36
+
+   * - Group
+     - Chains
+     - Flip-flops per chain
+     - Inverting chains
+     - Units
+   * - 0
+     - 0 to 3
+     - 745, 746, 745, 746
+     - 0, 2
+     - pixel writer, row buffer, gather, record input
+   * - 1
+     - 4 to 7
+     - 712, 712, 712, 713
+     - 7
+     - record queue, registration, issue, core status
+   * - 2
+     - 8 to 11
+     - 702, 703, 703, 703
+     - 9, 10, 11
+     - crosstalk, phasing, result output, memory BIST
+   * - 3
+     - 12 to 15
+     - 793, 794, 794, 794
+     - 12
+     - base call, register interface, reset synchronizers
+
+The order of the flip-flops in each chain is given by the scan chain order
+file of the hand-off views (``make views``), traced from the final layout.
+The chip's test patterns must be made from that file. Each chain's
+``scan_out`` comes straight from its last flip-flop.
+
+A scan test runs as follows:
+
+1. ``test_mode`` is set to 1 with ``test_clk`` low. It stays static for the
+   whole test and selects every group's test clock.
+2. ``scan_en`` is set to 1 and ``test_clk`` runs at 800 MHz. A chain of L
+   flip-flops is loaded in 4 L test-clock pulses, since each group takes one
+   pulse in four.
+3. ``test_clk`` stops low, ``scan_en`` is set to 0, and ``test_clk`` runs
+   again. Capture takes the pulses in which the ring is in state 0, one in
+   four, and each clocks every group. The ring keeps counting across the
+   change of ``scan_en``, so the tester counts pulses from the start of
+   test mode.
+4. ``scan_en`` is set to 1 again, with ``test_clk`` stopped, to unload.
+
+The tester changes ``scan_en`` only while ``test_clk`` is stopped low.
+Sign-off holds ``scan_en`` constant in every mode, so its timing is not
+signed off. Its arrival at its 11,862 loads (the scan flip-flops and the
+clock gates' test enables), measured with the run 13 parasitics, is given in
+this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Latest load
+   * - SS
+     - 104.8
+     - 1,561.0
+     - ``u_recin.record_intensity[123]``
+   * - FF
+     - 52.2
+     - 755.1
+     - ``u_recin.record_intensity[123]``
+
+So ``scan_en`` must change no sooner than 0.2 ns, plus the flip-flops' hold
+time, after the last ``test_clk`` rising edge at the port (the latest
+test-mode register latency, 305.1 ps, less the earliest arrival, 104.8 ps,
+both at SS). The next rising edge must follow the change by at least 1.34 ns
+(the latest arrival and the latest load's setup time of 57.6 ps, less the
+earliest test-mode register latency of 274.8 ps, at SS). The long arrival
+comes from a chain of 27 buffers and inverters between the port and the
+latest load, which no timing constraint shortens.
+``test_mode`` is static and has no timing of its own.
+
+Loading the longest chain (794 flip-flops) takes 3,176 test-clock pulses,
+3.97 us at 800 MHz. Shift of random data draws 27.61 mW at the typical
+corner (run 13, section 4.2).
+
+8.2 Memory BIST
+---------------
+
+The memory BIST runs March C- on all eleven memories in parallel on the core
+clock, and is started and read through the TAP. The TAP follows IEEE 1149.1
+with a 4-bit instruction register, which captures 0001. Every code that is
+not listed selects BYPASS. The instructions are given in this table
+(interface, section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 60
+
+   * - Code
+     - Instruction
+     - Length
+     - Data register
+   * - 0001
+     - IDCODE
+     - 32
+     - 0x10C1E001
+   * - 1000
+     - BIST_CTRL
+     - 1
+     - bit 0 BIST request. A change from 0 to 1 starts one run.
+   * - 1001
+     - BIST_STATUS
+     - 13
+     - bit 0 done, bit 1 fail, bits 12:2 fail of each memory
+   * - 1111
+     - BYPASS
+     - 1
+     - captures 0
+
+A run needs ``clk`` running (the mbist mode is signed off at 1.0 GHz),
+``rst_n`` released and ``test_mode`` at 0.
+It is made as follows:
+
+1. Reset the TAP (``jtag_trst_n``, or five ``jtag_tck`` cycles with
+   ``jtag_tms`` high).
+2. Load BIST_CTRL and shift in 1. The request takes effect in Update-DR.
+   To start a second run, shift in 0 and then 1.
+3. Load BIST_STATUS and read it until bit 0 (done) is 1. The bits are
+   captured in Capture-DR and are valid while done is 1.
+4. Reset the core with ``rst_n`` before traffic resumes.
+
+While the BIST runs, both input streams' ``tready`` are low and the
+memories' contents are lost. The done and fail bits stay set until the next
+run starts or the core is reset. The results are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - BIST_STATUS
+     - Meaning
+   * - 0x0001
+     - done, every memory passed
+   * - 0x0003 with one or more bits 12:2
+     - done, the memories whose bits are set failed: bank (r, p) of the row
+       buffer at bit 2 + 2r + p, record queue slice k at bit 10 + k
+       (bank (2, 1) alone gives 0x0083, slice 1 alone 0x0803)
+   * - 0x0000
+     - not done, or no run since the last core reset
+
+The final netlist of run 13 was simulated with this sequence
+(``make check-netlist-bist``, ``scripts/netlist_bist_tb.sv``) without a
+fault and with a stuck bit planted in each memory in turn. All twelve runs
+passed (run 13). The run without a fault read 0x0001, and each planted
+fault was reported by its own memory's bit alone (0x0007 to 0x1003). The
+memories were accessed for 2,815 core clocks, and done was seen at the TAP
+3,395 core clocks after the request, with ``jtag_tck`` at 20 ns. The
+simulation has no timing, so it shows the function alone. Setup and hold in
+the mbist mode are signed off with the functional mode's constraints
+(section 7).
+
+9 Estimates and open items
+==========================
+
+The figures of these notes that rest on the memories' typical-only timing
+views or on their estimated power are estimates. They are: the slack of
+every path that touches a memory, the latency of the memory clock pins, all
+power figures and the static drop. Figures taken from the abstract or the
+Liberty models of the hand-off views, rather than from the layout, are
+estimates too. None of the figures above is taken from them.
+
+The following were not measured, or are not settled:
+
+- The timing of the block flat inside a chip, and with it the 4 to 6 ps by
+  which such a top reads the block's hold worse (section 7.2).
+- The split of the supply current among the bumps (section 4.2).
+- A path from the chip to the process monitor and thermal diode in the
+  keep-out (section 2.2).
+- The timing of ``scan_en``, which sign-off holds constant, so that only the
+  measurement of section 8.1 covers it.
