@@ -124,6 +124,24 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 62,998 / 15,825
+   * - 13
+     - global placement
+     - 2
+     - +10
+     - 0
+     - +34
+     - -
+     - -
+     - 65,543 / 16,047
+   * - 13
+     - routed, sign-off
+     - 2
+     - +39
+     - 0
+     - +12
+     - 0
+     - 0
+     - 65,543 / 16,047
 
 The records are:
 
@@ -144,6 +162,9 @@ The records are:
   every 6.25 um, and the second whole sign-off run.
 - ``run12.rst``: the clk port buffer; the whole sign-off passes, and its
   figures are recorded in ``signoff.csv``.
+- ``run13.rst``: synthesis on the functional clocks with port budgets from
+  the registers' edge, hold repaired to 15 ps, margins by path class, and
+  six further DRC draws; the whole sign-off passes.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` (run 12)
+``signoff.csv`` is written by the sign-off command's ``--record`` (run 13)
 and is not edited by hand.
