@@ -1172,9 +1172,12 @@ The top must time the models as follows.
 * ``rst_n`` and ``lite_rst_n`` have clocked arcs to their synchronizers in
   the models. The block bounds them at 1 ns without clock latency and no
   hold, as the mode constraints state, and the top applies that bound.
-* The functional model has hold checks on ``scan_out``, because the model
-  leaves out exceptions to ports. The block times ``scan_out`` in the test
-  modes alone, so these checks may be waived in func mode.
+* The functional model has clocked arcs and hold checks on ``scan_out``,
+  because the model leaves out exceptions to ports. The block bounds
+  ``scan_out`` at 1 ns in func mode and times it against the group clocks
+  in the test modes alone, so the top applies that bound and may waive
+  these checks in func mode. The last flip-flop of chain 12 is on the lite
+  clock, whose 2 ns period the model's arc on ``scan_out[12]`` uses.
 
 ``make check-views`` times each model in a top of its own and compares
 every port's setup and hold slack with flat timing of the final layout at
@@ -1182,7 +1185,9 @@ the same corner and mode, all ports timed from their clock ports with no
 uncertainty and 10 fF on each output. The models may differ by 5 ps, half
 the hold uncertainty of every clock, so that a model error can take at
 most half of the margin that the top keeps for hold. The largest
-differences of the run 12 layout are given in this table.
+differences of the run 13 layout are given in this table. The bounded
+ports (the resets, and ``scan_out`` in func mode) are listed by the check
+and not judged.
 
 .. list-table::
    :header-rows: 1
@@ -1193,16 +1198,16 @@ differences of the run 12 layout are given in this table.
      - Largest difference (ps)
    * - func, SS
      - 651
-     - -0.55 (``s_axil_araddr[3]``)
+     - -0.55 (``m_axis_res_tdata[129]``)
    * - func, FF
      - 651
-     - +0.38 (``scan_out[0]``)
+     - -0.54 (``m_axis_res_tlast``)
    * - shift, SS
      - 667
-     - -0.76 (``scan_out[6]``)
+     - -0.83 (``s_axil_rdata[11]``)
    * - shift, FF
      - 667
-     - -0.76 (``scan_out[0]``)
+     - -0.53 (``m_axis_res_tlast``)
 
 No port arc of the models passes a memory, so the memories' typical-only
 timing views do not enter them.

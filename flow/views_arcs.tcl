@@ -70,8 +70,8 @@ set report [open $::env(REPORT_FILE) w]
 puts $report "Port timing of [file tail $::env(MODEL_FILE)] against the flat layout, $label"
 puts $report "Slack in ps with zero port delays, no uncertainty and $::env(PROBE_LOAD) fF on outputs."
 puts $report "Differences are the model's slack less the layout's; the tolerance is $tolerance ps."
-puts $report "Bounded inputs have a delay bound without clock latency in the layout and a clocked"
-puts $report "arc in the model, so their figures are listed and not judged.\n"
+puts $report "Bounded ports have a delay bound in the layout in place of a clock budget, and a"
+puts $report "clocked arc in the model, so their figures are listed and not judged.\n"
 puts $report [format "%-28s %-6s %-9s %-6s %9s %9s %8s  %9s %9s %8s" \
                   port dir clock from "flat max" "model max" diff "flat min" "model min" diff]
 

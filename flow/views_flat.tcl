@@ -28,16 +28,24 @@ foreach command {set_input_delay set_output_delay} {
 }
 
 # Inputs bounded by a delay without clock latency, such as the resets, have
-# no clocked arc in the layout. They are recorded and listed apart.
+# no clocked arc in the layout, and neither have outputs bounded by a delay,
+# such as the scan outputs in the functional mode. They are recorded and
+# listed apart.
 set bounded {}
 rename set_max_delay mode_set_max_delay
 proc set_max_delay {args} {
+  set ends {}
   set from [lsearch -exact $args -from]
   if {"-ignore_clock_latency" in $args && $from >= 0} {
-    foreach object [lindex $args $from+1] {
-      if {[sta::is_object $object] && [sta::object_type $object] eq "Port"} {
-        dict set ::bounded [get_full_name $object] 1
-      }
+    lappend ends {*}[lindex $args $from+1]
+  }
+  set to [lsearch -exact $args -to]
+  if {$to >= 0} {
+    lappend ends {*}[lindex $args $to+1]
+  }
+  foreach object $ends {
+    if {[sta::is_object $object] && [sta::object_type $object] eq "Port"} {
+      dict set ::bounded [get_full_name $object] 1
     }
   }
   mode_set_max_delay {*}$args
