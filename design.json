@@ -44,7 +44,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 1.25,
       "target_ns": 1.25
     }
   ],
