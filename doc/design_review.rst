@@ -118,7 +118,7 @@ specification.
      - medium
      - The ring is reset asynchronously while ``test_mode`` is 0 and starts
        in state 0 (section 6.2).
-     - scan shift simulation
+     - scan shift simulation, run ``tap``
    * - Q4
      - In the clocks after ``rst_n`` falls a port could still accept a
        transfer.

@@ -57,8 +57,10 @@ The testbench is made of the parts given in this table.
 The core clock period is taken from ``+period_ns`` (1.0 ns by default).
 ``lite_clk`` toggles on every rising edge of ``clk``, so it runs at twice the
 period and rises with every other core edge. ``jtag_tck`` runs at 20 ns when
-the TAP is used and is otherwise stopped low. ``test_clk``, ``test_mode``,
-``scan_en`` and ``scan_in`` are held at 0 in every run.
+the TAP is used and is otherwise stopped low. ``test_clk`` runs at 1.25 ns
+only in the test-mode rounds of ``tap`` (section 1.7), which stop ``clk`` and
+``lite_clk`` low while they run. ``test_mode`` and ``scan_en`` are 0 outside
+those rounds, and ``scan_in`` is held at 0 in every run.
 
 Every input changes on the falling edge of ``clk``. One step on each falling
 edge drives all streams, the AXI4-Lite master and the reset pins, samples the
@@ -229,6 +231,28 @@ given in this table.
    * - Reset of the TAP at power-up
      - ``jtag_trst_n`` falls at time zero with ``jtag_tck`` low, because a
        simulator runs an asynchronous reset only on an edge.
+   * - Reset of the shift ring before the first test-mode round
+     - ``test_mode`` rises and falls with every clock stopped low, for the
+       same reason.
+
+1.7 Test mode
+-------------
+
+The bench cannot see the group clocks, and in the netlist with scan every
+scanned flip-flop shifts while ``scan_en`` is 1. The shift ring is therefore
+checked at the ports in capture mode, where the RTL and the netlists behave
+alike. ``tap`` ends with four rounds. Each round resets both domains in
+functional mode at their minimum lengths, stops ``clk`` and ``lite_clk`` low,
+raises ``test_mode`` with ``scan_en`` at 0, and applies 20 periods of
+``test_clk``. Every group then takes the pulse of ring state 0, on edges 1, 5,
+9, 13 and 17 and on no other. A read of ID is held valid with
+``s_axil_rready`` high, so ``s_axil_rvalid`` changes on every pulse of the
+lite group, and a record offered before edge 1 is taken on it, so
+``s_axis_rec_tready`` (core group 0) is low after pulses 1 and 2 and high
+otherwise. Both, and the read data, are checked after every edge. The round
+then shifts for 6, 3, 5 or 2 periods with ``scan_en`` at 1, and ends test
+mode in the middle of the shift, which resets the ring in a state other
+than 0. A ring that kept its state would start the next round off phase 0.
 
 2 Runs
 ======
@@ -283,8 +307,10 @@ review.
      - five tiles, commits well before, within a few clocks of and after a
        tile's first record, a locked write answered SLVERR, records on every
        last row, heavy last rows so the next tile starts with its rows
-       buffered, random sets, a last tile of records on rounding steps
-     - R3, P1, P3, P5
+       buffered, random sets, a last tile of records on rounding steps, then
+       four tiles of 4,089 rows at the full pixel rate, with records in the
+       first four rows of each and on rows 16,380 to 16,392
+     - R3, P1, P3, P5, row numbers past 16,384 (specification section 4.1)
      - ``latency_clocks``
    * - ``lag``
      - records held back for 3000 clocks, then 30 records registered between
@@ -309,8 +335,10 @@ review.
      - IDCODE after ``jtag_trst_n`` with TCK stopped, IR capture, BYPASS
        and unlisted codes, TMS reset, ``jtag_trst_n`` in Shift-DR, a memory
        test with no fault between two tiles (done 1, fail 0, every memory
-       bit 0, STATUS bit 2 cleared), core reset, BIST_STATUS 0, traffic
-     - R6, specification section 7.2
+       bit 0, STATUS bit 2 cleared), core reset, BIST_STATUS 0, traffic,
+       then four rounds in capture mode, each after a reset of the shift
+       ring (section 1.7)
+     - R6, Q3, specification sections 6.2 and 7.2
      - ``latency_clocks``
    * - ``bist``
      - memory test started during traffic with ``+mem_fault=u_bank_s2_p1``,
@@ -325,6 +353,11 @@ of every word of the named instance at 0. The ``bist`` run expects exactly
 that memory to fail and clears bit 5 of every pixel and queue word, so that
 traffic after the test is unaffected. It fails without ``+mem_fault``,
 because ``tap`` already covers the passing test.
+
+Sign-off allows twelve runs, so the row numbering and the test-mode rounds
+extend ``tiles`` and ``tap``. The long tiles take 4.2 million core clocks,
+about 20 s in Verilator and 23 s in the team's simulator, against under a
+second for every other run. A run that has failed before them ends there.
 
 3 Figures
 =========
@@ -421,7 +454,10 @@ unchanged in every commit near a tile's first record, because the model
 needs the rows of each record to be certain. A shadow write accepted on the
 edge that takes a commit is not modelled either, and no run makes one.
 
-Two mutants of the sign-off draw survive every run. Bit 14 of the pixel
-writer's front row stuck at 0 shows only after 16,384 rows, and the shift
-ring of the clock unit without its reset needs test mode, which no run
-enters.
+The row numbers pass 16,384 once, in ``tiles``, and never wrap past
+65,535. In the long tiles records read only the first rows of each tile and
+the rows around row 16,384, so the pixels of the other rows are never
+compared, and only the pixel ready rules apply to them. In test mode only
+the pulse of ring state 0 is checked, in capture mode. The shift pulses of
+groups 1 to 3 and the chains themselves are left to the scan shift
+simulation on the netlist.
