@@ -56,17 +56,16 @@ testbench of `tb/` as sign-off runs it.
 | Port registers from their clock's mean | 25 ps | 10.6 ps | 12 |
 | Static drop per rail at the workload (53.6 mW) | 2.4% | VDD 1.28%, VSS 1.64% | 12 |
 | Static drop at 1.25 x the larger of workload (53.6 mW) and shift (27.9 mW) power | 3% | VDD 1.42%, VSS 2.02% | 12 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench |
-| Coverage | 90% lines and branches | 98.6%, 95.5% | bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | bench |
+| Coverage | 90% lines and branches | 99.2%, 96.4% | bench |
 
 Known limits of this state: synthesis still relaxes the core clock when its
 own estimate misses it (runs 06 to 11), so some datapaths are built as
 ripple chains and rely on layout repair; the DRC deck runs on a sample of
 the die's windows (77 of 384 in run 12); the memories have typical timing
-views only, so paths through them are estimates; and two mutants survive
-(a stuck row-counter bit 14, which needs 16,384 rows, and the shift ring
-without reset, which the bench does not run; the scan flush covers the
-ring).
+views only, so paths through them are estimates; and two control mutants
+survive (the skid buffer's send held at 1 in its valid logic, and one read
+term of a bank enable held at 1).
 
 ## Building
 
