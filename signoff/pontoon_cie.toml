@@ -50,6 +50,22 @@ name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# Run rows of the testbench carries the row numbers past 16,384, which takes
+# 4.2 million clocks. That is about 20 s on the RTL but over 20 minutes a run
+# on the final netlist, so it stands as a second bench, which the coverage and
+# mutants checks run and the gate-level check does not.
+[[extra_bench]]
+top       = "pontoon_cie_tb"
+files     = ["models/fakeram_256x64.sv", "models/fakeregfile_128x64.sv", "tb/cie_model_pkg.sv",
+             "tb/cie_tb_pkg.sv", "tb/pontoon_cie_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=rows +seed=13"]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
