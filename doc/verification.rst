@@ -47,7 +47,7 @@ The testbench is made of the parts given in this table.
      - register access, random coefficient sets, resets, traffic, records on
        rounding steps, checkpoints, memory test
    * - ``tb/cie_tb_runs_*.svh``
-     - the twelve runs
+     - the runs
    * - ``tests/xprop/cie_xprop_tb.sv``
      - four-state check of the control outputs after reset
 
@@ -307,10 +307,8 @@ review.
      - five tiles, commits well before, within a few clocks of and after a
        tile's first record, a locked write answered SLVERR, records on every
        last row, heavy last rows so the next tile starts with its rows
-       buffered, random sets, a last tile of records on rounding steps, then
-       four tiles of 4,089 rows at the full pixel rate, with records in the
-       first four rows of each and on rows 16,380 to 16,392
-     - R3, P1, P3, P5, row numbers past 16,384 (specification section 4.1)
+       buffered, random sets, a last tile of records on rounding steps
+     - R3, P1, P3, P5
      - ``latency_clocks``
    * - ``lag``
      - records held back for 3000 clocks, then 30 records registered between
@@ -346,6 +344,11 @@ review.
        traffic
      - specification section 7.2
      - ``latency_clocks``
+   * - ``rows``
+     - five tiles of 3,279 rows at the full pixel rate, with records in the
+       first four rows of each and on rows 16,380 to 16,394
+     - row numbers past 16,384 (specification section 4.1)
+     -
 
 The sign-off runs use the seeds 1 to 12 in the order of the table, and
 ``bist`` adds ``+mem_fault=u_bank_s2_p1``. The memory models then hold bit 5
@@ -354,10 +357,12 @@ that memory to fail and clears bit 5 of every pixel and queue word, so that
 traffic after the test is unaffected. It fails without ``+mem_fault``,
 because ``tap`` already covers the passing test.
 
-Sign-off allows twelve runs, so the row numbering and the test-mode rounds
-extend ``tiles`` and ``tap``. The long tiles take 4.2 million core clocks,
-about 20 s in Verilator and 23 s in the team's simulator, against under a
-second for every other run. A run that has failed before them ends there.
+``rows`` takes 4.2 million core clocks, about 20 s in Verilator and 22 s in
+the team's simulator, against under a second for every other run, and more
+than 20 minutes on the final netlist. Sign-off therefore runs it, with seed
+13, as a second bench of its coverage and mutants checks, and not in its
+bench and gate-level checks, which take the other twelve runs. Sign-off
+allows twelve runs a bench, so the test-mode rounds extend ``tap``.
 
 3 Figures
 =========
@@ -454,10 +459,11 @@ unchanged in every commit near a tile's first record, because the model
 needs the rows of each record to be certain. A shadow write accepted on the
 edge that takes a commit is not modelled either, and no run makes one.
 
-The row numbers pass 16,384 once, in ``tiles``, and never wrap past
-65,535. In the long tiles records read only the first rows of each tile and
-the rows around row 16,384, so the pixels of the other rows are never
-compared, and only the pixel ready rules apply to them. In test mode only
-the pulse of ring state 0 is checked, in capture mode. The shift pulses of
-groups 1 to 3 and the chains themselves are left to the scan shift
-simulation on the netlist.
+The row numbers pass 16,384 only in ``rows``, and never wrap past 65,535.
+Records there read only the first rows of each tile and the rows around
+row 16,384, so the pixels of the other rows are never compared, and only the
+pixel ready rules apply to them. No netlist runs ``rows``, and a release
+counts the mutants of the twelve runs alone, where bit 14 of the pixel
+writer's front row stuck at 0 survives. In test mode only the pulse of ring
+state 0 is checked, in capture mode. The shift pulses of groups 1 to 3 and
+the chains themselves are left to the scan shift simulation on the netlist.

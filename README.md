@@ -56,7 +56,7 @@ testbench of `tb/` as sign-off runs it.
 | Port registers from their clock's mean | 25 ps | 10.6 ps | 12 |
 | Static drop per rail at the workload (53.6 mW) | 2.4% | VDD 1.28%, VSS 1.64% | 12 |
 | Static drop at 1.25 x the larger of workload (53.6 mW) and shift (27.9 mW) power | 3% | VDD 1.42%, VSS 2.02% | 12 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30 (29 without run rows), 18 of 20 | bench |
 | Coverage | 90% lines and branches | 99.2%, 96.4% | bench |
 
 Known limits of this state: synthesis still relaxes the core clock when its
