@@ -17,8 +17,9 @@ given in the Pontoon-CIE block specification and the Pontoon-CIE interface.
 These notes give what the chip needs to place, power, clock, reset, time and
 test the block.
 
-Every figure names the run that gave it. Run 13 is the candidate final
-layout, from the frozen RTL with hold repaired to 15 ps. The hand-off views
+Every figure names the run that gave it. Run 13 is the layout of release
+1.0, from the frozen RTL with hold repaired to 15 ps. The release run
+rebuilt it from a clean checkout byte for byte. The hand-off views
 (GDS, LEF abstract, Liberty models, netlist, SPEF, SDC and the scan chain
 order file) are written by ``make views`` from the final layout. The SRAM
 macros have typical Liberty views only, so every figure that rests on them,
@@ -1281,11 +1282,11 @@ made fails the target. The reports are given in this table.
 The interface reports are timed by the layout tool, which counts a
 budget's reference register at its early arrival in setup checks, where
 sign-off counts the late one. Their port setup slack can therefore lie
-below sign-off's by that register's spread: on run 12 the output
-``s_axis_pix_tready`` had 178.9 ps in func mode at SS against sign-off's
-217.6 ps.
+below sign-off's by that register's spread: on run 13 the output
+``s_axis_pix_tready`` had 137.8 ps in func mode at SS against sign-off's
+176.4 ps.
 
-The static drop of the run 12 layout is given in this table, in percent of
+The static drop of the run 13 layout is given in this table, in percent of
 the 0.70 V supply at the typical corner. Drop is linear in power, so each
 case is also scaled to 1.25 times the larger power, the workload's.
 
@@ -1299,28 +1300,28 @@ case is also scaled to 1.25 times the larger power, the workload's.
      - VSS
      - Limit
    * - Workload
-     - 53.62
-     - 1.276
-     - 1.640
+     - 52.98
+     - 1.346
+     - 1.648
      - 2.4
    * - Shift of random data
-     - 27.91
-     - 0.592
-     - 0.842
+     - 27.61
+     - 0.588
+     - 0.844
      -
    * - Workload at 1.25 times
-     - 67.02
-     - 1.595
-     - 2.050
+     - 66.23
+     - 1.682
+     - 2.061
      - 3.0
    * - Shift at the same power
-     - 67.02
-     - 1.423
-     - 2.021
+     - 66.23
+     - 1.410
+     - 2.024
      - 3.0
 
 The shift figures come from the own check's extraction. On the sign-off
-run's typical parasitics, shift draws 29.50 mW against that check's 27.91
+run's typical parasitics, shift draws 29.23 mW against that check's 27.61
 mW, the cells' switching power making the difference. Memory power in both
 cases is the specification's estimate for active memories, so every drop
 figure is an estimate.

@@ -165,6 +165,8 @@ The records are:
 - ``run13.rst``: synthesis on the functional clocks with port budgets from
   the registers' edge, hold repaired to 15 ps, margins by path class, and
   six further DRC draws; the whole sign-off passes.
+- ``release_1_0.rst``: release 1.0 from a clean checkout, ``make signoff``
+  and the release run, both passing on run 13's layout.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` (run 13)
 and is not edited by hand.

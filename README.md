@@ -9,87 +9,123 @@ buffers the slice's 512-pixel column of the flow-cell tile image, registers
 each cluster record to the current cycle, extracts the cluster's four-channel
 intensity by bilinear interpolation, corrects it for crosstalk and for
 phasing and prephasing, calls a base with a quality, and returns the updated
-record. It is one flat ASAP7 block (top `pontoon_cie`) at 1.0 GHz with eleven
-SRAM macros and full scan on four staggered shift clocks.
+record. It is one flat ASAP7 hard block (top `pontoon_cie`, 231.768 x
+154.440 um) at 1.0 GHz with eleven SRAM macros and full scan on four
+staggered shift clocks.
 
-![Routed layout without the M8 and M9 grid, run 12](runs/run12_route.png)
+<img src="runs/run13_route.png" alt="Routed layout of release 1.0 without the M8 and M9 grid" width="400">
+
+**Release 1.0** is commit `8b5e595`. From a clean checkout of that
+commit, `make signoff` and `signoff run signoff/pontoon_cie.toml --release`
+both gave **SIGNOFF PASS** (the release run, `runs/release_1_0.rst`). Its
+layout is that of run 13 (`runs/run13.rst`), bit for bit, and its figures
+are recorded in `runs/signoff.csv`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings and their cover in
 `doc/design_review.rst`, the verification plan in `doc/verification.rst`,
-and the hand-off views in `doc/integration.rst`. The tools and the steps
-each one runs are listed in `tools/README.rst`.
+and the integration notes and hand-off views in `doc/integration.rst`. The
+tools and the steps each one runs are listed in `tools/README.rst`.
 
-## Status
+## Targets
 
-The full-size design passes the whole sign-off command in every mode
-(func, shift, capture, mbist) at SS and FF with extracted parasitics:
-**SIGNOFF PASS** in run 12, whose figures are recorded in
-`runs/signoff.csv`. The project's own checks pass on the same layout. The
-pending list `signoff/pending` is empty.
+The targets against the measured results of the release run are given in
+this table. "bench" is the testbench of `tb/` as sign-off runs it, and a
+figure of run 13 holds for the release, whose layout is the same.
 
-**RTL freeze.** The RTL is frozen as of commit `13245e5` ("Form the record
-row as one sum of products and compare registered rows"), the last RTL
-change, made for the run 10 setup miss. From then on an RTL change needs a
-reason from a report, a review finding or a failing test. The outline is
-fixed at 231.768 x 154.440 um (3:2, 52.6% starting utilization), derived
-in section 8.1 of the specification and held by `OUTLINE_UM` in
-`flow/config.mk`.
+| Target | Limit | Measured |
+|---|---|---|
+| Setup, func and mbist, SS 0.63 V 100 C | 0 ps | +38.7 ps |
+| Setup, shift and capture, SS | 0 ps | +264.9 ps, +606.3 ps |
+| Hold, every mode, SS and FF | 0 ps | +11.9 ps worst (FF, a scan input of `u_gather`); no path class under 11.9 ps (`make margins`, run 13) |
+| Placed timing, func at SS, before repair | within 50 ps | +9.8 ps at global placement (run 13) |
+| Throughput | at most 2.0 clocks per cluster | 2.000 (bench) |
+| Latency, record to result | at most 26 clocks | 23, 25 at most over the bench's runs (bench) |
+| Synthesized cells | planned 50,000, ceiling 100,000 | 65,532 |
+| Die area | 35,790 to 35,800 um2 | 35,794 um2 (231.768 x 154.440 um) |
+| SLVT share | at most 28% | 3.7% |
+| Scan groups | 25% each within 2 points | 25.2, 24.1, 23.8, 26.9% of the chained flip-flops |
+| Scan chains | 16, balanced within one flip-flop | 16, within one; all flushed on the final netlist |
+| Skew, core and lite with memory pins, and each shift group | 80 ps | 38.2 ps core and lite at SS, 21.1 ps worst shift group |
+| Port registers from their clock's mean | 25 ps | 10.7 ps |
+| Static drop per rail at the workload (52.98 mW) | 2.4% | VDD 1.35%, VSS 1.65% |
+| Static drop at 1.25 x the larger of workload (52.98 mW) and shift (27.61 mW) power | 3% | VDD 1.68%, VSS 2.06% (workload scaled); shift scaled to the same power 1.41%, 2.02% |
+| Views against the layout | abstract equal, model arcs within 5 ps | equal; 0.83 ps worst |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30 (29 of 30 by the 12 runs alone), 18 of 20 |
+| Coverage | 90% lines and branches | 99.2%, 96.4% |
 
-The targets against the measured results are given in this table. A figure
-names the run that gave it (see `runs/README.rst`); "bench" is the
-testbench of `tb/` as sign-off runs it.
+The RTL is frozen as of commit `13245e5`, and the outline is fixed by
+`OUTLINE_UM` in `flow/config.mk` (specification, section 8.1).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, func and mbist, SS 0.63 V 100 C | 0 ps | +23.9 ps (sign-off) | 12 |
-| Setup, shift and capture, SS | 0 ps | +252.6 ps, +649.0 ps | 12 |
-| Hold, every mode, SS and FF | 0 ps | +6.3 ps worst (capture, FF) | 12 |
-| Placed timing, func at SS | within 50 ps | missed: -111 ps at global placement, on the issue stage's partial sums, which synthesis built as a ripple chain; repair after the tree closes it | 12 |
-| Throughput | at most 2.0 clocks per cluster | 2.000 | bench |
-| Latency, record to result | at most 26 clocks | 23, 25 in the held burst, 26 at worst over 180 further BIST-run seeds | bench |
-| Synthesized cells | planned 50,000, ceiling 100,000 | 62,998 | 11 |
-| SLVT share | at most 28% | 8.8% | 12 |
-| Scan groups | 25% each within 2 points | 25.8, 23.9, 23.6, 26.7% | 09 |
-| Scan chains | 16, balanced within one flip-flop | 16, within one; all flushed on the final netlist | 12 |
-| Skew, core and lite with memory pins, and each shift group | 80 ps | 34.2 ps core and lite at SS, 22.0 ps worst shift group (sign-off's SPEF) | 12 |
-| Port registers from their clock's mean | 25 ps | 10.6 ps | 12 |
-| Static drop per rail at the workload (53.6 mW) | 2.4% | VDD 1.28%, VSS 1.64% | 12 |
-| Static drop at 1.25 x the larger of workload (53.6 mW) and shift (27.9 mW) power | 3% | VDD 1.60%, VSS 2.05% (workload scaled; shift scaled to the same power 1.42%, 2.02%) | 12 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench |
-| Coverage | 90% lines and branches | 98.6%, 95.5% | bench |
+## Hand-off views
 
-Known limits of this state: synthesis still relaxes the core clock when its
-own estimate misses it (runs 06 to 11), so some datapaths are built as
-ripple chains and rely on layout repair; the DRC deck runs on a sample of
-the die's windows (77 of 384 in run 12); the memories have typical timing
-views only, so paths through them are estimates; and two mutants survive
-(a stuck row-counter bit 14, which needs 16,384 rows, and the shift ring
-without reset, which the bench does not run; the scan flush covers the
-ring).
+`make views` writes the views of the final layout into `build/views`, and
+`make signoff` builds them from sign-off's own extraction. They are listed
+in this table (NAME is `pontoon_cie`), and `doc/integration.rst` section 9
+describes them.
+
+| File in `build/views` | Content |
+|---|---|
+| `NAME.gds` | final layout |
+| `NAME.lef` | abstract: outline, pins by edge and layer, obstructions on M1 to M8, VDD and VSS on M9 |
+| `NAME_func_SS.lib`, `NAME_func_FF.lib`, `NAME_shift_SS.lib`, `NAME_shift_FF.lib` | timing models, each written with one corner loaded and without a port driver |
+| `NAME.v`, `NAME_physical.v` | final netlist without and with fill, tap and decap cells |
+| `NAME_SS.spef`, `NAME_FF.spef` | sign-off's extraction at each corner |
+| `NAME_func.sdc`, `NAME_shift.sdc`, `NAME_capture.sdc`, `NAME_mbist.sdc` | constraints of each mode for the top |
+| `NAME_scan_chains.txt` | the 16 chains with group, pins, length and flip-flops in shift order |
+| `reports/` | timing of every mode at SS and FF with port slack and port-register latency, static drop with maps and worst instances, power in func and shift |
+
+The abstract and the four timing models are also kept in `views/`, where
+sign-off's rebuilt check holds them to the built ones. `make check-views`
+holds the abstract to the final DEF and the models' port arcs to flat timing
+of the final layout within 5 ps, and `make views-update` renews the copies.
+
+## Closed and open
+
+Closed in this release: synthesis meets the 1.0 ns clock by its own
+estimate under the flow's real constraints, and placed func timing before
+repair is +9.8 ps; hold is repaired to 15 ps, and no path class keeps less
+than 11.9 ps; the two mutants that survived (the row counter's bit 14 and
+the unreset shift ring) are caught; the hand-off views, their checks, the
+integration notes, and the TAP and memory BIST on the final netlist.
+
+Open, and stated where they arise:
+
+- The DRC deck runs on a sample of the die's windows. Seven draws on this
+  layout covered 220 of the 384 windows with no judged rule broken,
+  and the markers in the 15 rules that stock blocks also break are not judged.
+- The memories have typical timing views only, and their power is the
+  specification's estimate, so paths through them, the power and the static
+  drop are estimates.
+- The rtl check leaves 521 of 37,774 compare points to random cycles.
+- Two control mutants survive (a result-skid send term and a bank select
+  term), above the 70% bar. In a release run, which takes the bench's 12
+  runs alone, the row counter mutant survives too.
+- Run rows, which carries the row numbering past 16,384, runs on the RTL
+  only.
+- The keep-out is open on M1 to M5 as the specification asks, but the
+  block's M6 to M8 cross it, so the chip must reach the process monitor
+  and thermal diode from M1 to M5 (integration notes, section 2.2).
+- `scan_en` is held constant by every mode's constraints and is not timed
+  by sign-off. Its arrival is measured and given as rules for the tester
+  in the integration notes, section 8.1.
 
 ## Building
 
 The test command of the project is `make ci`, which `.ci/run` calls. It
-runs the sign-off checks that need only the sources (lock, design, bench),
-the flow through global placement with its floorplan, flow and equivalence
-checks and the early sign-off, and shows each own check rejecting its bad
-input.
+runs the sign-off checks that need only the sources (lock, design, bench,
+coverage, mutants), the flow through global placement with its floorplan,
+flow and equivalence checks and the early sign-off, and shows each own
+check rejecting its bad input.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make timing`,
-`make final` (through the GDS), `make signoff` (the whole sign-off command,
-then the own checks, the hand-off views and their checks on the same
-layout; `SIGNOFF_FLAGS=--record` records its figures), `make route-pictures`,
-`make stage-timing`, `make picture`, `make equiv`, `make early`, and the own
-checks of `scripts/checks.mk`. Builds go to `build/`, which is never committed.
-
-The hand-off views for the chip (GDS, abstract, timing models, netlists,
-parasitics, mode constraints, scan chain order) and the hand-off reports
-are written by `make views` into `build/views`, and checked against the
-final layout by `make check-views`; `doc/integration.rst` describes them.
-`VIEWS_LAYOUT`, `VIEWS_SIGNOFF` and `VIEWS_CHECKS` point them at another
-build. The abstract and the timing models are also kept in `views/`, and
-`make views-update` renews them.
+`make final` (through the GDS), `make signoff` (sign-off's extraction, the
+hand-off views, the whole sign-off command, then the own checks and the
+views' reports and checks on the same layout; `SIGNOFF_FLAGS=--record`
+records its figures), `make views`, `make check-views`, `make margins`,
+`make route-pictures`, `make stage-timing`, `make picture`, `make equiv`,
+`make early`, and the own checks of `scripts/checks.mk`. Builds go to
+`build/`, which is never committed.
 
 The project needs the installed sign-off command `signoff` (its checks are
 the project's sign-off), the four flow tools named in `tools/README.rst`,
