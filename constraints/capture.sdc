@@ -29,9 +29,6 @@ set_clock_uncertainty -hold  10  $test_clocks
 # Test mode selects each group's test clock at the group clock multiplexers.
 set_case_analysis 1 [get_ports test_mode]
 
-# Capture mode: every scan flip-flop takes its functional input.
-set_case_analysis 0 [get_ports scan_en]
-
 # ------------------------------------------------------------------------------
 # Environment
 # ------------------------------------------------------------------------------
@@ -53,6 +50,30 @@ set_port_budget $capture_reference 2000 $record_inputs $record_outputs
 set_port_budget $capture_reference 2000 $result_inputs $result_outputs
 set_port_budget $capture_reference 2000 $lite_inputs   $lite_outputs
 set_port_budget $capture_reference 2000 [get_ports {scan_in[*]}] [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en is left free and timed at its scan-pin budget, where the other
+# modes hold it by case analysis. That adds setup and hold checks at the scan
+# enable of every scan flip-flop and at the test enable of every lane and
+# row-buffer clock gate. With scan_en free the scan inputs are timed here as
+# well, from each flip-flop to the next in its chain and from scan_in, against
+# the one capture pulse.
+set_port_budget $capture_reference 2000 [get_ports scan_en] {}
+
+# Four gates of the clock unit form the enables of the test clock gates of
+# groups 1 to 3 from scan_en, and test_clk clocks those gates directly. The
+# tester changes scan_en only while test_clk is stopped, and restarts it no
+# sooner than four test-clock periods after the last pulse, which is the next
+# capture pulse. Setup is taken there and hold at the last pulse. The
+# testbench asserts the rule in its test-mode runs.
+set test_gate_enables [get_pins {u_clocks.u_test_gate1.u_icg/ENA
+                                 u_clocks.u_test_gate2.u_icg/ENA
+                                 u_clocks.u_test_gate3.u_icg/ENA}]
+set_multicycle_path -setup 4 -end -from [get_ports scan_en] -to $test_gate_enables
+set_multicycle_path -hold  3 -end -from [get_ports scan_en] -to $test_gate_enables
 
 # ------------------------------------------------------------------------------
 # Test access port
