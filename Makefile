@@ -301,7 +301,7 @@ FORCE:
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff-ci ci-checks
-ci: signoff-ci ci-flow check-floorplan-bad check-flow-bad ci-checks
+ci: signoff-ci ci-flow check-floorplan-bad check-flow-bad ci-checks bench-scan-en-bad
 
 # The scan flush and the Vt count run on the placed layout in CI.
 ci-checks: $(RESULTS)/3_place.odb

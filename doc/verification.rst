@@ -254,6 +254,17 @@ then shifts for 6, 3, 5 or 2 periods with ``scan_en`` at 1, and ends test
 mode in the middle of the shift, which resets the ring in a state other
 than 0. A ring that kept its state would start the next round off phase 0.
 
+Capture mode times ``scan_en`` into the enables of the clock unit's test
+clock gates to the next capture pulse, which holds only if ``scan_en``
+changes with ``test_clk`` stopped. The assertions ``scan_en_with_clock_low``
+and ``scan_en_clock_stopped`` check that rule in test mode: at a change
+``test_clk`` is low, and the next rising edge comes at least four test-clock
+periods (5 ns) after the last one and at least 3 ns after the change. The
+rounds change ``scan_en`` 1.25 ns after the last pulse and restart
+``test_clk`` 5 ns later. ``make bench-scan-en-bad`` runs ``tap`` with the
+restart 0.625 ns after the change (``+scan_en_stop_ns=0.625``), and must
+fail on the assertion.
+
 2 Runs
 ======
 

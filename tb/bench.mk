@@ -84,3 +84,18 @@ xprop: $(XPROP_LIST)
 	@$(call sim_bench,$(XPROP_LIST),cie_xprop_tb,1) > $(BENCH_BUILD)/xprop.log 2>&1; status=$$?; \
 	grep -E 'ERROR|XPROP' $(BENCH_BUILD)/xprop.log; \
 	[ $$status -eq 0 ] && grep -qx 'XPROP PASS' $(BENCH_BUILD)/xprop.log
+
+# ------------------------------------------------------------------------------
+# Scan enable rule, bad case
+# ------------------------------------------------------------------------------
+
+# The rule must reject a bench that restarts test_clk 0.625 ns after
+# scan_en changes.
+.PHONY: bench-scan-en-bad
+bench-scan-en-bad: $(BENCH_LIST)
+	$(if $(sim_bench),,$(error sim_bench is not set; tools/ defines it))
+	@$(call sim_bench,$(BENCH_LIST),$(BENCH_TOP),11) +test=tap +seed=11 +scan_en_stop_ns=0.625 \
+	    +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/scan_en_bad.log 2>&1; status=$$?; \
+	grep -m 1 "after scan_en changed" $(BENCH_BUILD)/scan_en_bad.log; \
+	test $$status -ne 0 && grep -q "after scan_en changed" $(BENCH_BUILD)/scan_en_bad.log \
+	    && grep -qx "BENCH FAIL" $(BENCH_BUILD)/scan_en_bad.log
