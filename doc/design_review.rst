@@ -188,3 +188,47 @@ specification.
      - ``s_axis_rec_tready`` is low while a record may wait for row L+1
        and rows up to L are complete (section 4.2).
      - run ``burst``
+
+Releases after 1.0
+==================
+
+The plan for the releases after 1.0 was read against the requirements and
+the released design by a reader with no part in it. The findings that held
+are listed in this table. Section numbers refer to the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R10
+     - With ``scan_en`` free in capture mode, four of its loads form the
+       enables of the test clock gates of groups 1 to 3, which ``test_clk``
+       clocks directly. From a 2 ns input delay they miss the 1.25 ns
+       test-clock edge by more than 1.19 ns at SS and FF, and a change of
+       ``scan_en`` while ``test_clk`` runs can add or drop a group's shift
+       pulse.
+     - high
+     - Those four paths get a multicycle to the next capture pulse (setup
+       4, hold 3 test-clock periods), with the rule that ``scan_en``
+       changes only while ``test_clk`` is stopped as its reason. Every
+       other load is timed at the 2 ns budget against ``capture_clk``
+       (section 8.1).
+     - capture-mode sign-off at SS and FF; assertion
+       ``scan_en_clock_stopped`` in run ``tap`` (``make
+       bench-scan-en-bad`` shows it failing); margins classes
+       ``scan_enable`` and ``scan_enable_clock_unit``
+   * - R11
+     - A new scan-enable tree changes cells in every region, so the
+       committed abstract and timing models, the recorded figures, the
+       margins table and the DRC draws would no longer describe the
+       layout.
+     - medium
+     - The present net of 804 buffers and inverters stays, since it meets
+       the budget at SS and FF. The flow's capture-mode hold repair keeps
+       ``scan_en`` at 0, so the layout is the released one (section 8.1).
+     - release 1.0.1 run, with the rebuilt and record checks

@@ -930,37 +930,53 @@ A scan test runs as follows:
    test mode.
 4. ``scan_en`` is set to 1 again, with ``test_clk`` stopped, to unload.
 
-The tester changes ``scan_en`` only while ``test_clk`` is stopped low.
-Sign-off holds ``scan_en`` constant in every mode, so its timing is not
-signed off. Its arrival at its 11,862 loads (the scan flip-flops and the
-clock gates' test enables), measured with the run 13 parasitics, is given in
-this table.
+The tester changes ``scan_en`` only while ``test_clk`` is stopped low, and
+restarts ``test_clk`` no sooner than four test-clock periods (5 ns) after
+the last pulse and 3 ns after the change. Shift mode holds ``scan_en`` at 1.
+Capture mode times it against a budget of 2 ns from the capture pulse, like
+the mode's other pins, at the scan enable of every scan flip-flop and at the
+test enable of every lane and row-buffer clock gate, at SS and FF.
+
+Four gates of the clock unit form the enables of the test clock gates of
+groups 1 to 3 from ``scan_en``, and ``test_clk`` clocks those gates directly.
+A change of ``scan_en`` while ``test_clk`` runs can add or drop a group's
+shift pulse, so these four paths hold only under the rule above. Capture
+mode gives exactly those paths a multicycle to the next capture pulse (four
+test-clock periods for setup, three for hold), and the testbench asserts the
+rule in its test-mode runs.
+
+``scan_en`` reaches its 11,863 loads through a tree of 804 buffers and
+inverters, up to 25 deep, built by the flow's repair. Its arrival from the
+port and its slack in capture mode, with the run 13 parasitics, are given in
+this table (``make clock-latency``, release 1.0.1 run).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 10 14 14 16 46
 
    * - Corner
      - Earliest (ps)
      - Latest (ps)
-     - Latest load
+     - Slack (ps)
+     - Worst endpoint
    * - SS
      - 104.8
      - 1,561.0
-     - ``u_recin.record_intensity[123]``
+     - setup 1,198.7, hold 25.9
+     - setup ``u_recq.u_slice2.u_rgate.u_icg/SE``, hold
+       ``u_call.scaled_quality_entry[8][4]/SE``
    * - FF
      - 52.2
      - 755.1
-     - ``u_recin.record_intensity[123]``
+     - setup 2,071.2, hold 5.2
+     - as at SS
 
-So ``scan_en`` must change no sooner than 0.2 ns, plus the flip-flops' hold
-time, after the last ``test_clk`` rising edge at the port (the latest
-test-mode register latency, 305.1 ps, less the earliest arrival, 104.8 ps,
-both at SS). The next rising edge must follow the change by at least 1.34 ns
-(the latest arrival and the latest load's setup time of 57.6 ps, less the
-earliest test-mode register latency of 274.8 ps, at SS). The long arrival
-comes from a chain of 27 buffers and inverters between the port and the
-latest load, which no timing constraint shortens.
+The four paths into the test clock gates have 1,474.4 ps of setup and
+991.3 ps of hold slack at SS, and 2,188.3 and 509.6 ps at FF. The hold slack
+of 5.2 ps at FF is the least of any path class in the block (``make
+margins``). It holds for a top that meets the budget's 0 ns minimum input
+delay at the mean arrival of the capture clock, and leaves no allowance for
+a top that drives ``scan_en`` earlier.
 ``test_mode`` is static and has no timing of its own.
 
 Loading the longest chain (794 flip-flops) takes 3,176 test-clock pulses,
@@ -1343,5 +1359,6 @@ The following were not measured, or are not settled:
 - The split of the supply current among the bumps (section 4.2).
 - A path from the chip to the process monitor and thermal diode in the
   keep-out (section 2.2).
-- The timing of ``scan_en``, which sign-off holds constant, so that only the
-  measurement of section 8.1 covers it.
+- How early a top drives ``scan_en`` against the capture clock. Its hold
+  slack of 5.2 ps at FF (section 8.1) holds only for the budget's minimum
+  input delay of 0 ns at the clock's mean arrival.

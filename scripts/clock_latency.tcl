@@ -178,35 +178,75 @@ foreach clock [lsort -command by_kind [all_clocks]] {
 # Scan enable
 # ------------------------------------------------------------------------------
 
-# scan_en is static in each test mode and changes only while test_clk is
-# stopped low. Its earliest and latest arrival at the scan flip-flops and
-# clock gates bound the time from the last pulse to the change and from the
-# change to the next pulse.
-if {$mode eq "shift"} {
-  set_input_delay 0 -clock test_clk [get_ports scan_en]
+# Capture mode times scan_en at its port budget. Its arrival at each load is
+# taken from the port, and its buffer tree is walked from the port to the
+# first cell that is no buffer or inverter.
+proc scan_enable_tree {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      incr ::scan_enable_buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          scan_enable_tree [$output getNet] [expr {$depth + 1}]
+        }
+      }
+    } else {
+      incr ::scan_enable_loads
+      set ::scan_enable_depth [expr {max($::scan_enable_depth, $depth)}]
+    }
+  }
+}
+
+proc worst_path {kind args} {
+  set path [lindex [find_timing_paths -path_delay $kind -sort_by_slack {*}$args] 0]
+  if {$path eq ""} {
+    puts "FAIL  no $kind path $args"
+    exit 1
+  }
+  list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
+if {$mode eq "capture"} {
+  set scan_enable_buffers 0
+  set scan_enable_loads   0
+  set scan_enable_depth   0
+  scan_enable_tree [$block findNet scan_en] 0
+
+  set port [get_ports scan_en]
+  set start_early [tcl::mathfunc::min {*}[lmap edge {rise fall} { get_property $port arrival_min_$edge }]]
+  set start_late  [tcl::mathfunc::max {*}[lmap edge {rise fall} { get_property $port arrival_max_$edge }]]
   set earliest ""
   set latest   ""
   set loads 0
-  foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only] {
+  foreach pin [get_fanout -from $port -endpoints_only] {
     set early [lmap edge {rise fall} { get_property $pin arrival_min_$edge }]
     set late  [lmap edge {rise fall} { get_property $pin arrival_max_$edge }]
     set early [lmap value $early { expr {abs($value) > 1e20 ? [continue] : $value} }]
     set late  [lmap value $late { expr {abs($value) > 1e20 ? [continue] : $value} }]
     if {![llength $early] || ![llength $late]} continue
     incr loads
-    set low  [tcl::mathfunc::min {*}$early]
-    set high [tcl::mathfunc::max {*}$late]
+    set low  [expr {[tcl::mathfunc::min {*}$early] - $start_early}]
+    set high [expr {[tcl::mathfunc::max {*}$late] - $start_late}]
     if {$earliest eq "" || $low < [lindex $earliest 0]} { set earliest [list $low [get_full_name $pin]] }
     if {$latest eq "" || $high > [lindex $latest 0]} { set latest [list $high [get_full_name $pin]] }
   }
-  if {!$loads} {
+  if {!$loads || !$scan_enable_loads} {
     puts "FAIL  scan_en reaches no timing endpoint"
     exit 1
   }
-  puts [format "%-8s %-3s %-22s %-9s %6d  earliest %7.1f  at %s" $mode $corner "scan_en endpoints" scan_en \
-            $loads {*}$earliest]
-  puts [format "%-8s %-3s %-22s %-9s %6d  latest   %7.1f  at %s" $mode $corner "scan_en endpoints" scan_en \
-            $loads {*}$latest]
+  set test_gates [get_pins {u_clocks.u_test_gate1.u_icg/ENA u_clocks.u_test_gate2.u_icg/ENA
+                            u_clocks.u_test_gate3.u_icg/ENA}]
+  set label [format "%-8s %-3s %-22s %-9s" $mode $corner "scan_en tree" scan_en]
+  puts [format "%s %6d  buffers %d  depth %d" $label $scan_enable_loads $scan_enable_buffers $scan_enable_depth]
+  set label [format "%-8s %-3s %-22s %-9s %6d" $mode $corner "scan_en endpoints" scan_en $loads]
+  puts [format "%s  earliest %7.1f  at %s" $label {*}$earliest]
+  puts [format "%s  latest   %7.1f  at %s" $label {*}$latest]
+  puts [format "%s  setup    %7.1f  at %s" $label {*}[worst_path max -from $port]]
+  puts [format "%s  hold     %7.1f  at %s" $label {*}[worst_path min -from $port]]
+  puts [format "%s  setup    %7.1f  at %s (test clock gates)" $label {*}[worst_path max -from $port -to $test_gates]]
+  puts [format "%s  hold     %7.1f  at %s (test clock gates)" $label {*}[worst_path min -from $port -to $test_gates]]
 }
 
 puts "$reported registers reported"

@@ -80,6 +80,13 @@ foreach {interface patterns} {
   }
 }
 
+# Scan enable, which only capture mode times, with the clock unit's gates
+# that form the test clock gates' enables shown on their own
+class_row scan_enable -from [get_ports scan_en]
+class_row scan_enable_clock_unit -from [get_ports scan_en] \
+    -to [get_pins {u_clocks.u_test_gate1.u_icg/ENA u_clocks.u_test_gate2.u_icg/ENA
+                   u_clocks.u_test_gate3.u_icg/ENA}]
+
 # Scan group boundaries, where a path leaves one group's clock for another's
 if {$mode in {shift}} {
   foreach from {0 1 2 3} {
