@@ -971,12 +971,16 @@ this table (``make clock-latency``, release 1.0.1 run).
      - setup 2,071.2, hold 5.2
      - as at SS
 
-The four paths into the test clock gates have 1,474.4 ps of setup and
-991.3 ps of hold slack at SS, and 2,188.3 and 509.6 ps at FF. The hold slack
-of 5.2 ps at FF is the least of any path class in the block (``make
-margins``). It holds for a top that meets the budget's 0 ns minimum input
-delay at the mean arrival of the capture clock, and leaves no allowance for
-a top that drives ``scan_en`` earlier.
+Sign-off reads the same hold path at 28.2 ps (SS) and 5.0 ps (FF). The
+four gates of the clock unit (one NOR2 shared by the three enables and one
+AO21 for each) are the only loads of ``scan_en`` other than scan enables.
+The paths through them into the test clock gates have 1,474.4 ps of setup
+and 991.3 ps of hold slack at SS, and 2,188.3 and 509.6 ps at FF. Without
+the multicycle their setup would miss by 2,275.6 ps at SS and 1,561.7 ps at
+FF. The hold slack of 5.0 ps at FF is the least of any path class in the
+block (``make margins``). It holds for a top that meets the budget's 0 ns
+minimum input delay at the mean arrival of the capture clock, and leaves no
+allowance for a top that drives ``scan_en`` earlier.
 ``test_mode`` is static and has no timing of its own.
 
 Loading the longest chain (794 flip-flops) takes 3,176 test-clock pulses,
@@ -1360,5 +1364,5 @@ The following were not measured, or are not settled:
 - A path from the chip to the process monitor and thermal diode in the
   keep-out (section 2.2).
 - How early a top drives ``scan_en`` against the capture clock. Its hold
-  slack of 5.2 ps at FF (section 8.1) holds only for the budget's minimum
+  slack of 5.0 ps at FF (section 8.1) holds only for the budget's minimum
   input delay of 0 ns at the clock's mean arrival.

@@ -195,6 +195,9 @@ proc scan_enable_tree {net depth} {
     } else {
       incr ::scan_enable_loads
       set ::scan_enable_depth [expr {max($::scan_enable_depth, $depth)}]
+      if {[[$iterm getMTerm] getName] ne "SE"} {
+        lappend ::scan_enable_gates "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
     }
   }
 }
@@ -212,6 +215,7 @@ if {$mode eq "capture"} {
   set scan_enable_buffers 0
   set scan_enable_loads   0
   set scan_enable_depth   0
+  set scan_enable_gates   {}
   scan_enable_tree [$block findNet scan_en] 0
 
   set port [get_ports scan_en]
@@ -247,6 +251,16 @@ if {$mode eq "capture"} {
   puts [format "%s  hold     %7.1f  at %s" $label {*}[worst_path min -from $port]]
   puts [format "%s  setup    %7.1f  at %s (test clock gates)" $label {*}[worst_path max -from $port -to $test_gates]]
   puts [format "%s  hold     %7.1f  at %s (test clock gates)" $label {*}[worst_path min -from $port -to $test_gates]]
+
+  # Loads other than scan enables, which the multicycle into the test clock
+  # gates must pass through
+  foreach pin [lsort $scan_enable_gates] {
+    set label [format "%-8s %-3s %-22s %-9s" $mode $corner "scan_en gate" [string map {\\ ""} $pin]]
+    puts [format "%s  setup %7.1f  hold %7.1f  at %s" $label \
+              [lindex [worst_path max -from $port -through [get_pins $pin]] 0] \
+              [lindex [worst_path min -from $port -through [get_pins $pin]] 0] \
+              [lindex [worst_path max -from $port -through [get_pins $pin]] 1]]
+  }
 }
 
 puts "$reported registers reported"
