@@ -19,7 +19,8 @@ test the block.
 
 Every figure names the run that gave it. Run 13 is the layout of release
 1.0, from the frozen RTL with hold repaired to 15 ps. The release run
-rebuilt it from a clean checkout byte for byte. The hand-off views
+rebuilt it from a clean checkout byte for byte. Release 1.0.1 times
+``scan_en`` in capture mode (section 8.1) and keeps run 13's layout. The hand-off views
 (GDS, LEF abstract, Liberty models, netlist, SPEF, SDC and the scan chain
 order file) are written by ``make views`` from the final layout. The SRAM
 macros have typical Liberty views only, so every figure that rests on them,
@@ -854,7 +855,9 @@ read).
 Every hold figure of the block includes 10 ps of clock uncertainty. The
 layout flow repairs hold 15 ps past that, and after routing the flow read
 12.0 ps at FF (run 13). Sign-off read 11.9 ps, in the func and mbist modes
-at FF (run 13).
+at FF (run 13), on every path but those of ``scan_en``. Timed in capture
+mode from release 1.0.1, ``scan_en`` keeps 5.0 ps at FF, which the flow's
+hold repair does not raise (section 8.1).
 
 A top that times the block flat reads its hold 4 to 6 ps worse than the
 block's own sign-off. This is the allowance from which the flow's 15 ps
@@ -866,6 +869,8 @@ arrival. On those terms the worst internal hold path keeps at least 5.9 ps
 in a flat top, and the smallest hold slack at a port, 13.8 ps at the
 AXI4-Lite inputs at FF (13.3 ps at the scan inputs in capture mode), is what
 the chip may spend on clock skew at the boundary, less the same 6 ps.
+``scan_en`` has 5.0 ps at FF in capture mode, so the chip must drive it no
+earlier than the capture clock's mean arrival at the block's registers.
 
 8 Test access
 =============

@@ -167,6 +167,8 @@ The records are:
   six further DRC draws; the whole sign-off passes.
 - ``release_1_0.rst``: release 1.0 from a clean checkout, ``make signoff``
   and the release run, both passing on run 13's layout.
+- ``release_1_0_1.rst``: release 1.0.1, ``scan_en`` timed in capture mode
+  on run 13's layout, from a clean checkout.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` (run 13)
-and is not edited by hand.
+``signoff.csv`` is written by the sign-off command's ``--record`` (run 13's
+layout with the constraints of release 1.0.1) and is not edited by hand.

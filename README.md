@@ -15,11 +15,20 @@ staggered shift clocks.
 
 <img src="runs/run13_route.png" alt="Routed layout of release 1.0 without the M8 and M9 grid" width="400">
 
-**Release 1.0** is commit `8b5e595`. From a clean checkout of that
-commit, `make signoff` and `signoff run signoff/pontoon_cie.toml --release`
-both gave **SIGNOFF PASS** (the release run, `runs/release_1_0.rst`). Its
-layout is that of run 13 (`runs/run13.rst`), bit for bit, and its figures
-are recorded in `runs/signoff.csv`.
+**Release 1.0.1** is commit `5b5a939`. From a clean checkout of
+that commit, `make signoff` and `signoff run signoff/pontoon_cie.toml
+--release` both gave **SIGNOFF PASS** (`runs/release_1_0_1.rst`). It times
+`scan_en` in capture mode at its 2 ns scan-pin budget and changes nothing
+else. Its layout is that of run 13 (`runs/run13.rst`) and release 1.0, and
+its figures are recorded in `runs/signoff.csv`.
+
+The releases are given in this table. Each stays buildable from its
+commit.
+
+| Release | Commit | Change | Record |
+|---|---|---|---|
+| 1.0 | `8b5e595` | first release, run 13's layout | `runs/release_1_0.rst` |
+| 1.0.1 | `5b5a939` | `scan_en` timed in capture mode, layout unchanged | `runs/release_1_0_1.rst` |
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings and their cover in
@@ -29,15 +38,16 @@ tools and the steps each one runs are listed in `tools/README.rst`.
 
 ## Targets
 
-The targets against the measured results of the release run are given in
-this table. "bench" is the testbench of `tb/` as sign-off runs it, and a
-figure of run 13 holds for the release, whose layout is the same.
+The targets against the measured results of the release 1.0.1 run are
+given in this table. "bench" is the testbench of `tb/` as sign-off runs it,
+and a figure of run 13 holds for the release, whose layout is the same.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Setup, func and mbist, SS 0.63 V 100 C | 0 ps | +38.7 ps |
 | Setup, shift and capture, SS | 0 ps | +264.9 ps, +606.3 ps |
-| Hold, every mode, SS and FF | 0 ps | +11.9 ps worst (FF, a scan input of `u_gather`); no path class under 11.9 ps (`make margins`, run 13) |
+| Hold, every mode, SS and FF | 0 ps | +4.97 ps worst (capture at FF, `scan_en` to a scan enable of `u_call`); +11.9 ps worst of every other path (func at FF) |
+| `scan_en` in capture mode, 2 ns budget | 0 ps | setup +1,198.7 ps (SS), hold +4.97 ps (FF, sign-off); into the test clock gates, under their multicycle, +1,474.4 ps setup (SS) and +509.6 ps hold (FF) |
 | Placed timing, func at SS, before repair | within 50 ps | +9.8 ps at global placement (run 13) |
 | Throughput | at most 2.0 clocks per cluster | 2.000 (bench) |
 | Latency, record to result | at most 26 clocks | 23, 25 at most over the bench's runs (bench) |
@@ -82,12 +92,17 @@ of the final layout within 5 ps, and `make views-update` renews the copies.
 
 ## Closed and open
 
-Closed in this release: synthesis meets the 1.0 ns clock by its own
+Closed in release 1.0.1: `scan_en` is timed in capture mode at its 2 ns
+budget at SS and FF, at every scan enable and clock gate test enable, with
+a multicycle on exactly the four clock-unit paths into the test clock gates
+of groups 1 to 3 and a testbench assertion of the rule it rests on.
+
+Closed in release 1.0: synthesis meets the 1.0 ns clock by its own
 estimate under the flow's real constraints, and placed func timing before
-repair is +9.8 ps; hold is repaired to 15 ps, and no path class keeps less
-than 11.9 ps; the two mutants that survived (the row counter's bit 14 and
-the unreset shift ring) are caught; the hand-off views, their checks, the
-integration notes, and the TAP and memory BIST on the final netlist.
+repair is +9.8 ps; hold is repaired to 15 ps; the two mutants that
+survived (the row counter's bit 14 and the unreset shift ring) are caught;
+the hand-off views, their checks, the integration notes, and the TAP and
+memory BIST on the final netlist.
 
 Open, and stated where they arise:
 
@@ -106,9 +121,12 @@ Open, and stated where they arise:
 - The keep-out is open on M1 to M5 as the specification asks, but the
   block's M6 to M8 cross it, so the chip must reach the process monitor
   and thermal diode from M1 to M5 (integration notes, section 2.2).
-- `scan_en` is held constant by every mode's constraints and is not timed
-  by sign-off. Its arrival is measured and given as rules for the tester
-  in the integration notes, section 8.1.
+- `scan_en` keeps 4.97 ps of hold at FF in capture mode, the least of any
+  path class, for a top that meets the budget's 0 ns minimum input delay.
+  The flow's capture-mode hold repair holds `scan_en` at 0, so that the
+  layout stays the released one. The four paths into the test clock gates
+  rest on the rule that the tester changes `scan_en` only while `test_clk`
+  is stopped (integration notes, section 8.1).
 
 ## Building
 
