@@ -208,7 +208,9 @@ channel marks the field as missing.
      - unchanged
    * - 136
      - ignored
-     - no-call flag
+     - no-call flag, 1 when X(t-1) is missing, its largest channel is 0 or
+       less, or its two largest channels are equal (specification,
+       section 2.6)
    * - 135:130
      - ignored
      - quality, 0 to 63

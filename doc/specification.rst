@@ -176,15 +176,24 @@ compute. The rules are given in this table.
      - The k2 term is left out.
    * - The largest X(t-1) is 0 or less
      - No-call flag 1, quality 0, base as called.
+   * - The two largest X(t-1) are equal (a tie, v2 = v1)
+     - No-call flag 1, quality 0, base as called, which is the lowest tied
+       channel (section 2.7).
 
 So a cycle whose neighborhood is lost gives a no-call in the next cycle,
 which is the cycle whose intensities it carries, and the cycle before it
 keeps its call.
 
+A tie is a no-call because the intensities cannot tell the tied channels
+apart, as when two or more channels saturate at 32767. The quality of a tie
+is 0 by the rule of section 2.7 as well, since v2 * 2^16 < T[i] * v1 cannot
+hold for v2 = v1 > 0 and a 16-bit T[i].
+
 2.7 Base call and quality
 -------------------------
 
-The base is the channel with the largest X(t-1), the lowest index on a tie.
+The base is the channel with the largest X(t-1), the lowest index on a tie
+(a tie is a no-call, section 2.6).
 v1 is that value and v2 is the largest of the other three. The quality
 table has 16 entries, each a threshold T[i] (unsigned 16-bit ratio with 16
 fraction bits) and a quality Q[i] (0 to 63). The quality is Q[i] for the
