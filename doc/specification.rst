@@ -152,7 +152,8 @@ intensities X(t-2) from the record, and S(t) from the crosstalk stage:
    P[c]      = k1[c]*S(t-1)[c] - k2[c]*X(t-2)[c]          (formed at issue, 34 bits)
    X(t-1)[c] = sat( floor( (P[c] - k3[c]*S(t)[c]) / 2^14 ) )
 
-A missing operand contributes zero to its product (section 2.6).
+A missing operand field contributes zero to its products in all four
+channels (section 2.6).
 
 2.6 Missing intensities and no-calls
 ------------------------------------
@@ -173,21 +174,20 @@ compute. The rules are given in this table.
    * - S(t-1) of the record is missing
      - X(t-1) is missing, no-call flag 1, quality 0, base 0.
    * - X(t-2) of the record is missing
-     - The k2 term is left out.
+     - The k2 term is left out of all four channels.
    * - The largest X(t-1) is 0 or less
      - No-call flag 1, quality 0, base as called.
    * - The two largest X(t-1) are equal (a tie, v2 = v1)
-     - No-call flag 1, quality 0, base as called, which is the lowest tied
-       channel (section 2.7).
+     - No-call flag 1, quality 0, base as called (section 2.7).
 
 So a cycle whose neighborhood is lost gives a no-call in the next cycle,
 which is the cycle whose intensities it carries, and the cycle before it
 keeps its call.
 
 A tie is a no-call because the intensities cannot tell the tied channels
-apart, as when two or more channels saturate at 32767. The quality of a tie
-is 0 by the rule of section 2.7 as well, since v2 * 2^16 < T[i] * v1 cannot
-hold for v2 = v1 > 0 and a 16-bit T[i].
+apart, as when two or more channels of X(t-1) saturate at 32767. The call is
+made on X(t-1) as written, so every call can be recomputed from the result
+record. Observations that clipped in S(t-1) but differ in X(t-1) are called.
 
 2.7 Base call and quality
 -------------------------
@@ -203,7 +203,9 @@ lowest i with
 
    v2 * 2^16 < T[i] * v1
 
-and 0 when no entry matches. Software normally writes the thresholds in
+and 0 when no entry matches. The rule gives the quality of a call, and
+every no-call of section 2.6 has quality 0. Software normally writes the
+thresholds in
 ascending order with descending qualities, but the rule above holds for any
 contents.
 
