@@ -33,12 +33,15 @@ $(SYNTH_NETLIST): $(RTL_SOURCES) $(RTL_FILE_LIST) $(SYNTH_SDC) constraints/envir
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one level below. Scan is
 # held off, and the scan outputs, which the RTL ties low, leave both sides.
-EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+# The layout, the hints and the folder may be given, as for an ECO.
+EQUIV_LAYOUT ?= $(RESULTS)/3_place.odb
+EQUIV_HINTS  ?= $(SYNTH_DIR)/stages
+EQUIV_DIR    ?= $(realpath $(BUILD))/eqcheck
 
 .PHONY: eqcheck
 eqcheck: equiv
 
-equiv: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
+equiv: $(EQUIV_LAYOUT) $(SYNTH_NETLIST)
 	test -d "$(realpath $(BUILD))"
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	DB_FILE=$< NETLIST_FILE=$(EQUIV_DIR)/in/net.v DROP_PORTS="scan_out*" \
@@ -47,7 +50,7 @@ equiv: $(RESULTS)/3_place.odb $(SYNTH_NETLIST)
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(addprefix --lib ,$(KIT_SLOW_LIB_FILES)) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v \
 	    $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail $(EQUIV_DIR)/ref.log; exit 1; }; \
-	cp -r $(realpath $(SYNTH_DIR))/stages $(EQUIV_DIR)/in/stages; \
+	cp -r $(realpath $(EQUIV_HINTS)) $(EQUIV_DIR)/in/stages; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
