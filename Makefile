@@ -36,6 +36,7 @@ include tb/bench.mk
 include scripts/integration.mk
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) PROJECT_DIR=$(CURDIR) \
