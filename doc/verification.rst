@@ -131,6 +131,36 @@ and takes the four channels and the two directions in turn. It makes at most
 40,000 draws a record, and the run fails when a channel and direction has
 fewer than two records on a step. The search adds about 0.3 s to the run.
 
+A tie, in which the two largest channels of X(t-1) are equal, is a no-call
+(specification, section 2.6) from release 1.1 on. The release's RTL, model
+and testbench changes stand as patches in ``eco/`` (``rtl.patch``,
+``model.patch`` and ``bench.patch``), which ``make eco-rtl`` applies to a
+copy of the frozen sources, and the ECO's sign-off runs that copy. The tie
+records below are part of the patched testbench. Random fields seldom tie
+below saturation, so some records are built to tie. For a wanted X(t-1), the testbench computes
+S(t) with the model at the record's position and solves S(t-1) of each
+channel from the phasing rule of specification section 2.5. It takes the
+smallest S(t-1) whose k1 product reaches the target, which places the floor
+on the target exactly for 0 < k1 <= 1.0. A target above 32,767 saturates,
+helped by an X(t-2) of -32,000 under a positive k2.
+
+``fullscale`` ends with a tile of 36 directed cases on a new set, whose k1
+is 1.0 less 1/256 per channel. They are ties of each pair of channels as the
+two largest, unsaturated and at 32,767, ties of three and of four channels,
+ties at v1 of 0 or less, ties with X(t-2) missing, ties with S(t) missing
+below the tile, and six calls beside a tie (the second and third largest
+equal below a unique largest, and v1 = v2 + 1). The tile's first record
+ties. Before each record is sent, the model's result is held against the
+call that the specification gives for the case. ``backpressure`` ends with a
+tile of 160 records on a random set with k1 from 0.75 to 1.0 and k2 and k3
+within a quarter. The channels of each X(t-1) lie within 0 to 3 of one
+level, near 0, between -12,000 and 12,000, or above 32,767.
+
+Only a tie with v1 above 0 changes the call. For each of the two tiles the
+testbench counts such ties in the model's results before the records are
+sent. The run fails when fewer of them appear among the results that match
+the model, and when fewer than 26 directed or 30 narrow ones are planned.
+
 1.5 Checks
 ----------
 
@@ -288,8 +318,9 @@ review.
      - three tiles with 35 to 40% gaps on every stream, the last two with a
        random set, register traffic with random delays and strobes, unmapped
        and read-only accesses, a read meeting a write of one register,
-       counter clearing
-     - stream and AXI4-Lite protocol
+       counter clearing, then a tile of a random set with narrow X(t-1), in
+       which ties are common
+     - stream and AXI4-Lite protocol, ties
      -
    * - ``reset_core``
      - ``rst_n`` of 4 clocks at random points of traffic, a dropped pending
@@ -337,8 +368,9 @@ review.
      - ``latency_clocks``
    * - ``fullscale``
      - pixels between 37,536 and 65,535 and below 4,096, strong negative
-       crosstalk and phasing, saturation both ways
-     - R2
+       crosstalk and phasing, saturation both ways, then a tile of directed
+       ties on a new set
+     - R2, ties
      - ``latency_clocks``
    * - ``tap``
      - IDCODE after ``jtag_trst_n`` with TCK stopped, IR capture, BYPASS
@@ -410,6 +442,41 @@ print the same values.
    * - ``backpressure``, ``reset_core``, ``reset_lite``, ``reset_both``
      - no record meets the condition
      -
+
+Each run of the patched testbench also prints ``TIES total N saturated N
+positive N not_positive N``.
+It counts the results that match the model and whose two largest X(t-1)
+are equal, in all and by v1 (32,767, 1 to 32,766, and 0 or less). The counts
+of the sign-off runs are given in this table. The other runs have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Run
+     - Total
+     - Saturated
+     - Positive
+     - Not positive
+   * - ``backpressure``
+     - 114
+     - 17
+     - 37
+     - 60
+   * - ``fullscale``
+     - 177
+     - 158
+     - 15
+     - 4
+   * - ``tap``
+     - 1
+     - 0
+     - 1
+     - 0
+
+In ``fullscale`` 147 of the ties, all saturated, come from the random
+tiles, and 30 from the directed tile. The narrow tile of ``backpressure``
+holds all of its ties.
 
 The records taken in ``burst`` just after the results are released wait
 behind four others, which gives 25. With 10% of result clocks held low,
