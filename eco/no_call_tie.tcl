@@ -676,7 +676,7 @@ for {set group 0} {$group < 4} {incr group} {
   foreach member $members pin {A B C D} {
     connect $inst $pin [[[lindex $member 2] findITerm Y] getNet]
   }
-  connect $inst Y [new_net u_call.tie_group_$group]
+  connect $inst Y [new_net u_call.tie_part_$group]
   lappend groups [centre $inst]
 }
 
@@ -684,9 +684,9 @@ set register_point [centre $no_call_register]
 set equal [new_cell and4 u_call.tie_equal]
 place_cell $equal {*}[mean_point [list [mean_point $groups] $register_point]]
 foreach group {0 1 2 3} pin {A B C D} {
-  connect $equal $pin [$block findNet u_call.tie_group_$group]
+  connect $equal $pin [$block findNet u_call.tie_part_$group]
 }
-set equal_net [new_net u_call.tie_equal]
+set equal_net [new_net u_call.tie_match]
 connect $equal Y $equal_net
 
 # The register takes old | equal where D carries the value, and
@@ -696,7 +696,7 @@ if {$no_call_inverted} {
   set inverter [new_cell inv u_call.tie_unequal]
   place_cell $inverter {*}$join_point
   connect $inverter A $equal_net
-  set equal_net [new_net u_call.tie_unequal]
+  set equal_net [new_net u_call.tie_mismatch]
   connect $inverter Y $equal_net
   set join [new_cell and2 u_call.tie_no_call]
 } else {
