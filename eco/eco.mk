@@ -2,13 +2,13 @@
 # eco.mk    No-call tie ECO of release 1.1 on the final layout
 # ==============================================================================
 
-.PHONY: eco eco-rtl eco-synth eco-equiv check-eco-chains check-eco-chains-bad
+.PHONY: eco eco-rtl eco-synth eco-equiv eco-pictures check-eco-chains check-eco-chains-bad
 
 # The ECO starts from the final layout as make rebuilds it, and writes its
 # own folder. The start folder is only read.
 ECO_START ?= $(RESULTS)
 ECO_DIR   ?= $(BUILD)/eco
-ECO_PATCH := eco/rtl.patch
+
 
 # Wall time of each step, in the step's log line
 ECO_CLOCK  = date +%s.%N
@@ -44,6 +44,20 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def
 	$(ORFS) $(ECO_FLOW_DIRS) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }; \
 	echo "step gds $$($(ECO_SINCE)) s"
 	@grep -iE "warn|error" $(ECO_DIR)/gds.log | grep -v "^\[INFO" | head -5 || true
+
+# The region of the new cells before and after the ECO, cells only, with the
+# rank and no-call registers in one colour and the new cells in another
+ECO_AREA      ?= 200 62 218 84
+ECO_HIGHLIGHT  = 1=u_call.rank_largest* 1=u_call.rank_second* 1=u_call.scaled_no_call* 0=u_call.tie_*
+ECO_HIDDEN     = M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+
+eco-pictures: $(ECO_DIR)/eco_before.png $(ECO_DIR)/eco_after.png
+$(ECO_DIR)/eco_before.png: $(ECO_START)/6_final.def scripts/picture.tcl
+$(ECO_DIR)/eco_after.png:  $(ECO_DIR)/6_final.def scripts/picture.tcl
+$(ECO_DIR)/eco_before.png $(ECO_DIR)/eco_after.png:
+	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.03 IMAGE_AREA="$(ECO_AREA)" \
+	    IMAGE_HIGHLIGHT="$(ECO_HIGHLIGHT)" HIDE_LAYERS="$(ECO_HIDDEN)" QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit scripts/picture.tcl > $(@:.png=.log) 2>&1
 
 # ------------------------------------------------------------------------------
 # Scan chain order
@@ -87,29 +101,44 @@ check-eco-chains-bad: $(ECO_CHAINS)/start/$(DESIGN_NAME)_scan_chains.txt
 	test $$status -ne 0 && grep -q "^FAIL  scan chain order" $(ECO_CHAINS)/check_bad.txt
 
 # ------------------------------------------------------------------------------
-# Patched RTL, its synthesis and the equivalence of the ECO layout
+# Patched sources, their synthesis and the equivalence of the ECO layout
 # ------------------------------------------------------------------------------
 
-# The frozen sources stay as they are. The patch is applied to a copy, whose
-# file list names the copies.
-ECO_RTL          = $(ECO_DIR)/rtl
+# The frozen sources stay as they are. The patches are applied to a copy of
+# the RTL, the memory models and the testbench, whose file list and design
+# description name the copies.
+ECO_SRC          = $(ECO_DIR)/src
+ECO_RTL          = $(ECO_SRC)/rtl
+ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_FROZEN_LIST := rtl/files.f
 ECO_FROZEN_RTL  := $(shell sed -e 's/\#.*//' $(ECO_FROZEN_LIST))
+ECO_FROZEN_TB   := $(wildcard tb/*.sv tb/*.svh models/*.sv)
 
-eco-rtl: $(ECO_RTL)/files.f
-$(ECO_RTL)/files.f: $(ECO_FROZEN_RTL) $(ECO_FROZEN_LIST) $(ECO_PATCH)
-	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
-	cp $(ECO_FROZEN_RTL) $(ECO_RTL)/
-	patch --no-backup-if-mismatch -d $(ECO_RTL) -p2 < $(ECO_PATCH)
+eco-rtl: $(ECO_RTL)/files.f $(ECO_SRC)/design.json
+$(ECO_RTL)/files.f: $(ECO_FROZEN_RTL) $(ECO_FROZEN_TB) $(ECO_FROZEN_LIST) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	tar cf - $(ECO_FROZEN_RTL) $(ECO_FROZEN_TB) | tar xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	  patch --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || exit 1; \
+	done
 	sed 's|^rtl/|$(abspath $(ECO_RTL))/|' $(ECO_FROZEN_LIST) > $@
 
-eco-synth: $(ECO_RTL)/files.f
+# The sign-off configuration of the ECO reads the design description of the
+# copy, which names the patched RTL, model and testbench.
+$(ECO_SRC)/design.json: design.json $(ECO_RTL)/files.f
+	sed -E 's#"(rtl|tb|models)/#"$(ECO_SRC)/\1/#' $< > $@
+
+# The patched copy is synthesized by the release's script and settings.
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/$(DESIGN_NAME).v
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+$(ECO_SYNTH_NETLIST): $(ECO_RTL)/files.f $(SYNTH_SDC) constraints/environment.sdc constraints/ports.sdc tools/synth.tcl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILE_LIST=$(ECO_RTL)/files.f
 
 # The ECO layout against the patched RTL, with the hints of the patched
 # synthesis unless ECO_EQUIV_HINTS names others
 ECO_EQUIV_HINTS ?= $(ECO_DIR)/synth/stages
 
-eco-equiv: $(ECO_DIR)/6_final.odb eco-synth
+eco-equiv: $(ECO_DIR)/6_final.odb $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(ECO_DIR)/synth RTL_FILE_LIST=$(ECO_RTL)/files.f \
 	    EQUIV_LAYOUT=$(ECO_DIR)/6_final.odb EQUIV_HINTS=$(ECO_EQUIV_HINTS) EQUIV_DIR=$(abspath $(ECO_DIR))/equiv

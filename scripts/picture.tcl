@@ -17,4 +17,18 @@ if {[info exists ::env(HIDE_LAYERS)]} {
     lappend options -display_option [list "Layers/$layer" false]
   }
 }
+# IMAGE_HIGHLIGHT holds GROUP=PATTERN entries, and the instances whose names
+# match each pattern take the colour of its highlight group, such as an
+# ECO's cells and the registers they join. It needs the GUI.
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  foreach entry $::env(IMAGE_HIGHLIGHT) {
+    lassign [split $entry =] group pattern
+    select -type Inst -name $pattern -highlight $group
+  }
+}
+
+# IMAGE_AREA gives a window in microns (x0 y0 x1 y1), such as an ECO's region.
+if {[info exists ::env(IMAGE_AREA)]} {
+  lappend options -area $::env(IMAGE_AREA)
+}
 save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
