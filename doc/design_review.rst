@@ -232,3 +232,117 @@ are listed in this table. Section numbers refer to the integration notes.
        the budget at SS and FF. The flow's capture-mode hold repair keeps
        ``scan_en`` at 0, so the layout is the released one (section 8.1).
      - release 1.0.1 run, with the rebuilt and record checks
+
+The no-call on a tie
+--------------------
+
+The changed specification of release 1.1 was read against the requirements
+by a reader who had only those two documents and worked concrete cases
+through it. The cases that held are listed in this table with the directed
+records of the patched testbench that cover them (the ``fullscale`` tile of
+directed ties and the ``backpressure`` tile of narrow intensities).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 22 24
+
+   * - Case
+     - X(t-1) and condition
+     - Result (no-call, quality, base)
+     - Cover
+   * - T1
+     - one channel saturated, (32767, 20000, 5000, -100)
+     - (0, Q, 0), a call
+     - ``fullscale``, random tiles
+   * - T2
+     - two channels saturated, every pair, for example (1250, 0, 32767,
+       32767)
+     - (1, 0, lowest tied channel), so (1, 0, 2)
+     - ``fullscale``, directed tile
+   * - T3
+     - three and four channels saturated
+     - (1, 0, lowest tied channel)
+     - ``fullscale``, directed tile
+   * - T4
+     - a tie below saturation, every pair, and a near tie (1000, 999)
+     - a tie is (1, 0, lowest tied); the near tie is a call
+     - ``fullscale``, directed tile; ``backpressure``, narrow tile
+   * - T5
+     - the second and third largest equal below a unique largest
+     - a call
+     - ``fullscale``, directed tile
+   * - T6
+     - a tie at v1 <= 0, including all four channels at -32767
+     - (1, 0, base as called), as before the change
+     - ``fullscale``, directed tile
+   * - T7
+     - a tie with X(t-2) missing, and with S(t) missing
+     - (1, 0, lowest tied), the k2 or k3 term left out
+     - ``fullscale``, directed tile
+   * - T8
+     - a tie in the first cluster of a tile with a new coefficient set
+     - (1, 0, lowest tied) under any quality table
+     - ``fullscale``, directed tile (the tile's first record)
+   * - T9
+     - S(t-1) missing, so X(t-1) holds the mark in every channel
+     - (1, 0, 0), as before the change
+     - ``backpressure``, narrow tile
+
+The reader's findings and what was done with each are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - With v1 <= 0, the rule of section 2.7 matches entry 0 (for
+       (-300, -50, -50, -900), v2 * 2^16 < T[0] * v1), so a no-call would
+       carry Q[0], while section 2.6 gives quality 0.
+     - medium
+     - Section 2.7 gives the quality of a call only, and every no-call has
+       quality 0, as the RTL and the model already do.
+     - T6
+   * - F2
+     - Observations that clipped in two channels of S(t-1) can still
+       differ in X(t-1) through the k3 term, and are then called.
+     - medium
+     - No change to the rule, which is on X(t-1) as written, so that every
+       call can be recomputed from the result record. Section 2.6 now says
+       that such records are called.
+     - none; the rule is as stated
+   * - F3
+     - A partly marked X(t-2) could be read per channel, which with the tie
+       rule changes the result.
+     - medium
+     - Sections 2.5 and 2.6 say that the k2 term of a missing field is left
+       out of all four channels, as the RTL and the model do.
+     - T7
+   * - F4
+     - The clock at which a stage's coefficient group loads is not given,
+       and the last cluster of one tile and the first of the next are in the
+       base-call stage together.
+     - medium
+     - No change. A group loads when the marked cluster reaches its stage
+       (section 3.1), and every result of run ``tiles`` is checked against
+       the model with its own set.
+     - run ``tiles`` (R3), T8
+   * - F5
+     - Several rows of the no-call table match a missing S(t-1).
+     - low
+     - No change. They give the same result in every case worked.
+     - T9
+   * - F6
+     - Saturation can make a tie of values that differed before it.
+     - low
+     - No change, for the reason given under F2.
+     - T2
+   * - F7
+     - The lowest-index rule for a tie was given in two sections.
+     - low
+     - The no-call table refers to section 2.7 for the base.
+     - none
