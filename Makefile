@@ -18,7 +18,7 @@ SYNTH_SDC     := constraints/synth.sdc
 # the flow and the RTL alone.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-.PHONY: all synth floorplan place cts grt route final stage-timing route-pictures signoff signoff-timing \
+.PHONY: all synth floorplan place cts grt route final stage-timing route-pictures signoff signoff-base signoff-timing \
         check-bumps check-bumps-bad ci-flow check-flow check-floorplan check-floorplan-bad \
         check-flow-bad equiv early timing picture clean-flow
 all: place
@@ -222,48 +222,69 @@ clean-flow:
 
 # The project's own checks of the targets that the sign-off command leaves out
 SIGNOFF_CHECKS ?= check-bumps check-scan check-netlist-bist check-vt check-skew check-shift-ir margins
-SIGNOFF_OUT     = $(BUILD)/signoff
-SIGNOFF_FILES   = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
+# Release 1.1 is the no-call tie ECO on the released layout. make signoff
+# rebuilds the released layout, applies the ECO, and signs off the ECO
+# layout under its own configuration, with the own checks and the hand-off
+# views taken from it. make signoff-base signs off the released layout alone.
+SIGNOFF_OUT        = $(BUILD)/signoff
+SIGNOFF_EXTRACT    = $(BUILD)/signoff_parasitics
+BASE_SIGNOFF_OUT     = $(BUILD)/signoff_base
+BASE_SIGNOFF_EXTRACT = $(BUILD)/signoff_base_parasitics
+BASE_SIGNOFF_FILES   = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
+ECO_CHECKS           = check-eco-chains check-eco-chains-bad eco-timing
+ECO_SIGNOFF_FILES    = $(ECO_SYNTH_NETLIST) $(ECO_SRC)/design.json $(RESULTS)/6_final.def \
+                       $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.v
+
+# $(call signoff_layout,CONFIG,LAYOUT,OUT,EXTRACT,EXTRA_CHECKS)
 # Sign-off's extraction runs first and alone, and the hand-off views are
 # built from it, so that the whole run's rebuilt check compares the committed
 # views with those of this layout. Then come the whole run, the own checks,
 # and the views' reports and checks. All run even after a failure. The
 # verdict is the whole run's last line.
-VIEWS_JOBS       ?= 4
-SIGNOFF_EXTRACT   = $(BUILD)/signoff_parasitics
+VIEWS_JOBS ?= 4
 
-signoff: $(SIGNOFF_FILES)
+define signoff_layout
 	mkdir -p $(BUILD)
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --only parasitics \
-	    --out $(SIGNOFF_EXTRACT) > $(BUILD)/signoff_parasitics.log 2>&1; \
-	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) view-files BUILD=$(BUILD) \
-	    VIEWS_PARASITICS=$(SIGNOFF_EXTRACT)/parasitics > $(BUILD)/view_files.log 2>&1; \
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
-	tail -1 $(BUILD)/signoff.log | tee $(BUILD)/signoff_verdict.txt
-	status=$$(cat $(BUILD)/signoff.status); \
-	for check in $(SIGNOFF_CHECKS); do \
+	signoff run $(1) -D build=$(BUILD) -j $(THREADS) --only parasitics \
+	    --out $(4) > $(4).log 2>&1; \
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) view-files BUILD=$(BUILD) VIEWS_LAYOUT=$(2) \
+	    VIEWS_PARASITICS=$(4)/parasitics > $(BUILD)/view_files.log 2>&1; \
+	signoff run $(1) -D build=$(BUILD) -j $(THREADS) --out $(3) $(SIGNOFF_FLAGS) \
+	    > $(3).log 2>&1; echo $$? > $(3).status
+	tail -1 $(3).log | tee $(3)_verdict.txt
+	status=$$(cat $(3).status); \
+	for check in $(SIGNOFF_CHECKS) $(5); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) THREADS=$(THREADS) \
-	      WORKLOAD_REPORT=$(SIGNOFF_OUT)/report.json SKEW_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-	      MARGINS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	      CHECK_LAYOUT=$(2)/6_final.odb BIST_NETLIST=$(2)/6_final.v BUMPS_DEF=$(2)/6_final.def \
+	      WORKLOAD_REPORT=$(3)/report.json SKEW_SPEF_DIR=$(3)/parasitics \
+	      MARGINS_SPEF_DIR=$(3)/parasitics ECO_SPEF_DIR=$(3)/parasitics || status=1; \
 	done; \
 	for target in views check-views; do \
-	  $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $$target BUILD=$(BUILD) VIEWS_SIGNOFF=$(SIGNOFF_OUT) \
-	      VIEWS_PARASITICS=$(SIGNOFF_EXTRACT)/parasitics || status=1; \
+	  $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $$target BUILD=$(BUILD) VIEWS_LAYOUT=$(2) \
+	      VIEWS_SIGNOFF=$(3) VIEWS_PARASITICS=$(4)/parasitics || status=1; \
 	done; \
-	diff -q -I '^\*DATE' $(SIGNOFF_EXTRACT)/parasitics/SS.spef $(SIGNOFF_OUT)/parasitics/SS.spef > /dev/null || \
+	diff -q -I '^\*DATE' $(4)/parasitics/SS.spef $(3)/parasitics/SS.spef > /dev/null || \
 	    { echo "FAIL  the whole run's SS extraction differs from the one the views were built from"; status=1; }; \
 	exit $$status
+endef
+
+signoff: $(ECO_SIGNOFF_FILES)
+	$(call signoff_layout,signoff/$(DESIGN_NAME)_eco.toml,$(ECO_DIR),$(SIGNOFF_OUT),$(SIGNOFF_EXTRACT),$(ECO_CHECKS))
+
+signoff-base: $(BASE_SIGNOFF_FILES)
+	$(call signoff_layout,signoff/$(DESIGN_NAME).toml,$(RESULTS),$(BASE_SIGNOFF_OUT),$(BASE_SIGNOFF_EXTRACT))
 
 # The bump feed points of the sign-off configuration must be those that the
 # final layout's M9 straps give, or the drop analysis reads a stale grid.
 BUMPS_CONFIG ?= signoff/$(DESIGN_NAME).toml
 NUMBERS       = grep -oE '[0-9]+\.[0-9]+'
 
-check-bumps: $(RESULTS)/6_final.def flow/bump_sources.tcl
+BUMPS_DEF    ?= $(RESULTS)/6_final.def
+
+check-bumps: $(BUMPS_DEF) flow/bump_sources.tcl
 	mkdir -p $(BUILD)
 	$(KIT_VIEWS) DEF_FILE=$< $(PNR_RUN) flow/bump_sources.tcl > $(BUILD)/bump_sources.log 2>&1 || \
 	    { tail $(BUILD)/bump_sources.log; exit 1; }
@@ -284,7 +305,7 @@ check-bumps-bad:
 	test $$status -ne 0 && grep -q "^FAIL  bump feed points" $(BUILD)/check_bumps_bad.txt
 
 # Timing and electrical checks alone, between layouts
-signoff-timing: $(SIGNOFF_FILES)
+signoff-timing: $(BASE_SIGNOFF_FILES)
 	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical \
 	    --out $(BUILD)/signoff_timing
 
@@ -301,8 +322,8 @@ FORCE:
 # sign-off; each own check is also shown rejecting its bad input.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-ci ci-checks
-ci: signoff-ci ci-flow check-floorplan-bad check-flow-bad ci-checks bench-scan-en-bad
+.PHONY: ci signoff-ci signoff-ci-eco ci-checks
+ci: signoff-ci signoff-ci-eco ci-flow check-floorplan-bad check-flow-bad ci-checks bench-scan-en-bad
 
 # The scan flush and the Vt count run on the placed layout in CI.
 ci-checks: $(RESULTS)/3_place.odb
@@ -311,3 +332,8 @@ ci-checks: $(RESULTS)/3_place.odb
 
 signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci
+
+# The ECO's configuration runs its design and bench checks on the patched
+# copy of the sources.
+signoff-ci-eco: $(ECO_SRC)/design.json
+	signoff run signoff/$(DESIGN_NAME)_eco.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci-eco

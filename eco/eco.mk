@@ -2,7 +2,7 @@
 # eco.mk    No-call tie ECO of release 1.1 on the final layout
 # ==============================================================================
 
-.PHONY: eco eco-rtl eco-synth eco-equiv eco-pictures check-eco-chains check-eco-chains-bad
+.PHONY: eco eco-rtl eco-synth eco-equiv eco-pictures eco-timing check-eco-chains check-eco-chains-bad
 
 # The ECO starts from the final layout as make rebuilds it, and writes its
 # own folder. The start folder is only read.
@@ -58,6 +58,19 @@ $(ECO_DIR)/eco_before.png $(ECO_DIR)/eco_after.png:
 	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.03 IMAGE_AREA="$(ECO_AREA)" \
 	    IMAGE_HIGHLIGHT="$(ECO_HIGHLIGHT)" HIDE_LAYERS="$(ECO_HIDDEN)" QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -exit scripts/picture.tcl > $(@:.png=.log) 2>&1
+
+# The changed path, through the join into the no-call register, in func
+# mode at SS and FF on the ECO sign-off run's parasitics
+ECO_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+
+eco-timing: $(ECO_DIR)/6_final.odb eco/eco_path.tcl
+	@status=0; \
+	$(foreach corner,SS FF, \
+	  $(KIT_VIEWS) LIB_FILES="$(LIB_FILES_$(corner))" CORNER=$(corner) MODE=func SDC_FILE=constraints/func.sdc \
+	      LAYOUT_FILE=$< SPEF_FILE=$(ECO_SPEF_DIR)/$(corner).spef \
+	      $(PNR_RUN) eco/eco_path.tcl > $(ECO_DIR)/path_$(corner).log 2>&1 || status=1; \
+	  grep -E "^(ECO|FAIL)" $(ECO_DIR)/path_$(corner).log || status=1;) \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Scan chain order
