@@ -33,9 +33,13 @@ start  = "$build/orfs/results/asap7/pontoon_cie/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "a functional ECO on the released layout, which the top has already placed"
 
+# The 16-bit compare and the join are about 20 cells, and no start cell
+# moves. The router takes the wires of the 55 nets that the ECO touches and
+# may move a few of their neighbours' wires.
 [[goal]]
 figure = "cells_added"
-max    = 60
+min    = 1
+max    = 30
 
 [[goal]]
 figure = "cells_moved"
