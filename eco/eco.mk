@@ -144,9 +144,13 @@ $(ECO_SRC)/design.json: design.json $(ECO_RTL)/files.f
 # The patched copy is synthesized by the release's script and settings.
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/$(DESIGN_NAME).v
 
+# The synthesis of the copy runs in a make of its own, where the flow's
+# synthesis rule makes this file, so the rule stands only outside it.
 eco-synth: $(ECO_SYNTH_NETLIST)
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
 $(ECO_SYNTH_NETLIST): $(ECO_RTL)/files.f $(SYNTH_SDC) constraints/environment.sdc constraints/ports.sdc tools/synth.tcl
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth RTL_FILE_LIST=$(ECO_RTL)/files.f
+endif
 
 # The ECO layout against the patched RTL, with the hints of the patched
 # synthesis unless ECO_EQUIV_HINTS names others
