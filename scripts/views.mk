@@ -170,9 +170,14 @@ $(VIEW_REPORTS)/timing/%_ports.txt: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_SS) $(VIEWS_S
 
 # The abstract and the timing models are kept in views/, where sign-off's
 # rebuilt check compares them with those just built.
+# Those of the released layout before the ECO of release 1.1 are kept in
+# views/base (make views-update VIEWS_COMMITTED=views/base after make
+# signoff-base).
+VIEWS_COMMITTED ?= views
+
 views-update: $(VIEW).lef $(VIEW_MODELS)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
 
 # ------------------------------------------------------------------------------
 # Checks of the views

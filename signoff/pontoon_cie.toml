@@ -41,14 +41,15 @@ sdc  = ["constraints/mbist.sdc"]
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The abstract and the timing models that the top takes are committed, and
-# must equal those that make views writes from the final layout.
+# The abstract and the timing models of the released layout before the
+# ECO of release 1.1 are kept in views/base, and must equal those that make
+# views writes from that layout (make signoff-base).
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/base/*.lef"
 built     = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/base/*.lib"
 built     = "build/views/*.lib"
 
 # ------------------------------------------------------------------------------
