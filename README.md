@@ -86,9 +86,10 @@ describes them.
 | `reports/` | timing of every mode at SS and FF with port slack and port-register latency, static drop with maps and worst instances, power in func and shift |
 
 The abstract and the four timing models are also kept in `views/`, where
-sign-off's rebuilt check holds them to the built ones. `make check-views`
-holds the abstract to the final DEF and the models' port arcs to flat timing
-of the final layout within 5 ps, and `make views-update` renews the copies.
+sign-off's rebuilt check holds them to the built ones, and those of the
+released layout before the ECO in `views/base/`. `make check-views` holds
+the abstract to the final DEF and the models' port arcs to flat timing of
+the final layout within 5 ps, and `make views-update` renews the copies.
 
 ## Closed and open
 
@@ -132,18 +133,31 @@ Open, and stated where they arise:
 
 The test command of the project is `make ci`, which `.ci/run` calls. It
 runs the sign-off checks that need only the sources (lock, design, bench,
-coverage, mutants), the flow through global placement with its floorplan,
-flow and equivalence checks and the early sign-off, and shows each own
-check rejecting its bad input.
+coverage, mutants), the design and bench checks of the ECO's configuration
+on the patched sources, the flow through global placement with its
+floorplan, flow and equivalence checks and the early sign-off, and shows
+each own check rejecting its bad input.
+
+The RTL of the released design is frozen, and the no-call tie of release
+1.1 is a functional ECO on its routed layout. `eco/` holds the change as
+patches to the RTL, the model and the testbench, and as the layout script
+`eco/no_call_tie.tcl`. `make eco-rtl` applies the patches to a copy of the
+sources, `make eco-synth` synthesizes the copy with the release's script
+and settings, `make eco` runs the ECO on the released layout as make
+rebuilds it, and `make eco-equiv` proves the ECO layout equal to the
+patched RTL. `make signoff` rebuilds the released layout, applies the ECO,
+and runs sign-off's extraction, the hand-off views, the whole sign-off
+command under `signoff/pontoon_cie_eco.toml`, the own checks, the scan
+chain order check and the changed path's timing, and the views' reports
+and checks, all on the ECO layout (`SIGNOFF_FLAGS=--record` records its
+figures). `make signoff-base` does the same for the released layout under
+`signoff/pontoon_cie.toml`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make timing`,
-`make final` (through the GDS), `make signoff` (sign-off's extraction, the
-hand-off views, the whole sign-off command, then the own checks and the
-views' reports and checks on the same layout; `SIGNOFF_FLAGS=--record`
-records its figures), `make views`, `make check-views`, `make margins`,
-`make route-pictures`, `make stage-timing`, `make picture`, `make equiv`,
-`make early`, and the own checks of `scripts/checks.mk`. Builds go to
-`build/`, which is never committed.
+`make final` (through the GDS), `make views`, `make check-views`, `make
+margins`, `make route-pictures`, `make stage-timing`, `make picture`, `make
+eco-pictures`, `make equiv`, `make early`, and the own checks of
+`scripts/checks.mk`. Builds go to `build/`, which is never committed.
 
 The project needs the installed sign-off command `signoff` (its checks are
 the project's sign-off), the four flow tools named in `tools/README.rst`,
