@@ -20,7 +20,13 @@ test the block.
 Every figure names the run that gave it. Run 13 is the layout of release
 1.0, from the frozen RTL with hold repaired to 15 ps. The release run
 rebuilt it from a clean checkout byte for byte. Release 1.0.1 times
-``scan_en`` in capture mode (section 8.1) and keeps run 13's layout. The hand-off views
+``scan_en`` in capture mode (section 8.1) and keeps run 13's layout.
+Release 1.1 makes a tie of the two largest corrected intensities a no-call
+(specification, section 2.6) by a functional ECO on that layout: 22 cells
+next to the base call's rank and no-call registers, no cell moved, pins,
+outline, clock tree and scan chains unchanged. Its views are written from
+the ECO layout, and the figures of run 13 given here hold for it within
+the differences listed in its release record. The hand-off views
 (GDS, LEF abstract, Liberty models, netlist, SPEF, SDC and the scan chain
 order file) are written by ``make views`` from the final layout. The SRAM
 macros have typical Liberty views only, so every figure that rests on them,
