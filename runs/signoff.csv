@@ -15,3 +15,19 @@ pontoon_cie,setup_slack_ns,0.038718
 pontoon_cie,synth_cells,65532
 pontoon_cie,timed_endpoints,109323
 pontoon_cie,wire_length_um,459340
+pontoon_cie_eco,bench_clocks_per_cluster,2
+pontoon_cie_eco,bench_latency_clocks,23
+pontoon_cie_eco,cell_area_um2,11541.6
+pontoon_cie_eco,core_area_um2,34964.7
+pontoon_cie_eco,die_area_um2,35794.2
+pontoon_cie_eco,excepted_endpoints,198
+pontoon_cie_eco,exceptions,29
+pontoon_cie_eco,hold_slack_ns,0.004972
+pontoon_cie_eco,max_delays_ns,1
+pontoon_cie_eco,multicycles,7
+pontoon_cie_eco,period_ns,1
+pontoon_cie_eco,power_mw,52.9872
+pontoon_cie_eco,setup_slack_ns,0.038718
+pontoon_cie_eco,synth_cells,65375
+pontoon_cie_eco,timed_endpoints,109323
+pontoon_cie_eco,wire_length_um,459552
