@@ -169,6 +169,11 @@ The records are:
   and the release run, both passing on run 13's layout.
 - ``release_1_0_1.rst``: release 1.0.1, ``scan_en`` timed in capture mode
   on run 13's layout, from a clean checkout.
+- ``release_1_1.rst``: release 1.1, the no-call tie as a functional ECO on
+  release 1.0.1's layout, with its own sign-off configuration, from a
+  clean checkout.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` (run 13's
-layout with the constraints of release 1.0.1) and is not edited by hand.
+``signoff.csv`` is written by the sign-off command's ``--record`` and is
+not edited by hand. The rows named ``pontoon_cie`` are those of run 13's
+layout with the constraints of release 1.0.1, and the rows named
+``pontoon_cie_eco`` those of the ECO layout of release 1.1.

@@ -15,12 +15,16 @@ staggered shift clocks.
 
 <img src="runs/run13_route.png" alt="Routed layout of release 1.0 without the M8 and M9 grid" width="400">
 
-**Release 1.0.1** is commit `5b5a939`. From a clean checkout of
-that commit, `make signoff` and `signoff run signoff/pontoon_cie.toml
---release` both gave **SIGNOFF PASS** (`runs/release_1_0_1.rst`). It times
-`scan_en` in capture mode at its 2 ns scan-pin budget and changes nothing
-else. Its layout is that of run 13 (`runs/run13.rst`) and release 1.0, and
-its figures are recorded in `runs/signoff.csv`.
+**Release 1.1** is commit `bb8d73d`. A tie between the two largest
+corrected intensities is now a no-call (specification, section 2.6). The
+change is a functional ECO on the routed layout of release 1.0.1: 22 cells
+placed next to the base call's registers, no cell moved, 67 nets rerouted,
+pins, outline, clock tree and scan chains unchanged (`eco/`). From a clean
+checkout of that commit, `make signoff` and `signoff run
+signoff/pontoon_cie_eco.toml --release` both gave **SIGNOFF PASS**
+(`runs/release_1_1.rst`), and its figures are recorded in
+`runs/signoff.csv` under `pontoon_cie_eco`. The released design before the
+ECO stays buildable and is signed off by `make signoff-base`.
 
 The releases are given in this table. Each stays buildable from its
 commit.
@@ -29,6 +33,7 @@ commit.
 |---|---|---|---|
 | 1.0 | `8b5e595` | first release, run 13's layout | `runs/release_1_0.rst` |
 | 1.0.1 | `5b5a939` | `scan_en` timed in capture mode, layout unchanged | `runs/release_1_0_1.rst` |
+| 1.1 | `bb8d73d` | no-call on a tie, as an ECO on release 1.0.1's layout | `runs/release_1_1.rst` |
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings and their cover in
@@ -38,9 +43,9 @@ tools and the steps each one runs are listed in `tools/README.rst`.
 
 ## Targets
 
-The targets against the measured results of the release 1.0.1 run are
-given in this table. "bench" is the testbench of `tb/` as sign-off runs it,
-and a figure of run 13 holds for the release, whose layout is the same.
+The targets against the measured results of the release 1.1 run are given
+in this table. "bench" is the patched testbench as sign-off runs it, and a
+figure of run 13 holds for the release where the table names it.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -51,14 +56,15 @@ and a figure of run 13 holds for the release, whose layout is the same.
 | Placed timing, func at SS, before repair | within 50 ps | +9.8 ps at global placement (run 13) |
 | Throughput | at most 2.0 clocks per cluster | 2.000 (bench) |
 | Latency, record to result | at most 26 clocks | 23, 25 at most over the bench's runs (bench) |
-| Synthesized cells | planned 50,000, ceiling 100,000 | 65,532 |
+| Synthesized cells | planned 50,000, ceiling 100,000 | 65,375 (the patched RTL synthesized afresh); the layout's netlist is release 1.0.1's 65,532 with 22 cells added |
 | Die area | 35,790 to 35,800 um2 | 35,794 um2 (231.768 x 154.440 um) |
+| ECO against the released layout | at most 30 cells added, none moved, at most 80 nets rerouted | 22 added, 0 moved, removed or resized, 67 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged |
 | SLVT share | at most 28% | 3.7% |
 | Scan groups | 25% each within 2 points | 25.2, 24.1, 23.8, 26.9% of the chained flip-flops |
 | Scan chains | 16, balanced within one flip-flop | 16, within one; all flushed on the final netlist |
 | Skew, core and lite with memory pins, and each shift group | 80 ps | 38.2 ps core and lite at SS, 21.1 ps worst shift group |
 | Port registers from their clock's mean | 25 ps | 10.7 ps |
-| Static drop per rail at the workload (52.98 mW) | 2.4% | VDD 1.35%, VSS 1.65% |
+| Static drop per rail at the workload (52.99 mW) | 2.4% | VDD 1.35%, VSS 1.65% |
 | Static drop at 1.25 x the larger of workload (52.98 mW) and shift (27.61 mW) power | 3% | VDD 1.68%, VSS 2.06% (workload scaled); shift scaled to the same power 1.41%, 2.02% |
 | Views against the layout | abstract equal, model arcs within 5 ps | equal; 0.83 ps worst |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30 (29 of 30 by the 12 runs alone), 18 of 20 |
@@ -92,6 +98,12 @@ the abstract to the final DEF and the models' port arcs to flat timing of
 the final layout within 5 ps, and `make views-update` renews the copies.
 
 ## Closed and open
+
+Closed in release 1.1: a tie of the two largest X(t-1) gives no-call flag
+1, by a functional ECO on the released layout with its own sign-off
+configuration and frozen table; directed and narrow-range tie tests pass
+on the patched RTL and on the ECO's final netlist; the ECO layout is proved
+equal to the patched RTL synthesized afresh, register by register.
 
 Closed in release 1.0.1: `scan_en` is timed in capture mode at its 2 ns
 budget at SS and FF, at every scan enable and clock gate test enable, with
