@@ -7,6 +7,20 @@ LANES         ?= 2
 THREADS       ?= 8
 
 BUILD         := build/flow
+
+# The speed grade's core clock period in ps, which every mode's constraints
+# read (constraints/grade.sdc). The 1.0 GHz grade is the default; the 1.1 GHz
+# grade's targets set 909 and a flow variant of their own (flow/grade.mk).
+CORE_PERIOD_PS ?= 1000
+export CORE_PERIOD_PS
+FLOW_VARIANT  ?= base
+FLOW_CONFIG   ?= flow/config.mk
+
+# The sign-off configuration and locked limits of the grade, which the own
+# checks and the views' reports read
+SIGNOFF_NAME   ?= $(DESIGN_NAME)
+SIGNOFF_CONFIG  = signoff/$(SIGNOFF_NAME).toml
+LIMITS_CONFIG   = signoff/$(SIGNOFF_NAME).limits.toml
 RTL_FILE_LIST ?= rtl/files.f
 RTL_SOURCES    = $(shell sed -e 's/\#.*//' $(RTL_FILE_LIST) 2>/dev/null)
 
@@ -28,7 +42,7 @@ all: place
 # ------------------------------------------------------------------------------
 
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
-RESULTS   := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
+RESULTS   := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 
 include tools/flow.mk
 include tools/sim.mk
@@ -37,14 +51,16 @@ include scripts/integration.mk
 include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
+include flow/grade.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) PROJECT_DIR=$(CURDIR) \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(ORFS_WORK) \
+       PROJECT_DIR=$(CURDIR) \
        NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ORFS_TOOL)
 
 # Kit views as the flow resolves them, for the steps outside it
 KIT_VARIABLES = PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES
-$(BUILD)/kit.mk: flow/config.mk Makefile
+$(BUILD)/kit.mk: flow/config.mk $(FLOW_CONFIG) Makefile
 	@mkdir -p $(BUILD)
 	@for name in $(KIT_VARIABLES); do \
 	  $(ORFS) print-$$name | sed -n "s/^$$name: /KIT_$$name = /p"; \
@@ -56,7 +72,7 @@ KIT_VIEWS = PLATFORM_DIR="$(KIT_PLATFORM_DIR)" TECH_LEF="$(KIT_TECH_LEF)" \
             LIB_FILES="$(KIT_SLOW_LIB_FILES)"
 
 SDC_FILES       := $(wildcard constraints/*.sdc)
-FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl \
+FLOORPLAN_HOOKS := flow/config.mk $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl
 CTS_HOOKS       := flow/cts.tcl flow/post_cts.tcl
@@ -68,8 +84,8 @@ synth: $(SYNTH_NETLIST)
 # Synthesis settings that live outside its sources, rewritten only on change
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@echo LANES=$(LANES) $(KIT_SLOW_LIB_FILES) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS) $(DONT_USE_CELLS) \
-	    | cmp -s - $@ || echo LANES=$(LANES) $(KIT_SLOW_LIB_FILES) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS) \
+	@echo LANES=$(LANES) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(KIT_SLOW_LIB_FILES) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS) $(DONT_USE_CELLS) \
+	    | cmp -s - $@ || echo LANES=$(LANES) CORE_PERIOD_PS=$(CORE_PERIOD_PS) $(KIT_SLOW_LIB_FILES) $(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS) \
 	    $(DONT_USE_CELLS) > $@
 
 floorplan: $(RESULTS)/2_floorplan.def
@@ -84,8 +100,10 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(ORFS) do-place
 
 # Hold in the test modes is repaired after the tree, each mode in a session
-# of its own, on top of the flow's repair.
-HOLD_MODES := shift capture
+# of its own, on top of the flow's repair. The released 1.0 GHz layout holds
+# scan_en at 0 in the capture repair (flow/mode_hold.tcl).
+HOLD_MODES           := shift capture
+CAPTURE_HOLD_SCAN_EN ?= held
 
 cts: $(RESULTS)/4_cts.def
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) flow/mode_hold.tcl
@@ -93,6 +111,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) flow/mode_hold.tcl
 	for mode in $(HOLD_MODES); do \
 	  SLOW_LIB_FILES="$(KIT_SLOW_LIB_FILES)" FAST_LIB_FILES="$(KIT_FAST_LIB_FILES)" PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" DB_FILE=$@ SDC_FILE=constraints/$$mode.sdc \
+	  CAPTURE_HOLD_SCAN_EN=$(CAPTURE_HOLD_SCAN_EN) \
 	    $(PNR_RUN) flow/mode_hold.tcl > $(dir $(subst /results/,/logs/,$@))4_2_$${mode}_hold.log 2>&1 || exit 1; \
 	  grep -E "^$$mode (before|after)" $(dir $(subst /results/,/logs/,$@))4_2_$${mode}_hold.log; \
 	done
@@ -147,7 +166,7 @@ check-flow-bad:
 	test $$status -eq 1 && grep -q "^[1-9][0-9]* rules failed" $(BUILD)/check_flow_bad.txt
 
 early: $(RESULTS)/3_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $(patsubst $(CURDIR)/%,%,$<)
+	signoff run $(SIGNOFF_CONFIG) --early $(patsubst $(CURDIR)/%,%,$<) -j $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -225,10 +244,16 @@ SIGNOFF_CHECKS ?= check-bumps check-scan check-netlist-bist check-vt check-skew 
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-# Release 1.1 is the no-call tie ECO on the released layout. make signoff
+# make signoff signs off both speed grades from one checkout, one whole run
+# after the other, and fails if any of them fails. The 1.0 GHz grade is
+# release 1.1, the no-call tie ECO on the released layout: make signoff-eco
 # rebuilds the released layout, applies the ECO, and signs off the ECO
 # layout under its own configuration, with the own checks and the hand-off
-# views taken from it. make signoff-base signs off the released layout alone.
+# views taken from it, and make signoff-base signs off the released layout
+# alone, with its views in a folder of their own. make signoff-1000 runs
+# both, and make signoff-1100 signs off the 1.1 GHz grade (flow/grade.mk).
+SIGNOFF_TARGETS   := signoff-eco signoff-base signoff-1100
+BASE_VIEWS        := build/views_base
 SIGNOFF_OUT        = $(BUILD)/signoff
 SIGNOFF_EXTRACT    = $(BUILD)/signoff_parasitics
 BASE_SIGNOFF_OUT     = $(BUILD)/signoff_base
@@ -250,7 +275,7 @@ define signoff_layout
 	mkdir -p $(BUILD)
 	signoff run $(1) -D build=$(BUILD) -j $(THREADS) --only parasitics \
 	    --out $(4) > $(4).log 2>&1; \
-	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) view-files BUILD=$(BUILD) VIEWS_LAYOUT=$(2) \
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) view-files BUILD=$(BUILD) VIEWS=$(VIEWS) VIEWS_LAYOUT=$(2) \
 	    VIEWS_PARASITICS=$(4)/parasitics > $(BUILD)/view_files.log 2>&1; \
 	signoff run $(1) -D build=$(BUILD) -j $(THREADS) --out $(3) $(SIGNOFF_FLAGS) \
 	    > $(3).log 2>&1; echo $$? > $(3).status
@@ -263,7 +288,7 @@ define signoff_layout
 	      MARGINS_SPEF_DIR=$(3)/parasitics ECO_SPEF_DIR=$(3)/parasitics || status=1; \
 	done; \
 	for target in views check-views; do \
-	  $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $$target BUILD=$(BUILD) VIEWS_LAYOUT=$(2) \
+	  $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $$target BUILD=$(BUILD) VIEWS=$(VIEWS) VIEWS_LAYOUT=$(2) \
 	      VIEWS_SIGNOFF=$(3) VIEWS_PARASITICS=$(4)/parasitics || status=1; \
 	done; \
 	diff -q -I '^\*DATE' $(4)/parasitics/SS.spef $(3)/parasitics/SS.spef > /dev/null || \
@@ -271,15 +296,32 @@ define signoff_layout
 	exit $$status
 endef
 
-signoff: $(ECO_SIGNOFF_FILES)
+.PHONY: signoff-eco signoff-1000
+
+signoff:
+	@status=0; \
+	for target in $(SIGNOFF_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff-1000:
+	@status=0; \
+	for target in signoff-eco signoff-base; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+signoff-eco: $(ECO_SIGNOFF_FILES)
 	$(call signoff_layout,signoff/$(DESIGN_NAME)_eco.toml,$(ECO_DIR),$(SIGNOFF_OUT),$(SIGNOFF_EXTRACT),$(ECO_CHECKS))
 
+signoff-base: VIEWS = $(BASE_VIEWS)
 signoff-base: $(BASE_SIGNOFF_FILES)
 	$(call signoff_layout,signoff/$(DESIGN_NAME).toml,$(RESULTS),$(BASE_SIGNOFF_OUT),$(BASE_SIGNOFF_EXTRACT))
 
 # The bump feed points of the sign-off configuration must be those that the
 # final layout's M9 straps give, or the drop analysis reads a stale grid.
-BUMPS_CONFIG ?= signoff/$(DESIGN_NAME).toml
+BUMPS_CONFIG ?= $(SIGNOFF_CONFIG)
 NUMBERS       = grep -oE '[0-9]+\.[0-9]+'
 
 BUMPS_DEF    ?= $(RESULTS)/6_final.def
@@ -306,7 +348,7 @@ check-bumps-bad:
 
 # Timing and electrical checks alone, between layouts
 signoff-timing: $(BASE_SIGNOFF_FILES)
-	signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(THREADS) --only slack,electrical \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only slack,electrical \
 	    --out $(BUILD)/signoff_timing
 
 .PHONY: FORCE
@@ -322,8 +364,9 @@ FORCE:
 # sign-off; each own check is also shown rejecting its bad input.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-ci signoff-ci-eco ci-checks
-ci: signoff-ci signoff-ci-eco ci-flow check-floorplan-bad check-flow-bad ci-checks bench-scan-en-bad
+.PHONY: ci signoff-ci signoff-ci-eco signoff-ci-1100 ci-checks
+ci: signoff-ci signoff-ci-eco signoff-ci-1100 ci-flow check-floorplan-bad check-flow-bad ci-checks \
+    bench-scan-en-bad g1100-early
 
 # The scan flush and the Vt count run on the placed layout in CI.
 ci-checks: $(RESULTS)/3_place.odb
@@ -337,3 +380,10 @@ signoff-ci:
 # copy of the sources.
 signoff-ci-eco: $(ECO_SRC)/design.json
 	signoff run signoff/$(DESIGN_NAME)_eco.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci-eco
+
+# The 1.1 GHz grade's configuration runs the lock, design and bench checks
+# on its own design description, whose runs apply the grade's clocks. Its
+# early sign-off runs on its placed database (g1100-early).
+signoff-ci-1100: g1100-rtl
+	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_BUILD) --only lock,design,bench -j $(THREADS) \
+	    --out $(GRADE_BUILD)/signoff-ci

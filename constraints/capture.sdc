@@ -2,6 +2,9 @@
 # capture.sdc    Scan capture mode constraints
 # ==============================================================================
 
+# The speed grade gives the core period and the crossing bound.
+source constraints/grade.sdc
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
@@ -83,8 +86,8 @@ set_port_budget [at_mean_arrival tck] 2000 $jtag_inputs $jtag_outputs
 
 # TAP transfers to and from the core pass through two-flop synchronizers. The
 # setup path is bounded and hold is left to the synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks capture_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks capture_clk] -to [get_clocks tck]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks capture_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks capture_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks capture_clk]
 set_false_path -hold -from [get_clocks capture_clk] -to [get_clocks tck]
 
@@ -94,5 +97,5 @@ set_false_path -hold -from [get_clocks capture_clk] -to [get_clocks tck]
 
 # rst_n and lite_rst_n are asynchronous and enter two-flop synchronizers.
 # They are bounded instead of timed to a clock.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -2,15 +2,18 @@
 # flow.sdc    Layout flow constraints for functional and shift repair
 # ==============================================================================
 
+# The speed grade gives the core period and the crossing bound.
+source constraints/grade.sdc
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # The chip divides lite_clk from the core clock, and lite_clk rises with every
 # other clk edge. Both are timed as one domain.
-create_clock -name lite_clk -period 2000 -waveform {0 1000} [get_ports lite_clk]
+create_clock -name lite_clk -period $lite_period -waveform [list 0 $core_period] [get_ports lite_clk]
 
 create_clock -name test_clk -period 1250 [get_ports test_clk]
 
@@ -82,8 +85,8 @@ set_port_budget [at_mean_arrival tck] 2000 $jtag_inputs $jtag_outputs
 
 # TAP transfers to and from the core pass through two-flop synchronizers. The
 # setup path is bounded and hold is left to the synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {core_clk shift_clk2}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {core_clk shift_clk2}] -to [get_clocks tck]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {core_clk shift_clk2}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {core_clk shift_clk2}] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks {core_clk shift_clk2}]
 set_false_path -hold -from [get_clocks {core_clk shift_clk2}] -to [get_clocks tck]
 
@@ -93,5 +96,5 @@ set_false_path -hold -from [get_clocks {core_clk shift_clk2}] -to [get_clocks tc
 
 # rst_n and lite_rst_n are asynchronous and enter two-flop synchronizers.
 # They are bounded instead of timed to a clock.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

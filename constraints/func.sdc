@@ -2,15 +2,18 @@
 # func.sdc    Functional mode constraints
 # ==============================================================================
 
+# The speed grade gives the core period and the crossing bound.
+source constraints/grade.sdc
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # The chip divides lite_clk from the core clock, and lite_clk rises with every
 # other clk edge. Both are timed as one domain.
-create_clock -name lite_clk -period 2000 -waveform {0 1000} [get_ports lite_clk]
+create_clock -name lite_clk -period $lite_period -waveform [list 0 $core_period] [get_ports lite_clk]
 
 create_clock -name tck -period 20000 [get_ports jtag_tck]
 
@@ -64,8 +67,8 @@ set_port_budget [at_mean_arrival tck] 2000 $jtag_inputs $jtag_outputs
 
 # TAP transfers to and from the core pass through two-flop synchronizers. The
 # setup path is bounded and hold is left to the synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
@@ -75,7 +78,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
 # rst_n and lite_rst_n are asynchronous and enter two-flop synchronizers.
 # They are bounded instead of timed to a clock.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # ------------------------------------------------------------------------------
@@ -88,5 +91,5 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # scan_out follows the last flip-flop of each chain, which the tester reads in
 # the test modes alone. The path is bounded and carries no hold check.
-set_max_delay 1000 -to [get_ports {scan_out[*]}]
+set_max_delay $crossing_bound -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

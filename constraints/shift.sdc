@@ -2,6 +2,9 @@
 # shift.sdc    Scan shift mode constraints
 # ==============================================================================
 
+# The speed grade gives the core period and the crossing bound.
+source constraints/grade.sdc
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
@@ -75,8 +78,8 @@ set_port_budget [at_mean_arrival tck] 2000 $jtag_inputs $jtag_outputs
 
 # TAP transfers to and from the core pass through two-flop synchronizers. The
 # setup path is bounded and hold is left to the synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks shift_clk2]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks shift_clk2] -to [get_clocks tck]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks shift_clk2]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks shift_clk2] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks shift_clk2]
 set_false_path -hold -from [get_clocks shift_clk2] -to [get_clocks tck]
 
@@ -86,5 +89,5 @@ set_false_path -hold -from [get_clocks shift_clk2] -to [get_clocks tck]
 
 # rst_n and lite_rst_n are asynchronous and enter two-flop synchronizers.
 # They are bounded instead of timed to a clock.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -2,6 +2,9 @@
 # synth.sdc    Synthesis constraints on the functional clocks
 # ==============================================================================
 
+# The speed grade gives the core period and the crossing bound.
+source constraints/grade.sdc
+
 # Synthesis builds no scan, so it times the functional clocks alone. The
 # group clocks of the test modes reach the same registers through the clock
 # multiplexers, and layout and sign-off time them in shift and capture mode.
@@ -10,8 +13,8 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports clk]
-create_clock -name lite_clk -period 2000 -waveform {0 1000} [get_ports lite_clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
+create_clock -name lite_clk -period $lite_period -waveform [list 0 $core_period] [get_ports lite_clk]
 create_clock -name tck      -period 20000 [get_ports jtag_tck]
 
 # The test clock drives the shift ring and, through the group clock
@@ -22,8 +25,8 @@ create_clock -name test_clk -period 1250 [get_ports test_clk]
 # Port budgets count from the mean clock arrival at the registers. Synthesis
 # reads a port delay on a real clock from the clock's source, a tree ahead of
 # the registers, so the budgets stand on virtual clocks of the same waveforms.
-create_clock -name core_ports -period 1000
-create_clock -name lite_ports -period 2000 -waveform {0 1000}
+create_clock -name core_ports -period $core_period
+create_clock -name lite_ports -period $lite_period -waveform [list 0 $core_period]
 
 set_clock_uncertainty -setup 30  [get_clocks {core_clk lite_clk core_ports lite_ports}]
 set_clock_uncertainty -setup 100 [get_clocks {test_clk tck}]
@@ -51,7 +54,7 @@ set_port_budget {-clock lite_ports} 800  $lite_inputs   $lite_outputs
 set_port_budget {-clock tck}        2000 $jtag_inputs   $jtag_outputs
 
 # TAP transfers to and from the core pass through two-flop synchronizers.
-# Layout and sign-off bound them to 1 ns. Synthesis leaves them untimed,
+# Layout and sign-off bound them to one core period. Synthesis leaves them untimed,
 # because it reads that bound as due shortly after launch.
 set_false_path -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -from [get_clocks tck] -to [get_clocks core_clk]
@@ -61,5 +64,5 @@ set_false_path -from [get_clocks tck] -to [get_clocks core_clk]
 # ------------------------------------------------------------------------------
 
 # rst_n and lite_rst_n are asynchronous and enter two-flop synchronizers.
-set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -76,6 +76,9 @@ check-scan-bad:
 # ------------------------------------------------------------------------------
 
 BIST_NETLIST ?= $(RESULTS)/6_final.v
+
+# The BIST runs on the core clock, at the speed grade's period.
+BIST_PERIOD_NS = $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
 BIST_FAULTS  := u_bank_s0_p0 u_bank_s0_p1 u_bank_s1_p0 u_bank_s1_p1 u_bank_s2_p0 u_bank_s2_p1 \
                 u_bank_s3_p0 u_bank_s3_p1 u_slice0 u_slice1 u_slice2
 
@@ -92,12 +95,12 @@ define netlist_bist
 	  name=$${run%%:*}; extra=; case $$run in *:*) extra=$${run#*:};; esac; \
 	  fault=; case $$name in pass) ;; *) fault=+mem_fault=$$name;; esac; \
 	  begin=$$(date +%s); \
-	  $(call sim_netlist,$(2)/files.f,netlist_bist_tb,+seed=1 $$fault $$extra) > $(2)/$$name.log 2>&1; \
+	  $(call sim_netlist,$(2)/files.f,netlist_bist_tb,+seed=1 +period_ns=$(BIST_PERIOD_NS) $$fault $$extra) > $(2)/$$name.log 2>&1; \
 	  status=$$?; seconds=$$(( $$(date +%s) - begin )); \
 	  last=$$(grep -v '^$$' $(2)/$$name.log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "NETLIST BIST PASS" ]; then echo 0 > $(2)/$$name.status; \
 	  else echo 1 > $(2)/$$name.status; fi; \
-	  if [ $$name = pass ]; then grep -E "^pass|FAIL|^FIGURE|checks," $(2)/$$name.log | cut -c1-160; \
+	  if [ $$name = pass ]; then grep -E "^core clock|^pass|FAIL|^FIGURE|checks," $(2)/$$name.log | cut -c1-160; \
 	  else grep -E "BIST_STATUS 0x[0-9a-f]+, |FAIL" $(2)/$$name.log | sed "s/^/$$name  /" | cut -c1-160; fi; \
 	  echo "run $$name: $$last, simulator exit $$status, $$seconds s"; \
 	done
@@ -195,7 +198,7 @@ define shift_drop
 	@echo "Shift power and drop at TT"
 	@$(KIT_VIEWS) LIB_FILES="$(LIB_FILES_TT)" SDC_FILE=constraints/shift.sdc LAYOUT_FILE=$(1) \
 	    VCD_FILE=$(3)/shift.vcd VCD_SCOPE=scan_shift_tb/dut OUTPUT_DIR=$(3) \
-	    LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml WORKLOAD_REPORT=$(4) \
+	    LIMITS_FILE=$(LIMITS_CONFIG) WORKLOAD_REPORT=$(4) \
 	    $(PNR_RUN) scripts/shift_power.tcl > $(3)/power.log 2>&1; echo $$? > $(3)/status
 	grep -E "^(pass|FAIL|note|Error|Shift power|Drop scaled|.* bumps|FIGURE)" $(3)/power.log
 endef

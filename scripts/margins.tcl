@@ -65,7 +65,8 @@ foreach {interface patterns} {
   pixel   {s_axis_pix_*}
   record  {s_axis_rec_*}
   result  {m_axis_res_*}
-  lite    {s_axil_* irq}
+  lite    {s_axil_*}
+  irq     {irq}
   jtag    {jtag_tms jtag_tdi jtag_trst_n jtag_tdo}
   reset   {rst_n lite_rst_n}
   scan    {scan_in* scan_out*}

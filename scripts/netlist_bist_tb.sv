@@ -203,7 +203,23 @@ module netlist_bist_tb;
   // Clocks and results
   // ---------------------------------------------------------------------------
 
-  always #0.5 clk = ~clk;
+  // The core clock period is the speed grade's, given as +period_ns (1.0
+  // ns unless given). The high phase is the period's half rounded down to
+  // the 1 ps step, so that the period itself is kept to the step.
+  real     period_ns = 1.0;
+  realtime clk_high;
+  realtime clk_low;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high = $floor(period_ns * 500.0) / 1000.0;
+    clk_low  = period_ns - clk_high;
+    $display("core clock period %0.3f ns", period_ns);
+    forever begin
+      #(clk_low)  clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
 
   always @(posedge clk) begin
     lite_clk <= ~lite_clk;

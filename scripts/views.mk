@@ -4,7 +4,7 @@
 
 .PHONY: views view-files views-reports views-update check-views check-views-bad
 
-VIEWS         := build/views
+VIEWS         ?= build/views
 VIEW          := $(VIEWS)/$(DESIGN_NAME)
 VIEW_REPORTS  := $(VIEWS)/reports
 VIEW_LOGS     := $(VIEWS)/logs
@@ -126,8 +126,8 @@ VIEW_PORT_REPORTS = $(foreach mode,$(SDC_MODES),$(foreach corner,$(VIEW_CORNERS)
 views-reports: $(VIEW_REPORTS)/timing/summary.txt $(VIEW_PORT_REPORTS) \
                $(VIEW_REPORTS)/ir/summary.txt $(VIEW_REPORTS)/power/summary.txt $(VIEW_REPORTS)/power/shift.txt
 
-VIEW_REPORT_RUN = SIGNOFF_DIR=$(VIEWS_SIGNOFF) CHECKS_DIR=$(VIEWS_CHECKS) LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml \
-                  CONFIG_FILE=signoff/$(DESIGN_NAME).toml LEF_FILE=$(VIEW).lef tclsh scripts/views_reports.tcl
+VIEW_REPORT_RUN = SIGNOFF_DIR=$(VIEWS_SIGNOFF) CHECKS_DIR=$(VIEWS_CHECKS) LIMITS_FILE=$(LIMITS_CONFIG) \
+                  CONFIG_FILE=$(SIGNOFF_CONFIG) LEF_FILE=$(VIEW).lef tclsh scripts/views_reports.tcl
 
 $(VIEW_REPORTS)/timing/summary.txt: $(VIEWS_SIGNOFF)/report.json scripts/views_reports.tcl
 	@REPORT_DIR=$(@D) $(VIEW_REPORT_RUN) timing
@@ -147,7 +147,7 @@ $(VIEW_REPORTS)/power/shift.txt: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_TT) $(VIEWS_CHEC
 	@mkdir -p $(dir $@) $(VIEW_LOGS)
 	@echo "Shift power $@"
 	@LIB_FILES="$(LIB_FILES_TT)" SPEF_FILE=$(VIEWS_SPEF_TT) LAYOUT_FILE=$(VIEW_LAYOUT_DB) SDC_FILE=constraints/shift.sdc \
-	VCD_FILE=$(VIEWS_CHECKS)/shift_ir/shift.vcd VCD_SCOPE=scan_shift_tb/dut LIMITS_FILE=signoff/$(DESIGN_NAME).limits.toml \
+	VCD_FILE=$(VIEWS_CHECKS)/shift_ir/shift.vcd VCD_SCOPE=scan_shift_tb/dut LIMITS_FILE=$(LIMITS_CONFIG) \
 	REPORT_FILE=$@ $(PNR_RUN) flow/views_shift_power.tcl > $(VIEW_LOGS)/shift_power.log 2>&1 || \
 	    { tail $(VIEW_LOGS)/shift_power.log; exit 1; }
 
@@ -194,7 +194,7 @@ PROBE_LOAD    ?= 10
 
 # $(call lef_check,LEF,REPORT)
 lef_check = LEF_FILE=$(1) DEF_FILE=$(VIEWS_LAYOUT)/6_final.def REPORT_FILE=$(2) \
-            CONFIG_FILE=signoff/$(DESIGN_NAME).toml SIGNAL_LAYERS="M1 M2 M3 M4 M5 M6 M7" OBSTRUCTION_PCT=90 \
+            CONFIG_FILE=$(SIGNOFF_CONFIG) SIGNAL_LAYERS="M1 M2 M3 M4 M5 M6 M7" OBSTRUCTION_PCT=90 \
             tclsh scripts/check_views_lef.tcl
 
 # $(call arc_check,MODEL,MODE_CORNER,REPORT)

@@ -21,21 +21,27 @@ gds   = "$build/orfs/results/asap7/pontoon_cie/base/6_final.gds"
 # Modes
 # ------------------------------------------------------------------------------
 
+# Every mode reads the core period of the 1.0 GHz grade.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -46,11 +52,11 @@ sdc  = ["constraints/mbist.sdc"]
 # views writes from that layout (make signoff-base).
 [[rebuilt]]
 committed = "views/base/*.lef"
-built     = "build/views/*.lef"
+built     = "build/views_base/*.lef"
 
 [[rebuilt]]
 committed = "views/base/*.lib"
-built     = "build/views/*.lib"
+built     = "build/views_base/*.lib"
 
 # ------------------------------------------------------------------------------
 # Memories

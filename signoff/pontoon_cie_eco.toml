@@ -53,21 +53,27 @@ max    = 80
 # Modes
 # ------------------------------------------------------------------------------
 
+# Every mode reads the core period of the 1.0 GHz grade.
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 # ------------------------------------------------------------------------------
 # Hand-off views
