@@ -74,7 +74,7 @@ KIT_VIEWS = PLATFORM_DIR="$(KIT_PLATFORM_DIR)" TECH_LEF="$(KIT_TECH_LEF)" \
 SDC_FILES       := $(wildcard constraints/*.sdc)
 FLOORPLAN_HOOKS := flow/config.mk $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl flow/pins_release.tcl views/pontoon_cie.lef
+PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl $(GRADE_PLACE_HOOKS)
 CTS_HOOKS       := flow/cts.tcl flow/post_cts.tcl
 ROUTE_HOOKS     := flow/global_route.tcl
 FINAL_HOOKS     := flow/final.tcl flow/post_final.tcl

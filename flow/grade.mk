@@ -30,7 +30,7 @@ RELEASE_LAYOUT  := $(RELEASE_BUILD)/eco/6_final.def
 GRADE_SETTINGS = BUILD=$(GRADE_BUILD) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) FLOW_VARIANT=$(GRADE_VARIANT) \
                  FLOW_CONFIG=$(GRADE_CONFIG) RTL_FILE_LIST=$(GRADE_SRC)/rtl/files.f SIGNOFF_NAME=$(GRADE_NAME) \
                  CHECKS=$(GRADE_BUILD)/checks VIEWS=$(GRADE_BUILD)/views VIEWS_COMMITTED=views/$(GRADE_NAME) \
-                 CAPTURE_HOLD_SCAN_EN=free
+                 CAPTURE_HOLD_SCAN_EN=free GRADE_PLACE_HOOKS="flow/pins_release.tcl views/pontoon_cie.lef"
 GRADE_MAKE     = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
 # The patched copy and the grade's design description
