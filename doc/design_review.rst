@@ -346,3 +346,70 @@ The reader's findings and what was done with each are given in this table.
      - low
      - The no-call table refers to section 2.7 for the base.
      - none
+
+The 1.1 GHz speed grade
+-----------------------
+
+The plan of the 1.1 GHz grade (specification, section 13) and its sign-off
+limits were read against the requirements and the whole plan by a reader
+with no part in them. Each finding was checked against the plan and the
+margins of run 13, and those that held are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R12
+     - ``lite_clk`` goes from 2,000 to 1,818 ps, so the AXI4-Lite ports
+       and ``irq`` lose 182 ps of the block's share, not the 91 ps of the
+       core-clock streams. The estimate of the AXI4-Lite inputs already
+       took 182 ps from run 13's +267.4 ps, but the plan stated a loss of
+       91 ps on every port and gave no estimate for the AXI4-Lite outputs.
+     - low
+     - The shares are given by clock: 91 ps less on the core-clock
+       streams, 182 ps less on the AXI4-Lite ports and ``irq``, none on
+       the scan and TAP pins. The AXI4-Lite outputs are expected at
+       +707.8 ps (specification, sections 13.2 and 13.3).
+     - the grade's margins table by interface class at SS, with the
+       classes ``lite_inputs``, ``lite_outputs`` and ``irq_outputs``
+       (``make g1100-margins``, run within ``make signoff-1100``)
+   * - R13
+     - If the testbench ran at 1.0 ns, the workload's toggle rates would
+       be those of 1.0 GHz and data-net power would read about 1.1 times
+       low, so a true drop of 2.6% would read 2.36% against the 2.4%
+       limit.
+     - medium
+     - The testbench takes its period from the design description
+       (``+period_ns``) and divides ``lite_clk`` from ``clk``. The grade's
+       description states 0.909 and 1.818 ns, and sign-off's design check
+       holds the runs to them (specification, section 13.5).
+     - the grade's design check under ``signoff/pontoon_cie_1100.toml``,
+       in which the runs apply 909 and 1,818 ps, and the grade's power and
+       drop figures in the release 1.2 record
+   * - R14
+     - The die-area goal also passes an outline of 200.0 x 179.0 um, and
+       no limit holds pin places or pin order, so a grade that the chip
+       cannot swap for release 1.1 would pass sign-off.
+     - low
+     - The grade's sign-off holds the ports, pins, pin order and outline
+       of release 1.1's final layout by a frozen table, and the grade's
+       abstract must equal release 1.1's committed abstract (integration
+       notes, section 11).
+     - the grade's frozen check against release 1.1's final layout
+       (ports, pins, pin order, outline) and its rebuilt check of the
+       abstract against ``views/pontoon_cie.lef``, both in ``make
+       signoff-1100``
+
+The reader found no fault in the grade's clocks, uncertainties, port
+budgets, crossing bound, scaled memory estimates or drop arithmetic, nor in
+scan shift and capture, memory BIST at 909 ps, resets, clock gates, the
+crossings to ``tck``, latency, throughput, skew, the SLVT share or hold.
+The reader also noted that the fallback for the bank read with steering, a
+register at each bank's read pins, is an RTL change, which a speed grade
+does not allow. A miss on that path in the 1.1 GHz grade therefore cannot
+be fixed that way and would stay listed with its best figure and cause.

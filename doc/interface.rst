@@ -39,7 +39,7 @@ shift and capture modes every pin has a budget of 2 ns.
      - 1
      - core_clk
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 1.1 GHz in the 1.1 GHz grade
    * - ``rst_n``
      - in
      - 1

@@ -19,7 +19,9 @@ returns the updated record.
 
 The block is the top module ``pontoon_cie``, one flat ASAP7 block clocked at
 1.0 GHz. It holds eleven SRAM macros and full scan on four staggered shift
-clocks. The ports, registers and stream formats are given in the interface
+clocks. A second speed grade, ``pontoon_cie_1100``, is the same RTL laid out
+again for a 1.1 GHz core clock with the same outline and pins (section 13).
+The ports, registers and stream formats are given in the interface
 document (Pontoon-CIE interface, sections 2 to 5). This document gives the
 function, the micro-architecture and the physical plan.
 
@@ -473,6 +475,10 @@ that depends on them is an estimate and carries the 10% macro derate.
 6.1 Clocks
 ----------
 
+The clocks of the 1.0 GHz grade are given in this table. The 1.1 GHz grade
+runs ``core_clk`` at 909 ps and ``lite_clk`` at 1,818 ps, and its other
+clocks are the same (section 13.1).
+
 .. list-table::
    :header-rows: 1
    :widths: 20 45 15 20
@@ -896,3 +902,288 @@ sections 2 to 4 bit for bit and serves as the testbench's scoreboard. The
 self-checking testbench drives the streams and the registers from the
 interface document alone. Its runs and the figures they print are listed in
 the verification plan (Pontoon-CIE verification plan).
+
+13 Speed grades
+===============
+
+The block has two speed grades. ``pontoon_cie`` runs the core at 1.0 GHz
+and is release 1.1. ``pontoon_cie_1100`` runs it at 1.1 GHz and is added in
+release 1.2. The top module is ``pontoon_cie`` in both. Both grades
+are release 1.1's RTL and testbench (the frozen RTL with the tie no-call of
+section 2.6), with the outline of section 8.1 and the pins and pin order of
+section 8.4, so that the chip can place either grade from one abstract. The
+1.1 GHz grade is a new layout of that RTL for a 909 ps core clock. A part
+with other RTL would be a derivative and not a speed grade. Every target of
+this document holds for both grades, except where this section gives
+another figure.
+
+13.1 Clocks
+-----------
+
+The periods of the two grades are given in this table. The sources of the
+clocks are those of section 6.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - SDC name
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+     - Modes
+   * - core_clk
+     - 1,000 ps (1.0 GHz)
+     - 909 ps (1.1 GHz)
+     - func, mbist
+   * - lite_clk
+     - 2,000 ps (500 MHz)
+     - 1,818 ps (550 MHz)
+     - func, mbist
+   * - test_clk
+     - 1,250 ps
+     - 1,250 ps
+     - shift, capture
+   * - shift_clk0 to shift_clk3
+     - 5,000 ps
+     - 5,000 ps
+     - shift
+   * - capture_clk
+     - 5,000 ps
+     - 5,000 ps
+     - capture
+   * - tck
+     - 20,000 ps
+     - 20,000 ps
+     - all
+
+The chip divides ``lite_clk`` by two from the core clock in both grades. The
+test clocks and ``tck`` come from the chip's test controller and its JTAG
+port, so they do not change. The memory BIST runs on ``core_clk``, so it
+runs at 1.1 GHz in the 1.1 GHz grade. The constraints take the core period,
+in ps, from one value (``CORE_PERIOD_PS``, 1000 or 909), and derive the
+lite period and the crossing bound from it. The make variable of the same
+name sets it for the flow, and each grade's sign-off configuration sets it
+in every mode.
+
+Latency (section 4.7), throughput and the reset lengths of section 6.3 are
+counted in core or lite clocks and stay as they are, so in time they shrink
+with the period. The latency bound of 26 clocks is 23.6 ns in the 1.1 GHz
+grade.
+
+13.2 Interface budgets
+----------------------
+
+The chip gives the port budgets in ns, and they are the same in both grades
+(section 10). The block's share of a port path is its clock's period less
+the budget, and the setup uncertainty is taken from that share. The shares
+are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 12 14 14 14
+
+   * - Interface
+     - Clock
+     - Budget (ns)
+     - Share at 1.0 GHz (ps)
+     - Share at 1.1 GHz (ps)
+     - Change (ps)
+   * - Pixels
+     - core_clk
+     - 0.5
+     - 500
+     - 409
+     - -91
+   * - Records
+     - core_clk
+     - 0.45
+     - 550
+     - 459
+     - -91
+   * - Results
+     - core_clk
+     - 0.4
+     - 600
+     - 509
+     - -91
+   * - AXI4-Lite and ``irq``
+     - lite_clk
+     - 0.8
+     - 1,200
+     - 1,018
+     - -182
+   * - Scan pins, shift and capture
+     - group clock or capture_clk
+     - 2.0
+     - 3,000
+     - 3,000
+     - 0
+   * - TAP pins
+     - tck
+     - 2.0
+     - 18,000 (8,000 to a falling edge)
+     - 18,000 (8,000 to a falling edge)
+     - 0
+
+Every crossing bound (``set_max_delay``) is one core period in every mode,
+1,000 ps in the 1.0 GHz grade and 909 ps in the 1.1 GHz grade. The bounds
+cover the crossings between ``tck`` and the other clocks, the paths from
+``rst_n`` and ``lite_rst_n`` to their synchronizers, and ``scan_out`` in
+the func and mbist modes.
+
+13.3 Expected margins
+---------------------
+
+The margins of the 1.1 GHz grade are estimated from those of run 13, the
+layout of release 1.0, in func mode at SS (the mbist mode gives the same
+figures). A path's setup slack is its clock's period less the setup
+uncertainty, the port budget where there is one, and the path's own delay
+with the capturing register's setup time. If that delay stays as it is,
+the slack falls by exactly the period that is lost. Run 13's worst register
+path (``u_issue.active_k2[1][22]`` to ``u_issue.k2_high[1][22]``) has
++38.2 ps, so its delay is 1,000 - 30 - 38.2 = 931.8 ps. At 909 ps the same
+delay gives 909 - 30 - 931.8 = -52.8 ps, which is run 13's slack less 91 ps.
+Port paths lose 91 ps on the core-clock streams and 182 ps on the AXI4-Lite
+ports, because their budgets are fixed in ps. The expected margins are
+given in this table, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Run 13 at 1,000 ps
+     - Period lost
+     - Expected at 909 ps
+   * - Register paths
+     - +38.2
+     - 91
+     - -52.8
+   * - Pixel inputs
+     - +59.9
+     - 91
+     - -31.1
+   * - Pixel outputs
+     - +137.8
+     - 91
+     - +46.8
+   * - Record inputs
+     - +81.3
+     - 91
+     - -9.7
+   * - Record outputs
+     - +230.8
+     - 91
+     - +139.8
+   * - Result inputs
+     - +155.5
+     - 91
+     - +64.5
+   * - Result outputs
+     - +210.0
+     - 91
+     - +119.0
+   * - AXI4-Lite inputs
+     - +267.4
+     - 182
+     - +85.4
+   * - AXI4-Lite outputs
+     - +889.8
+     - 182
+     - +707.8
+   * - Reset pins, bound
+     - +916.8
+     - 91
+     - +825.8
+   * - ``scan_out``, bound in func mode
+     - +368.5
+     - 91
+     - +277.5
+
+The register paths are expected to miss by about 53 ps, which is 5.7% of
+the longest register path's delay, the pixel inputs by about 31 ps and the
+record inputs by about 10 ps. Every other class meets. The TAP pins, and
+every class in the shift and capture modes, keep run 13's margins, because
+their clocks do not change. Run 13's table has no class of its own for
+``irq``, so its margin is not estimated here. Hold does not depend on the
+period and is that of the new layout. These figures are estimates, because
+the 1.1 GHz grade is laid out again and its delays will differ from run
+13's.
+
+13.4 Closing the gap
+--------------------
+
+The gap must be closed in the layout, since the RTL is release 1.1's. The
+means are the following:
+
+- synthesis for the 909 ps clock, with the same aim as the 1.0 GHz grade
+  (90% of the period under the sign-off derates and uncertainty)
+- SLVT cells where a cone needs them, up to the limit of 28% of cells
+  (run 13 uses 3.7%)
+- the pixel and record input registers kept at their edges
+- the regions and macro places of section 8 kept, unless a path report
+  shows a cause to move them
+
+A register at each bank's read pins would relieve the bank read with
+steering, but it is an RTL change and is not open to a speed grade. A miss
+that three well-founded attempts leave stays listed with its best figure
+and its cause.
+
+Scan is inserted and stitched again in the 1.1 GHz layout under the rules
+of section 7.1 (16 chains in four groups of a quarter each), so the grade
+has its own chain order. Its hold repair in capture mode leaves
+``scan_en`` free, so ``scan_en`` gets the flow's 15 ps hold margin, which
+the 1.0 GHz layout does not give it (5.0 ps at FF, release 1.0.1 run).
+The multicycle on the
+four clock-unit paths of ``scan_en`` and its testbench assertion are the
+same in both grades.
+
+13.5 Memories, power and static drop
+------------------------------------
+
+Dynamic power scales with the clock, so the memory estimates of section 8.6
+and the workload's power are scaled by 1.1 for the 1.1 GHz grade. The
+testbench takes its core clock period from the design description
+(``+period_ns``) and divides ``lite_clk`` from ``clk``, so the 1.1 GHz
+grade's description states ``clk`` at 0.909 ns and ``lite_clk`` at
+1.818 ns, and the workload's activity is the grade's. Shift power does not
+change, because the test clocks do not, so the workload stays the larger
+case. Drop is linear in power, so the drop of the 1.0 GHz layout is scaled
+by the same 1.1. The figures are given in this table, those of the 1.0 GHz
+grade from run 13 at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.1 GHz grade, scaled
+   * - Each active fakeram_256x64
+     - 1.5 mW
+     - 1.65 mW
+   * - Each active fakeregfile_128x64
+     - 1.2 mW
+     - 1.32 mW
+   * - Workload
+     - 52.98 mW
+     - 58.3 mW
+   * - Shift of random data
+     - 27.61 mW
+     - 27.61 mW
+   * - Design case, 1.25 times the workload
+     - 66.23 mW
+     - 72.9 mW
+   * - Static drop at the design case, VDD
+     - 1.68%
+     - 1.85%
+   * - Static drop at the design case, VSS
+     - 2.06%
+     - 2.27%
+
+Both rails stay within the 3% limit, and at the workload's own power the
+scaled drop is 1.48% (VDD) and 1.81% (VSS) against 2.4%. The scaled figures
+leave out the leakage of the SLVT cells that the 1.1 GHz layout adds.
+Run 13's workload holds 1.46 mW of leakage, which does not scale with the
+clock, so scaling the whole figure errs high by 0.15 mW. Memory power is
+estimated, so every figure in this section is an estimate.

@@ -55,6 +55,8 @@ The testbench is made of the parts given in this table.
 ---------------------
 
 The core clock period is taken from ``+period_ns`` (1.0 ns by default).
+Sign-off gives it from the design description, so the runs of the 1.1 GHz
+grade apply 0.909 ns and those of the 1.0 GHz grade 1.0 ns.
 ``lite_clk`` toggles on every rising edge of ``clk``, so it runs at twice the
 period and rises with every other core edge. ``jtag_tck`` runs at 20 ns when
 the TAP is used and is otherwise stopped low. ``test_clk`` runs at 1.25 ns
@@ -504,8 +506,10 @@ twins, which have the same function. The testbench drives and reads the
 ports alone, and probes bound to the two memory models count the writes and
 reads of every word. Every input is driven from time zero, each reset is
 held for its minimum length (specification, section 6.3), the core clock
-runs at 1.0 ns and ``jtag_tck`` at 20 ns. ``make signoff`` runs the target
-among its own checks.
+runs at the grade's period (``+period_ns``, 1.0 ns or 0.909 ns, which the
+make target takes from ``CORE_PERIOD_PS``) and ``jtag_tck`` at 20 ns. The
+run prints the period on its first line. ``make signoff`` runs the target
+among its own checks for each grade.
 
 5.1 Checks
 ----------
