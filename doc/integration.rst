@@ -12,7 +12,8 @@ Pontoon-CIE integration notes
 Pontoon-CIE is one slice of the sequencer's image-analysis ASIC, delivered
 as the flat ASAP7 hard block ``pontoon_cie``. It holds eleven SRAM macros,
 runs its core at 1.0 GHz and its register interface at 500 MHz, and has full
-scan on four staggered shift clocks. Its function, ports and registers are
+scan on four staggered shift clocks. A second speed grade at 1.1 GHz, with
+the same abstract, is given in section 11. Its function, ports and registers are
 given in the Pontoon-CIE block specification and the Pontoon-CIE interface.
 These notes give what the chip needs to place, power, clock, reset, time and
 test the block.
@@ -1377,3 +1378,209 @@ The following were not measured, or are not settled:
 - How early a top drives ``scan_en`` against the capture clock. Its hold
   slack of 5.0 ps at FF (section 8.1) holds only for the budget's minimum
   input delay of 0 ns at the clock's mean arrival.
+
+11 Speed grades
+===============
+
+The block is delivered in two speed grades, ``pontoon_cie`` at 1.0 GHz
+(release 1.1) and ``pontoon_cie_1100`` at 1.1 GHz (release 1.2). Both are
+release 1.1's RTL, and the 1.1 GHz grade is that RTL laid out again for a
+909 ps core clock (specification, section 13). The chip places either grade
+from the same abstract and instantiates the same cell, ``pontoon_cie``, so
+the grade is chosen by the views that the chip reads. Both grades return the
+same IDCODE (0x10C1E001), so the grade cannot be read at the TAP.
+
+11.1 What differs
+-----------------
+
+The items in which the grades differ at the top are given in this table.
+The figures of the other sections are those of the 1.0 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``pontoon_cie``, 1.0 GHz
+     - ``pontoon_cie_1100``, 1.1 GHz
+   * - ``core_clk``
+     - 1,000 ps
+     - 909 ps
+   * - ``lite_clk``, divided by two by the chip
+     - 2,000 ps
+     - 1,818 ps
+   * - Memory BIST, on ``core_clk``
+     - 1.0 GHz
+     - 1.1 GHz
+   * - Crossing bounds (the TAP crossings, the reset pins to their
+       synchronizers, ``scan_out`` in func mode)
+     - 1,000 ps
+     - 909 ps
+   * - Timing models
+     - ``views/pontoon_cie_MODE_CORNER.lib``
+     - ``views/pontoon_cie_1100/pontoon_cie_MODE_CORNER.lib``
+   * - Layout, netlists, parasitics, mode constraints and scan chain order
+     - ``build/views``
+     - ``build/g1100/views``
+   * - Workload power and the design case, TT
+     - 52.98 and 66.23 mW (run 13)
+     - 58.73 and 73.41 mW (run 15)
+   * - Static drop at the design case
+     - VDD 1.68%, VSS 2.06% (run 13)
+     - VDD 1.73%, VSS 2.26% (run 15)
+   * - SLVT share of cells
+     - 3.7% (run 13)
+     - 5.6% (run 15)
+
+The files of the 1.1 GHz grade's hand-off views carry the same names as
+those of section 9.1, and its Liberty models hold the same library and cell
+names, so the chip reads the models of one grade at a time. The GDS, the
+netlists and the parasitics are those of the grade's own layout.
+
+Before its layout, the 1.1 GHz grade was estimated from run 13 at about
+58.3 mW on the workload and 72.9 mW at the design case, with a drop of
+about 1.85% (VDD) and 2.27% (VSS) (specification, section 13.5). The design
+case then draws about 104 mA at 0.70 V, 13.0 mA for each VDD bump and
+14.9 mA for each VSS bump on average, and leaves the chip about 0.73% of the
+supply (5.1 mV) on VSS. These are estimates, and the figures of the table
+above replace them.
+
+11.2 What does not differ
+-------------------------
+
+The following are the same in both grades, and the sections named hold for
+both:
+
+- the abstract ``views/pontoon_cie.lef`` (section 9.2), which sign-off holds
+  equal to the abstract written from each grade's layout
+- the outline, the keep-out and the layers (section 2)
+- the pins, their places and their order (section 3)
+- the bumps and feed points (section 4.1)
+- the port budgets in ns (section 7.1)
+- the scan ports, the test clocks, the four groups of four chains and the
+  scan test procedure (section 8.1)
+- the TAP, its instructions and the BIST procedure (section 8.2)
+- the resets and their minimum lengths in clocks (section 6)
+
+The scan chains of the 1.1 GHz grade are stitched in its own layout, so the
+order of their flip-flops differs from the 1.0 GHz grade's. The chip's test
+patterns for each grade must be made from that grade's scan chain order
+file.
+
+11.3 Constraints
+----------------
+
+The top reads the same constraints in ``constraints/`` for both grades, one
+file a mode (``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``mbist.sdc``).
+Each takes the core period in ps from the environment variable
+``CORE_PERIOD_PS`` and derives the lite period and every crossing bound from
+it. The top sets it to 1000 for the 1.0 GHz grade or 909 for the 1.1 GHz
+grade before it reads them (for example ``set ::env(CORE_PERIOD_PS) 909``
+in a Tcl timer). Without it they stop with an error, so that neither grade
+is timed at the other's clock. They read their shared files by paths from
+the block's checkout, so they are read from its top folder, and they source
+the sign-off command's procedures (``/opt/signoff/sdc.tcl``) that count the
+port budgets from the mean clock arrival, so they run only where that
+command is installed. Elsewhere the mode constraints of the views serve.
+
+The mode constraints of the hand-off views are written for each grade from
+its own layout, with the periods and bounds as numbers (section 9.4). Their
+budgets refer to registers of that grade's netlist, so each fits its own
+grade alone. The files for each grade are given in this table, where MODE
+is ``func``, ``shift``, ``capture`` or ``mbist``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Grade
+     - ``CORE_PERIOD_PS``
+     - Constraints
+     - Mode constraints of the views
+   * - 1.0 GHz
+     - 1000
+     - ``constraints/MODE.sdc``
+     - ``build/views/pontoon_cie_MODE.sdc``
+   * - 1.1 GHz
+     - 909
+     - ``constraints/MODE.sdc``
+     - ``build/g1100/views/pontoon_cie_MODE.sdc``
+
+11.4 Timing of the 1.1 GHz grade
+--------------------------------
+
+Scaled from run 13's margins, the 1.1 GHz grade was expected to miss setup
+by about 53 ps on register paths, 31 ps at the pixel inputs and 10 ps at the
+record inputs, and to meet on every other interface (specification,
+section 13.3). The layout of run 15 meets every class. Its margins by class
+in func mode at SS, from the sign-off run's parasitics (``make
+g1100-margins``), are given in this table, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Class
+     - Setup
+     - Worst endpoint
+   * - Register paths
+     - +33.7
+     - ``u_issue.k2_low[0][18]``
+   * - Pixel inputs
+     - +15.8
+     - ``u_pix.beat_data[81]``
+   * - Record inputs
+     - +15.1
+     - ``u_recin.record_intensity[102]``
+   * - Result inputs
+     - +107.9
+     - ``u_out.u_skid_gate.u_icg/ENA``
+   * - Result outputs
+     - +162.0
+     - ``m_axis_res_tdata[81]``
+   * - AXI4-Lite inputs
+     - +212.9
+     - ``u_regs.s_axil_rdata[2]``
+   * - AXI4-Lite outputs
+     - +662.7
+     - ``s_axil_rdata[11]``
+   * - ``irq``
+     - +741.4
+     - ``irq``
+
+Sign-off reads +15.2 ps as the worst setup at SS and +8.7 ps as the worst
+hold at FF (``u_rowbuf.nb_top_odd[40]`` to
+``u_gather.operand_digits[0][3][18]``). ``scan_en`` has +15.3 ps of hold at
+FF in capture mode, against 4.97 ps in the 1.0 GHz grade. The chip keeps
+the rules of section 7.2 on hold for both grades.
+
+The latency from each clock port to the grade's registers, measured as in
+section 5.2 (``make g1100-clock-latency``, on run 15 with its sign-off
+parasitics), is given in this table, in ps. The chip's clock trees must
+balance it as in section 5.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock and registers
+     - SS, mean (range)
+     - FF, mean (range)
+   * - ``clk``, core registers
+     - 277.7 (264.8 to 290.3)
+     - 165.6 (156.9 to 174.7)
+   * - ``lite_clk``
+     - 289.9 (287.9 to 291.1)
+     - 166.5 (164.6 to 168.2)
+   * - ``jtag_tck``
+     - 141.0 (140.5 to 141.9)
+     - 84.0 (83.2 to 87.3)
+   * - ``test_clk``, shift groups 0 to 3
+     - 298.4 to 306.2 (287.5 to 320.5)
+     - 169.0 to 176.0 (164.0 to 185.7)
+
+The skew of the core and lite registers with the 14 memory clock pins is
+26.3 ps at SS and 17.7 ps at FF, each shift group's is at most 23.0 ps, and
+the port registers lie within 9.2 ps of their clock's mean (``make
+g1100-check-skew``). The timing models' port arcs are within 0.71 ps of flat
+timing of the grade's layout.

@@ -7,16 +7,18 @@ Pontoon-CIE runs
 ================
 
 Every run of the flow that decided something is listed in this table, in
-order. Timing is func mode at SS (0.63 V, 100 C) with 5% derates and the
-30 ps setup uncertainty, from the placed or routed database named in the
-record. Cells are synthesized cells, area is the standard-cell and macro
-area after synthesis. A dash marks a figure that the stage does not give.
+order, with the speed grade that it lays out. Timing is func mode at SS
+(0.63 V, 100 C) with 5% derates and the 30 ps setup uncertainty, from the
+placed or routed database named in the record. Cells are synthesized cells,
+area is the standard-cell and macro area after synthesis. A dash marks a
+figure that the stage does not give.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 10 10 12 9 9 8 20
+   :widths: 7 8 14 8 10 12 9 9 7 18
 
    * - Run
+     - Grade (GHz)
      - Stage
      - LANES
      - WNS (ps)
@@ -26,6 +28,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - DRC
      - Cells / area (um2)
    * - 01
+     - 1.0
      - global placement
      - 2
      - -281
@@ -35,6 +38,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - 60,697 / 15,074
    * - 02
+     - 1.0
      - synthesis
      - 4
      - -
@@ -44,6 +48,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - 75,442 / -
    * - 03
+     - 1.0
      - global placement
      - 2
      - -133
@@ -53,6 +58,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - 60,648 / 15,064
    * - 04
+     - 1.0
      - global placement
      - 2
      - -142
@@ -62,6 +68,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - 60,393 / 15,083
    * - 05
+     - 1.0
      - global placement
      - 2
      - -43
@@ -71,6 +78,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - 63,010 / 15,845
    * - 06
+     - 1.0
      - global placement
      - 2
      - -138
@@ -80,6 +88,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - 63,010 / 15,845
    * - 07
+     - 1.0
      - global placement
      - 2
      - -168
@@ -89,6 +98,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - 63,010 / 15,845
    * - 09
+     - 1.0
      - placement repair
      - 2
      - -12
@@ -98,6 +108,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - 63,710 / 15,919
    * - 10
+     - 1.0
      - routed, sign-off
      - 2
      - -44
@@ -107,6 +118,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - 0
      - 63,710 / 15,919
    * - 11
+     - 1.0
      - routed, sign-off
      - 2
      - +21
@@ -116,6 +128,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - 0
      - 62,998 / 15,825
    * - 12
+     - 1.0
      - routed, sign-off
      - 2
      - +24
@@ -125,6 +138,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - 0
      - 62,998 / 15,825
    * - 13
+     - 1.0
      - global placement
      - 2
      - +10
@@ -134,6 +148,7 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - -
      - 65,543 / 16,047
    * - 13
+     - 1.0
      - routed, sign-off
      - 2
      - +39
@@ -142,6 +157,46 @@ area after synthesis. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - 65,543 / 16,047
+   * - 14
+     - 1.1
+     - global placement
+     - 2
+     - -403.5
+     - -1,933
+     - +30
+     - -
+     - -
+     - 67,238 / 16,228
+   * - 14
+     - 1.1
+     - routed, slack only
+     - 2
+     - +4.1
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 67,238 / 16,228
+   * - 15
+     - 1.1
+     - global placement
+     - 2
+     - -100.4
+     - -2,656
+     - +31
+     - -
+     - -
+     - 67,238 / 16,228
+   * - 15
+     - 1.1
+     - routed, sign-off
+     - 2
+     - +15.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 67,238 / 16,228
 
 The records are:
 
@@ -172,8 +227,12 @@ The records are:
 - ``release_1_1.rst``: release 1.1, the no-call tie as a functional ECO on
   release 1.0.1's layout, with its own sign-off configuration, from a
   clean checkout.
+- ``run14.rst``: the 1.1 GHz grade, synthesized for 909 ps and laid out
+  with release 1.1's floorplan (runs 14 and 15); run 15 takes release 1.1's
+  pins from its abstract and is the grade's layout.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
 not edited by hand. The rows named ``pontoon_cie`` are those of run 13's
 layout with the constraints of release 1.0.1, and the rows named
-``pontoon_cie_eco`` those of the ECO layout of release 1.1.
+``pontoon_cie_eco`` those of the ECO layout of release 1.1, and the rows
+named ``pontoon_cie_1100`` those of the 1.1 GHz grade's layout of run 15.

@@ -10,10 +10,24 @@ each cluster record to the current cycle, extracts the cluster's four-channel
 intensity by bilinear interpolation, corrects it for crosstalk and for
 phasing and prephasing, calls a base with a quality, and returns the updated
 record. It is one flat ASAP7 hard block (top `pontoon_cie`, 231.768 x
-154.440 um) at 1.0 GHz with eleven SRAM macros and full scan on four
-staggered shift clocks.
+154.440 um) with eleven SRAM macros and full scan on four staggered shift
+clocks, in two speed grades with one abstract: `pontoon_cie` at 1.0 GHz and
+`pontoon_cie_1100` at 1.1 GHz.
 
 <img src="runs/run13_route.png" alt="Routed layout of release 1.0 without the M8 and M9 grid" width="400">
+
+The **1.1 GHz grade**, `pontoon_cie_1100`, is release 1.1's RTL with the
+tie patch, synthesized for a 909 ps core clock and laid out again with
+release 1.1's outline, floorplan, pins and pin order, so that the top places
+either grade from the same abstract (`doc/integration.rst` section 11). Its
+sign-off configuration, `signoff/pontoon_cie_1100.toml`, holds the pins and
+outline to release 1.1's final layout by a frozen table and the abstract to
+`views/pontoon_cie.lef`, and its timing models are committed in
+`views/pontoon_cie_1100/`. Its layout (run 15, `runs/run14.rst`) gave
+**SIGNOFF PASS** under that configuration with every own check passing,
+and its figures are recorded in `runs/signoff.csv` under
+`pontoon_cie_1100`. Release 1.1 stays the 1.0 GHz grade, built and signed
+off as released.
 
 **Release 1.1** is commit `bb8d73d`. A tie between the two largest
 corrected intensities is now a no-call (specification, section 2.6). The
@@ -35,6 +49,26 @@ commit.
 | 1.0.1 | `5b5a939` | `scan_en` timed in capture mode, layout unchanged | `runs/release_1_0_1.rst` |
 | 1.1 | `bb8d73d` | no-call on a tie, as an ECO on release 1.0.1's layout | `runs/release_1_1.rst` |
 
+The two speed grades are given in this table with their main figures from
+the sign-off runs of release 1.1 and of run 15 (`runs/run14.rst`); setup is
+func mode, hold the worst of every mode.
+
+| Figure | `pontoon_cie`, 1.0 GHz (release 1.1) | `pontoon_cie_1100`, 1.1 GHz (run 15) |
+|---|---|---|
+| Core and lite clocks | 1,000 and 2,000 ps | 909 and 1,818 ps |
+| Setup at SS, func / shift / capture | +38.7 / +264.9 / +606.3 ps | +15.2 / +343.1 / +639.6 ps |
+| Setup at FF, func | +249.8 ps (run 13 margins) | +189.5 ps |
+| Hold at SS | +32.8 ps | +25.9 ps |
+| Hold at FF | +4.97 ps (`scan_en`), +11.9 ps every other path | +8.7 ps (`scan_en` +15.3 ps) |
+| SLVT share | 3.7% | 5.6% |
+| Cells, synthesized (sign-off count) / placed | 65,375 / 76,654 | 67,227 / 79,194 |
+| Workload power, TT | 52.99 mW | 58.73 mW |
+| Static drop at 1.25 x the workload, VDD / VSS | 1.68% / 2.06% | 1.73% / 2.26% |
+| Skew, core and lite with memory pins, SS | 38.2 ps | 26.3 ps |
+| Port registers from their clock's mean | 10.7 ps | 9.2 ps |
+| Abstract, pins, pin order, outline | `views/pontoon_cie.lef` | equal to release 1.1's |
+| Timing models | `views/` | `views/pontoon_cie_1100/` |
+
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review findings and their cover in
 `doc/design_review.rst`, the verification plan in `doc/verification.rst`,
@@ -43,8 +77,9 @@ tools and the steps each one runs are listed in `tools/README.rst`.
 
 ## Targets
 
-The targets against the measured results of the release 1.1 run are given
-in this table. "bench" is the patched testbench as sign-off runs it, and a
+The targets against the measured results of the 1.0 GHz grade's release
+1.1 run are given in this table; the 1.1 GHz grade's figures are those of
+the table above and of `runs/run14.rst`. "bench" is the patched testbench as sign-off runs it, and a
 figure of run 13 holds for the release where the table names it.
 
 | Target | Limit | Measured |
@@ -96,8 +131,33 @@ sign-off's rebuilt check holds them to the built ones, and those of the
 released layout before the ECO in `views/base/`. `make check-views` holds
 the abstract to the final DEF and the models' port arcs to flat timing of
 the final layout within 5 ps, and `make views-update` renews the copies.
+`make signoff-base` writes the released layout's views into
+`build/views_base`. The 1.1 GHz grade's views, with the same file names,
+are written into `build/g1100/views` (`make g1100-views`); their abstract
+equals `views/pontoon_cie.lef`, and their timing models are kept in
+`views/pontoon_cie_1100/`.
 
 ## Closed and open
+
+Closed for the 1.1 GHz grade: the grade signs off under its
+own configuration in every mode at SS and FF, with the frozen table holding
+release 1.1's ports, pins, pin order and outline and the rebuilt check
+holding its abstract to release 1.1's; the constraints of every mode take
+the core period from `CORE_PERIOD_PS`, and the 1.0 GHz grade's netlist and
+layout rebuild byte for byte from them; `scan_en` gets the 15 ps hold
+repair margin in the grade's layout; the own checks, the memory BIST at
+0.909 ns and the views' checks pass on the grade's layout.
+
+Open for the 1.1 GHz grade, besides the items below that hold for both:
+
+- Its setup margin is +15.2 ps (record and pixel inputs) and its hold
+  margin +8.7 ps (register paths at FF), less than the 1.0 GHz grade's
+  +38.7 ps setup and +11.9 ps hold outside `scan_en`. The hold margin is
+  above the 4 to 6 ps by which a top's flat timing reads a block worse.
+- Placed timing before repair is -100.4 ps, and the repair after the tree
+  closes it. No placement change was tried.
+- Its scan chain order is its own, so the chip's test patterns are made for
+  each grade (`build/g1100/views/pontoon_cie_scan_chains.txt`).
 
 Closed in release 1.1: a tie of the two largest X(t-1) gives no-call flag
 1, by a functional ECO on the released layout with its own sign-off
@@ -117,7 +177,8 @@ survived (the row counter's bit 14 and the unreset shift ring) are caught;
 the hand-off views, their checks, the integration notes, and the TAP and
 memory BIST on the final netlist.
 
-Open, and stated where they arise:
+Open, for both grades unless an item says otherwise, and stated where
+they arise:
 
 - The DRC deck runs on a sample of the die's windows. Seven draws on this
   layout covered 220 of the 384 windows with no judged rule broken,
@@ -134,7 +195,7 @@ Open, and stated where they arise:
 - The keep-out is open on M1 to M5 as the specification asks, but the
   block's M6 to M8 cross it, so the chip must reach the process monitor
   and thermal diode from M1 to M5 (integration notes, section 2.2).
-- `scan_en` keeps 4.97 ps of hold at FF in capture mode, the least of any
+- In the 1.0 GHz grade, `scan_en` keeps 4.97 ps of hold at FF in capture mode, the least of any
   path class, for a top that meets the budget's 0 ns minimum input delay.
   The flow's capture-mode hold repair holds `scan_en` at 0, so that the
   layout stays the released one. The four paths into the test clock gates
@@ -148,7 +209,18 @@ runs the sign-off checks that need only the sources (lock, design, bench,
 coverage, mutants), the design and bench checks of the ECO's configuration
 on the patched sources, the flow through global placement with its
 floorplan, flow and equivalence checks and the early sign-off, and shows
-each own check rejecting its bad input.
+each own check rejecting its bad input. For the 1.1 GHz grade it adds the
+lock, design and bench checks of its configuration, whose runs apply its
+clocks, and its early sign-off on its placed database.
+
+The 1.1 GHz grade is built by `flow/grade.mk` in `build/g1100` as flow
+variant `g1100`, from the patched sources that `make eco-rtl` writes there
+and with the settings of `flow/config_1100.mk`. `make g1100-NAME` runs any
+flow, check or view target NAME for the grade, for example `make
+g1100-final`, `make g1100-timing` or `make g1100-margins`. `make signoff`
+signs off both grades from one checkout, one whole run after the other:
+`make signoff-eco` and `make signoff-base` for the 1.0 GHz grade (`make
+signoff-1000` runs both) and `make signoff-1100` for the 1.1 GHz grade.
 
 The RTL of the released design is frozen, and the no-call tie of release
 1.1 is a functional ECO on its routed layout. `eco/` holds the change as
@@ -157,7 +229,7 @@ patches to the RTL, the model and the testbench, and as the layout script
 sources, `make eco-synth` synthesizes the copy with the release's script
 and settings, `make eco` runs the ECO on the released layout as make
 rebuilds it, and `make eco-equiv` proves the ECO layout equal to the
-patched RTL. `make signoff` rebuilds the released layout, applies the ECO,
+patched RTL. `make signoff-eco` rebuilds the released layout, applies the ECO,
 and runs sign-off's extraction, the hand-off views, the whole sign-off
 command under `signoff/pontoon_cie_eco.toml`, the own checks, the scan
 chain order check and the changed path's timing, and the views' reports
