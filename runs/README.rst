@@ -230,6 +230,8 @@ The records are:
 - ``run14.rst``: the 1.1 GHz grade, synthesized for 909 ps and laid out
   with release 1.1's floorplan (runs 14 and 15); run 15 takes release 1.1's
   pins from its abstract and is the grade's layout.
+- ``release_1_2.rst``: release 1.2, the 1.1 GHz grade signed off beside
+  release 1.1 from a clean checkout.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
 not edited by hand. The rows named ``pontoon_cie`` are those of run 13's

@@ -16,18 +16,20 @@ clocks, in two speed grades with one abstract: `pontoon_cie` at 1.0 GHz and
 
 <img src="runs/run13_route.png" alt="Routed layout of release 1.0 without the M8 and M9 grid" width="400">
 
-The **1.1 GHz grade**, `pontoon_cie_1100`, is release 1.1's RTL with the
-tie patch, synthesized for a 909 ps core clock and laid out again with
-release 1.1's outline, floorplan, pins and pin order, so that the top places
-either grade from the same abstract (`doc/integration.rst` section 11). Its
-sign-off configuration, `signoff/pontoon_cie_1100.toml`, holds the pins and
-outline to release 1.1's final layout by a frozen table and the abstract to
-`views/pontoon_cie.lef`, and its timing models are committed in
-`views/pontoon_cie_1100/`. Its layout (run 15, `runs/run14.rst`) gave
-**SIGNOFF PASS** under that configuration with every own check passing,
-and its figures are recorded in `runs/signoff.csv` under
-`pontoon_cie_1100`. Release 1.1 stays the 1.0 GHz grade, built and signed
-off as released.
+**Release 1.2** is commit `f8e205b`. It adds the 1.1 GHz grade,
+`pontoon_cie_1100`: release 1.1's RTL with the tie patch, synthesized for a
+909 ps core clock and laid out again with release 1.1's outline, floorplan,
+pins and pin order, so that the top places either grade from the same
+abstract (`doc/integration.rst` section 11). Its sign-off configuration,
+`signoff/pontoon_cie_1100.toml`, holds the pins and outline to release 1.1's
+final layout by a frozen table and the abstract to `views/pontoon_cie.lef`,
+and its timing models are committed in `views/pontoon_cie_1100/`. From a
+clean checkout of that commit, `make signoff` (release 1.1 under its ECO and
+base configurations, then the 1.1 GHz grade) and `signoff run
+signoff/pontoon_cie_1100.toml --release` all gave **SIGNOFF PASS** with
+every own check passing (`runs/release_1_2.rst`), and the grade's figures
+are recorded in `runs/signoff.csv` under `pontoon_cie_1100`. Release 1.1
+stays the 1.0 GHz grade, built and signed off as released.
 
 **Release 1.1** is commit `bb8d73d`. A tie between the two largest
 corrected intensities is now a no-call (specification, section 2.6). The
@@ -48,12 +50,13 @@ commit.
 | 1.0 | `8b5e595` | first release, run 13's layout | `runs/release_1_0.rst` |
 | 1.0.1 | `5b5a939` | `scan_en` timed in capture mode, layout unchanged | `runs/release_1_0_1.rst` |
 | 1.1 | `bb8d73d` | no-call on a tie, as an ECO on release 1.0.1's layout | `runs/release_1_1.rst` |
+| 1.2 | `f8e205b` | the 1.1 GHz grade `pontoon_cie_1100`, release 1.1's RTL laid out again with its pins | `runs/release_1_2.rst` |
 
 The two speed grades are given in this table with their main figures from
-the sign-off runs of release 1.1 and of run 15 (`runs/run14.rst`); setup is
+the sign-off runs of release 1.1 and release 1.2 (`runs/release_1_2.rst`); setup is
 func mode, hold the worst of every mode.
 
-| Figure | `pontoon_cie`, 1.0 GHz (release 1.1) | `pontoon_cie_1100`, 1.1 GHz (run 15) |
+| Figure | `pontoon_cie`, 1.0 GHz (release 1.1) | `pontoon_cie_1100`, 1.1 GHz (release 1.2) |
 |---|---|---|
 | Core and lite clocks | 1,000 and 2,000 ps | 909 and 1,818 ps |
 | Setup at SS, func / shift / capture | +38.7 / +264.9 / +606.3 ps | +15.2 / +343.1 / +639.6 ps |
@@ -139,7 +142,7 @@ equals `views/pontoon_cie.lef`, and their timing models are kept in
 
 ## Closed and open
 
-Closed for the 1.1 GHz grade: the grade signs off under its
+Closed in release 1.2, for the 1.1 GHz grade: the grade signs off under its
 own configuration in every mode at SS and FF, with the frozen table holding
 release 1.1's ports, pins, pin order and outline and the rebuilt check
 holding its abstract to release 1.1's; the constraints of every mode take
