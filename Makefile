@@ -51,6 +51,7 @@ include scripts/integration.mk
 include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
+include eco/spare.mk
 include flow/grade.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -244,15 +245,19 @@ SIGNOFF_CHECKS ?= check-bumps check-scan check-netlist-bist check-vt check-skew 
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-# make signoff signs off both speed grades from one checkout, one whole run
-# after the other, and fails if any of them fails. The 1.0 GHz grade is
-# release 1.1, the no-call tie ECO on the released layout: make signoff-eco
-# rebuilds the released layout, applies the ECO, and signs off the ECO
-# layout under its own configuration, with the own checks and the hand-off
-# views taken from it, and make signoff-base signs off the released layout
-# alone, with its views in a folder of their own. make signoff-1000 runs
-# both, and make signoff-1100 signs off the 1.1 GHz grade (flow/grade.mk).
-SIGNOFF_TARGETS   := signoff-eco signoff-base signoff-1100
+# make signoff signs off the shipping layout of each speed grade from one
+# checkout, one whole run after the other, and fails if either fails. Each
+# is its grade's signed-off layout with spare cells added (eco/spare.mk):
+# make signoff-spare rebuilds release 1.1's ECO layout of the 1.0 GHz grade,
+# adds the spares and signs off the spare layout under its own
+# configuration, with the own checks and the hand-off views taken from it,
+# and make signoff-1100-spare does the same on the 1.1 GHz grade's layout
+# (flow/grade.mk). The earlier layouts keep their targets: make signoff-eco
+# signs off release 1.1's ECO layout, make signoff-base the released layout
+# of release 1.0 with its views in a folder of their own, make signoff-1000
+# runs both, and make signoff-1100 signs off release 1.2's layout of the
+# 1.1 GHz grade.
+SIGNOFF_TARGETS   := signoff-spare signoff-1100-spare
 BASE_VIEWS        := build/views_base
 SIGNOFF_OUT        = $(BUILD)/signoff
 SIGNOFF_EXTRACT    = $(BUILD)/signoff_parasitics
@@ -285,7 +290,7 @@ define signoff_layout
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) THREADS=$(THREADS) \
 	      CHECK_LAYOUT=$(2)/6_final.odb BIST_NETLIST=$(2)/6_final.v BUMPS_DEF=$(2)/6_final.def \
 	      WORKLOAD_REPORT=$(3)/report.json SKEW_SPEF_DIR=$(3)/parasitics \
-	      MARGINS_SPEF_DIR=$(3)/parasitics ECO_SPEF_DIR=$(3)/parasitics || status=1; \
+	      MARGINS_SPEF_DIR=$(3)/parasitics ECO_SPEF_DIR=$(3)/parasitics BUMPS_CONFIG=$(1) || status=1; \
 	done; \
 	for target in views check-views; do \
 	  $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $$target BUILD=$(BUILD) VIEWS=$(VIEWS) VIEWS_LAYOUT=$(2) \
@@ -364,9 +369,9 @@ FORCE:
 # sign-off; each own check is also shown rejecting its bad input.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-ci signoff-ci-eco signoff-ci-1100 ci-checks
-ci: signoff-ci signoff-ci-eco signoff-ci-1100 ci-flow check-floorplan-bad check-flow-bad ci-checks \
-    bench-scan-en-bad g1100-early
+.PHONY: ci signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare ci-checks
+ci: signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare ci-flow check-floorplan-bad check-flow-bad \
+    ci-checks bench-scan-en-bad g1100-early g1100-equiv check-spares-bad
 
 # The scan flush and the Vt count run on the placed layout in CI.
 ci-checks: $(RESULTS)/3_place.odb
@@ -384,6 +389,14 @@ signoff-ci-eco: $(ECO_SRC)/design.json
 # The 1.1 GHz grade's configuration runs the lock, design and bench checks
 # on its own design description, whose runs apply the grade's clocks. Its
 # early sign-off runs on its placed database (g1100-early).
+# The spare layouts' configurations read the same design descriptions and
+# benches as those of the ECO and of the 1.1 GHz grade, so CI runs only their
+# lock check.
+signoff-ci-spare:
+	signoff run signoff/$(DESIGN_NAME)_spare.toml --only lock -j $(THREADS) --out $(BUILD)/signoff-ci-spare
+	signoff run signoff/$(GRADE_NAME)_spare.toml -D build=$(GRADE_BUILD) --only lock -j $(THREADS) \
+	    --out $(GRADE_BUILD)/signoff-ci-spare
+
 signoff-ci-1100: g1100-rtl
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_BUILD) --only lock,design,bench -j $(THREADS) \
 	    --out $(GRADE_BUILD)/signoff-ci

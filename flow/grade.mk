@@ -8,7 +8,7 @@
 # target g1100-NAME runs this Makefile's target NAME again with the grade's
 # settings, so that the rules of the 1.0 GHz grade serve both.
 
-.PHONY: g1100-rtl signoff-1100 signoff-grade
+.PHONY: g1100-rtl signoff-1100 signoff-grade signoff-1100-spare
 
 GRADE_NAME      := $(DESIGN_NAME)_1100
 GRADE_PERIOD_PS := 909
@@ -59,3 +59,8 @@ signoff-grade: $(GRADE_SIGNOFF_FILES)
 
 signoff-1100: $(RELEASE_LAYOUT) g1100-rtl
 	$(GRADE_MAKE) signoff-grade
+
+# The grade's shipping layout: release 1.2's layout with spare cells added,
+# signed off under its own configuration (eco/spare.mk)
+signoff-1100-spare: g1100-rtl
+	$(GRADE_MAKE) signoff-spare
