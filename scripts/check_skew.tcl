@@ -33,6 +33,9 @@ foreach lib $::env(LIB_FILES) {
 }
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] spares.tcl]
+set spares [spare_cells $block]
+
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
@@ -129,6 +132,16 @@ proc describe {sinks} {
   format "%.1f ps over %d sinks (%.1f to %.1f)" $width [dict size $sinks] $low $high
 }
 
+# Spare flip-flops, whose clock pins are held low
+proc spare_note {reason} {
+  set flops    [dict get $::spares flops]
+  set ordinary [dict get $::spares ordinary]
+  puts "note: [llength $flops] spare flip-flops (spare_*) with clock, data and scan pins tied low: $reason"
+  if {[llength $ordinary]} {
+    puts "note: [llength $ordinary] cells named as spares are in use or not held by tie cells, so they count as ordinary cells [lrange $ordinary 0 2]"
+  }
+}
+
 # The limit of a memory clock pin is its own max_transition in the macro's
 # Liberty view, else the view's default.
 proc clock_pin_limit {pin_name} {
@@ -179,6 +192,7 @@ if {$mode eq "func"} {
   puts "      core_clk registers    [describe $core]"
   puts "      lite_clk registers    [describe $lite]"
   puts "      memory clock pins     [describe $memories]"
+  spare_note "no core or lite clock, no timed path"
 
   # Memory clock pin slew
   set over {}
@@ -263,11 +277,13 @@ if {$mode eq "shift"} {
   }
 
   # A scan flip-flop that no group clock reaches would drop out of its group
-  # unseen.
+  # unseen. Spare flip-flops are no group's members until a fix joins them.
+  spare_note "no group clock, no chain, no timed path, so shift_clocked leaves them out"
   set missing {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
     set name [string map {\\ ""} [$inst getName]]
+    if {$name in [dict get $spares flops]} continue
     if {![dict exists $grouped $name/CLK]} { lappend missing $name }
   }
   result shift_clocked [expr {![llength $missing]}] \

@@ -19,15 +19,26 @@ if {[string match *.def $layout]} {
 # ------------------------------------------------------------------------------
 
 # Taps, fillers and decaps carry no logic and are counted apart, so that
-# filling the rows cannot dilute the share.
+# filling the rows cannot dilute the share. Spare cells are counted apart
+# for the same reason, until a fix uses them and their inputs leave the ties.
+source [file join [file dirname [info script]] spares.tcl]
+set spares [spare_cells [ord::get_db_block]]
+set spare_names {}
+foreach name [concat [dict get $spares flops] [dict get $spares cells]] {
+  dict set spare_names $name 1
+}
+
 set counts    {SL 0 L 0 R 0}
+set spare_mix {SL 0 L 0 R 0}
 set physical  0
 set macros    0
 set unknown   {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name   [$master getName]
-  if {[$master isBlock]} {
+  if {[dict exists $spare_names [$inst getName]] && [regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
+    dict incr spare_mix $flavour
+  } elseif {[$master isBlock]} {
     incr macros
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     incr physical
@@ -46,6 +57,11 @@ foreach {flavour label} {SL SLVT L LVT R RVT} {
 }
 puts [format "%-8s %8d" total $cells]
 puts "$physical taps, fillers and decaps and $macros macros are not counted"
+puts [format "note: %d spare cells (spare_*) with every input tied and every output open are not counted: SLVT %d, LVT %d, RVT %d" \
+          [tcl::mathop::+ {*}[dict values $spare_mix]] [dict get $spare_mix SL] [dict get $spare_mix L] [dict get $spare_mix R]]
+if {[llength [dict get $spares ordinary]]} {
+  puts "note: [llength [dict get $spares ordinary]] cells named as spares are in use or not held by tie cells, so they are counted [lrange [dict get $spares ordinary] 0 2]"
+}
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -54,10 +54,12 @@ endef
 
 # The flush cannot see two flip-flops that trade places, so the traced order
 # must also equal the listing that the chip's test patterns are made from.
+# Every scan flip-flop but a tied spare must stand in a chain.
 check-scan:
 	$(call scan_flush,$(CHECK_LAYOUT),$(CHECK_CHAINS),$(CHECKS)/scan)
 	test "$$(cat $(CHECKS)/scan/status)" = 0 && grep -q "^0 chains failed" $(CHECKS)/scan/sim.log
 	! grep -q "differs from the listing" $(CHECKS)/scan/trace.log
+	grep -q "^chains leave out 0 other scan flip-flops" $(CHECKS)/scan/trace.log
 
 # Chain 5 is one flip-flop short and chain 10 loses its pattern.
 check-scan-bad:
@@ -70,6 +72,7 @@ check-scan-bad:
 	grep -q "FAIL  chain  5  group 1  length" $(CHECKS)/scan_bad/sim.log
 	grep -q "FAIL  chain 10  group 2  pattern lost" $(CHECKS)/scan_bad/sim.log
 	grep -q "^2 chains failed" $(CHECKS)/scan_bad/sim.log
+	grep -q "^chains leave out 1 other scan flip-flops" $(CHECKS)/scan_bad/trace.log
 
 # ------------------------------------------------------------------------------
 # TAP and memory BIST on the final netlist

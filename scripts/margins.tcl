@@ -98,4 +98,28 @@ if {$mode in {shift}} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Spares have every input tied and every output open, so they should lie on
+# no timed path. The paths through their pins are counted to show it.
+source [file join [file dirname [info script]] spares.tcl]
+set spares [spare_cells [ord::get_db_block]]
+set spare_pins {}
+foreach name [concat [dict get $spares flops] [dict get $spares cells]] {
+  lappend spare_pins {*}[get_pins $name/*]
+}
+set spare_paths 0
+if {[llength $spare_pins]} {
+  foreach kind {max min} {
+    incr spare_paths [llength [find_timing_paths -path_delay $kind -through $spare_pins -group_path_count 1000]]
+  }
+}
+puts [format "note: %d spare flip-flops (spare_*) with clock, data and scan pins tied low and %d other spare cells with inputs tied: %d timed paths through their pins" \
+          [llength [dict get $spares flops]] [llength [dict get $spares cells]] $spare_paths]
+if {[llength [dict get $spares ordinary]]} {
+  puts "note: [llength [dict get $spares ordinary]] cells named as spares are in use or not held by tie cells, so they count as ordinary cells [lrange [dict get $spares ordinary] 0 2]"
+}
+
 puts "$rows classes"

@@ -110,6 +110,35 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 close $table
 
+# Scan flip-flops in no chain. Spare flip-flops join a chain only when a fix
+# uses them.
+source [file join [file dirname [info script]] spares.tcl]
+set spares [spare_cells $block]
+set chained {}
+dict for {chain entry} $traced {
+  foreach name [lindex $entry 0] { dict set chained $name 1 }
+}
+set scan_flops  0
+set spare_flops 0
+set unchained   {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  incr scan_flops
+  set name [$inst getName]
+  if {[dict exists $chained $name]} continue
+  if {$name in [dict get $spares flops]} {
+    incr spare_flops
+  } else {
+    lappend unchained [string map {\\ ""} $name]
+  }
+}
+puts "chains hold [dict size $chained] of $scan_flops scan flip-flops"
+puts "chains leave out $spare_flops spare flip-flops (spare_*), whose clock, data and scan pins are tied low"
+puts [string trimright "chains leave out [llength $unchained] other scan flip-flops [lrange $unchained 0 2]"]
+if {[llength [dict get $spares ordinary]]} {
+  puts "chains: [llength [dict get $spares ordinary]] cells named as spares are in use or not held by tie cells, so they count as ordinary cells [lrange [dict get $spares ordinary] 0 2]"
+}
+
 # ------------------------------------------------------------------------------
 # Chain order for test patterns
 # ------------------------------------------------------------------------------

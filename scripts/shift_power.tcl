@@ -101,6 +101,22 @@ foreach inst [$block getInsts] {
 set shift_mw [expr {$cell_mw + $macro_mw}]
 puts [format "Shift power %.2f mW (cells %.2f mW, memories %.2f mW)" $shift_mw $cell_mw $macro_mw]
 
+# Spare cells hold every input at a tie, so they should draw leakage alone.
+source [file join [file dirname [info script]] spares.tcl]
+set spares [spare_cells $block]
+set spare_uw      0.0
+set spare_leak_uw 0.0
+foreach name [concat [dict get $spares flops] [dict get $spares cells]] {
+  set power [sta::instance_power [lindex [get_cells $name] 0] [sta::cmd_corner]]
+  set spare_uw      [expr {$spare_uw + 1e6 * [lindex $power 3]}]
+  set spare_leak_uw [expr {$spare_leak_uw + 1e6 * [lindex $power 2]}]
+}
+puts [format "note: %d spare flip-flops and %d other spare cells (spare_*) with every input tied draw %.1f uW, %.1f uW of it leakage" \
+          [llength [dict get $spares flops]] [llength [dict get $spares cells]] $spare_uw $spare_leak_uw]
+if {[llength [dict get $spares ordinary]]} {
+  puts "note: [llength [dict get $spares ordinary]] cells named as spares are in use or not held by tie cells, so they count as ordinary cells [lrange [dict get $spares ordinary] 0 2]"
+}
+
 # The sustained workload's power is sign-off's own figure. Without it the
 # drop is still computed, but the check cannot conclude.
 set workload_mw ""
