@@ -168,11 +168,14 @@ $(VIEW_REPORTS)/timing/%_ports.txt: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_SS) $(VIEWS_S
 # Committed copies
 # ------------------------------------------------------------------------------
 
-# The abstract and the timing models are kept in views/, where sign-off's
-# rebuilt check compares them with those just built.
-# Those of the released layout before the ECO of release 1.1 are kept in
-# views/base (make views-update VIEWS_COMMITTED=views/base after make
-# signoff-base).
+# The abstract and the timing models of the shipping layouts are kept in
+# views/ (1.0 GHz) and views/pontoon_cie_1100 (1.1 GHz), where sign-off's
+# rebuilt check compares them with those just built. The models of earlier
+# layouts are kept for their own sign-off: views/base for the released
+# layout before the ECO of release 1.1, views/eco for that ECO layout and
+# views/pontoon_cie_1100/base for the 1.1 GHz grade before its spares
+# (make views-update VIEWS=FOLDER VIEWS_COMMITTED=FOLDER after the layout's
+# sign-off target).
 VIEWS_COMMITTED ?= views
 
 views-update: $(VIEW).lef $(VIEW_MODELS)

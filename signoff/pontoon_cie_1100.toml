@@ -68,14 +68,15 @@ vars = { CORE_PERIOD_PS = "909" }
 # ------------------------------------------------------------------------------
 
 # Both grades share release 1.1's committed abstract, which must equal the
-# one that make views writes from the grade's layout. The grade's timing
-# models are committed in views/pontoon_cie_1100.
+# one that make views writes from the grade's layout. The timing models of
+# this layout are kept in views/pontoon_cie_1100/base, since release 1.3
+# ships those of the grade's spare layout.
 [[rebuilt]]
 committed = "views/*.lef"
 built     = "$build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/pontoon_cie_1100/*.lib"
+committed = "views/pontoon_cie_1100/base/*.lib"
 built     = "$build/views/*.lib"
 
 # ------------------------------------------------------------------------------

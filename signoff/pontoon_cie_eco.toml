@@ -79,14 +79,15 @@ vars = { CORE_PERIOD_PS = "1000" }
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The abstract and the timing models that the top takes are committed, and
-# must equal those that make views writes from the final layout.
+# The abstract that the top takes is committed, and must equal the one that
+# make views writes from the ECO layout. The timing models of the ECO layout
+# are kept in views/eco, since release 1.3 ships those of the spare layout.
 [[rebuilt]]
 committed = "views/*.lef"
 built     = "build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/eco/*.lib"
 built     = "build/views/*.lib"
 
 # ------------------------------------------------------------------------------
