@@ -413,3 +413,91 @@ The reader also noted that the fallback for the bank read with steering, a
 register at each bank's read pins, is an RTL change, which a speed grade
 does not allow. A miss on that path in the 1.1 GHz grade therefore cannot
 be fixed that way and would stay listed with its best figure and cause.
+
+Spare cells
+-----------
+
+The plan of the spare cells (specification, section 14) was read against
+the requirements and the whole plan by a reader with no part in it. Each
+finding was checked against the plan and the released figures, and those
+that held are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R15
+     - The plan's figures did not add up. It counted a cluster's 17 spares
+       without its two tie cells, so 55 clusters came to 950 cells and not
+       1,045. On the first outline estimate (195 x 130 um) the rows have
+       room for only about 40 clusters, and next to a skipped zone a
+       register can lie 16 to 19 um from the nearest grid point, so a
+       reach of 15 um fails.
+     - low
+     - The count is derived from the rows' area of the final outline, tie
+       cells included. The script finds the grid by query from the rows,
+       keep-out and macros, adds points at half pitch along the skipped
+       zones and reports the count and the worst distance, and the bound
+       is 20 um (specification, sections 14.2 and 14.3).
+     - the spare rules of the floorplan check (``make check-spares``, run
+       in ``make signoff`` for both grades), with the cluster counts and
+       the worst distance quoted in the release 1.3 record
+   * - R16
+     - ``make signoff`` was to build only the two spare layouts, while the
+       frozen table that holds their pins reads release 1.1's final layout
+       as a DEF or database. On a clean checkout that start is missing, so
+       the frozen check cannot run and sign-off fails on both grades.
+     - medium
+     - Each grade's spare layout is an ECO on a start that the same ``make
+       signoff`` rebuilds, release 1.1's ECO layout for the 1.0 GHz grade
+       and release 1.2's layout for the 1.1 GHz grade, and each frozen
+       table reads that start (specification, section 14).
+     - the frozen check of each spare configuration in the clean-checkout
+       release run, in which ``make signoff`` rebuilds each start
+   * - R17
+     - Laying both grades out again to add cells without logic renews both
+       chain orders, so the chip makes its test patterns again. It reopens
+       the closure of the 1.1 GHz grade with about 1,000 dont_touch cells
+       across the lanes, and leaves no signed-off layout to fall back on
+       if the new layout misses.
+     - medium
+     - The spares are a placement ECO on each grade's signed-off routed
+       layout, in free sites with every start cell locked and only the tie
+       nets routed. Logic, placement, clock trees, chains and pins stay,
+       under a frozen table that names the spares as its exception
+       (specification, sections 14 and 14.2).
+     - each spare configuration's frozen check (placement, clock_tree,
+       logic, pins), ``make check-spare-chains`` (the traced chain order
+       equals the start's) and the sign-off of both grades
+   * - R18
+     - Release 1.1's tie fix, a 16-bit equality with its reduction, takes
+       about 16 XOR-class cells. With one XOR2 and one XNOR2 a cluster it
+       would use eight clusters spread over about 32 um around ``u_call``.
+     - low
+     - Each cluster holds two XOR2, two XNOR2, a NAND3 and a NOR3, and the
+       tie fix is the sizing case of the mix, from the clusters within
+       about 30 um of ``u_call`` (specification, section 14.1).
+     - the spare capacity worked for the tie fix in the integration notes
+       (section 12.4)
+   * - R19
+     - The chains end at ``scan_out`` on the north edge. A spare flip-flop
+       used in the row buffer and stitched at a chain's end needs two nets
+       of 150 to 250 um driven by x1 or x2 cells, which break the slew
+       limit without a string of spare buffers, and the QN output of SDFH
+       inverts the chain.
+     - low
+     - A used spare flip-flop is joined where its chain is cut between two
+       neighbouring scanned registers of its own scan group, and the order
+       file records the changed inversion (specification, section 14.6).
+     - the method of a metal-only fix in the integration notes (section
+       12.5), and the scan flush (``make check-scan``) of any fix that uses
+       a spare flip-flop
+
+The reader found no fault in the handling of the tie cells, dont_touch and
+the spare flip-flops against the sign-off command's notes on spares, which
+ask for no entry of their own.

@@ -27,11 +27,14 @@ Release 1.1 makes a tie of the two largest corrected intensities a no-call
 next to the base call's rank and no-call registers, no cell moved, pins,
 outline, clock tree and scan chains unchanged. Its views are written from
 the ECO layout, and the figures of run 13 given here hold for it within
-the differences listed in its release record. The hand-off views
-(GDS, LEF abstract, Liberty models, netlist, SPEF, SDC and the scan chain
-order file) are written by ``make views`` from the final layout. The SRAM
-macros have typical Liberty views only, so every figure that rests on them,
-or on the abstract and its timing models, is marked as an estimate.
+the differences listed in its release record. Release 1.3 adds spare cells
+for metal-only fixes to both grades as a placement ECO (section 12), and
+the spare layouts of release 1.3 are the shipping layouts of both grades,
+with the pins, clock trees and scan chains of their starts. The hand-off
+views (GDS, LEF abstract, Liberty models, netlist, SPEF, SDC and the scan
+chain order file) are written by ``make views`` from the final layout. The
+SRAM macros have typical Liberty views only, so every figure that rests on
+them, or on the abstract and its timing models, is marked as an estimate.
 
 The main figures of the block are given in this table.
 
@@ -1086,10 +1089,11 @@ database, and their checks by ``make check-views``.
 
 Pontoon-CIE is handed to the chip as a hard macro of 231.768 x 154.440 um.
 ``make views`` writes its views from the final database into
-``build/views``, and ``make signoff`` does so after every sign-off run. The
-abstract and the four timing models are also kept in ``views/``, where the
-sign-off command holds them to the built ones; ``make views-update`` renews
-them after a layout change.
+``build/views``, and ``make signoff`` does so after every sign-off run, from
+the spare layouts into ``build/flow/views_spare`` (1.0 GHz) and
+``build/g1100/views_spare`` (1.1 GHz). The abstract and the four timing
+models are also kept in ``views/``, where the sign-off command holds them to
+the built ones; ``make views-update`` renews them after a layout change.
 
 The views are given in this table. NAME stands for ``pontoon_cie``.
 
@@ -1383,7 +1387,8 @@ The following were not measured, or are not settled:
 ===============
 
 The block is delivered in two speed grades, ``pontoon_cie`` at 1.0 GHz
-(release 1.1) and ``pontoon_cie_1100`` at 1.1 GHz (release 1.2). Both are
+(release 1.1) and ``pontoon_cie_1100`` at 1.1 GHz (release 1.2), each with
+the spare cells of release 1.3 (section 12). Both are
 release 1.1's RTL, and the 1.1 GHz grade is that RTL laid out again for a
 909 ps core clock (specification, section 13). The chip places either grade
 from the same abstract and instantiates the same cell, ``pontoon_cie``, so
@@ -1420,8 +1425,8 @@ The figures of the other sections are those of the 1.0 GHz grade.
      - ``views/pontoon_cie_MODE_CORNER.lib``
      - ``views/pontoon_cie_1100/pontoon_cie_MODE_CORNER.lib``
    * - Layout, netlists, parasitics, mode constraints and scan chain order
-     - ``build/views``
-     - ``build/g1100/views``
+     - ``build/flow/views_spare``
+     - ``build/g1100/views_spare``
    * - Workload power and the design case, TT
      - 52.98 and 66.23 mW (run 13)
      - 58.73 and 73.41 mW (run 15)
@@ -1500,11 +1505,11 @@ is ``func``, ``shift``, ``capture`` or ``mbist``.
    * - 1.0 GHz
      - 1000
      - ``constraints/MODE.sdc``
-     - ``build/views/pontoon_cie_MODE.sdc``
+     - ``build/flow/views_spare/pontoon_cie_MODE.sdc``
    * - 1.1 GHz
      - 909
      - ``constraints/MODE.sdc``
-     - ``build/g1100/views/pontoon_cie_MODE.sdc``
+     - ``build/g1100/views_spare/pontoon_cie_MODE.sdc``
 
 11.4 Timing of the 1.1 GHz grade
 --------------------------------
@@ -1584,3 +1589,415 @@ The skew of the core and lite registers with the 14 memory clock pins is
 the port registers lie within 9.2 ps of their clock's mean (``make
 g1100-check-skew``). The timing models' port arcs are within 0.71 ps of flat
 timing of the grade's layout.
+
+12 Spare cells
+==============
+
+Both shipping layouts carry spare cells for metal-only fixes, added in
+release 1.3 in free sites of each grade's signed-off layout (specification,
+section 14). Run 16 adds them to release 1.1's ECO layout of the 1.0 GHz
+grade and run 17 to release 1.2's layout of the 1.1 GHz grade. In both, no
+start cell moved or was removed, and the logic, the clock trees, the scan
+chains and their order files, the pins and the outline are those of the
+start. The chip's test patterns for each grade and the abstract
+``views/pontoon_cie.lef`` therefore stay as they are. The hand-off views of
+the spare layouts are written into ``build/flow/views_spare`` and
+``build/g1100/views_spare``.
+
+12.1 Spare map
+--------------
+
+The spare maps of the two grades show the whole die, cells only and north
+up, with the spares in green and the macros and the keep-out in black. They
+are drawn by ``make spare-pictures`` from the DEF of run 16 (1.0 GHz) and
+run 17 (1.1 GHz).
+
+.. image:: ../runs/release_1_3_spares_1000.png
+   :width: 600
+
+.. image:: ../runs/release_1_3_spares_1100.png
+   :width: 600
+
+Each grade has 61 clusters. The 54 on the grid stand at the same points in
+both grades, and so do 6 of the 7 along the skipped zones. The points are
+given in this table by line, with the column indices CC of the cluster
+names (section 12.3). A point lies at x = 1.08 + 10.4367 CC and y = 1.08 +
+9.5175 RR, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 30 23 23
+
+   * - Line RR
+     - y (um)
+     - On the grid, CC
+     - Along the zones, 1.0 GHz
+     - Along the zones, 1.1 GHz
+   * - 01
+     - 10.598
+     - 15, 17, 19, 21
+     - none
+     - none
+   * - 03
+     - 29.633
+     - 15, 17, 19, 21
+     - none
+     - none
+   * - 04
+     - 39.150
+     - none
+     - 15, 17
+     - 15, 17, 18
+   * - 05
+     - 48.668
+     - 01 to 13 (odd), 21
+     - 20
+     - none
+   * - 07
+     - 67.703
+     - 01 to 13 (odd), 21
+     - 20
+     - 20
+   * - 09
+     - 86.738
+     - 01 to 13 (odd), 21
+     - none
+     - none
+   * - 11
+     - 105.773
+     - 01 to 13 (odd), 21
+     - 20
+     - 20
+   * - 12
+     - 115.290
+     - none
+     - 15, 17
+     - 15, 17
+   * - 13
+     - 124.808
+     - 09 to 21 (odd)
+     - none
+     - none
+   * - 15
+     - 143.843
+     - 09 to 21 (odd)
+     - none
+     - none
+
+The points along the zones stand next to the keep-out, south of it on line
+04, north of it on line 12 and east of it in column 20. Every register lies
+within 17.88 um (run 16) and 18.14 um (run 17) of the centre of a complete
+cluster, against the bound of 20 um (specification, section 14.3). Each
+cluster's cells lie within 4.8 um of its point. The spare script lists each
+cluster's point and centre in ``spare_report.txt`` of the grade's spare
+folder (``build/flow/spare``, ``build/g1100/spare``).
+
+12.2 Mix and count
+------------------
+
+Every cluster holds the same 21 cells (specification, section 14.1). The
+cells of each grade by type, with their areas from the cell library's LEF
+sizes, are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 14 16 16
+
+   * - Master
+     - Per cluster
+     - 1.0 GHz (run 16)
+     - 1.1 GHz (run 17)
+     - Area each (um2)
+     - Area per grade (um2)
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 122
+     - 122
+     - 0.04374
+     - 5.34
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 122
+     - 122
+     - 0.07290
+     - 8.89
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 122
+     - 122
+     - 0.08748
+     - 10.67
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 122
+     - 122
+     - 0.08748
+     - 10.67
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 2
+     - 122
+     - 122
+     - 0.17496
+     - 21.35
+   * - ``XNOR2x1_ASAP7_75t_L``
+     - 2
+     - 122
+     - 122
+     - 0.17496
+     - 21.35
+   * - ``NAND3x1_ASAP7_75t_L``
+     - 1
+     - 61
+     - 61
+     - 0.16038
+     - 9.78
+   * - ``NOR3x1_ASAP7_75t_L``
+     - 1
+     - 61
+     - 61
+     - 0.16038
+     - 9.78
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 61
+     - 61
+     - 0.14580
+     - 8.89
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 61
+     - 61
+     - 0.14580
+     - 8.89
+   * - ``MAJx2_ASAP7_75t_L``
+     - 1
+     - 61
+     - 61
+     - 0.13122
+     - 8.00
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 122
+     - 122
+     - 0.36450
+     - 44.47
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 61
+     - 61
+     - 0.04374
+     - 2.67
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - 61
+     - 61
+     - 0.04374
+     - 2.67
+   * - Total
+     - 21
+     - 1,281
+     - 1,281
+     - 2.843 per cluster
+     - 173.43
+
+12.3 Naming
+-----------
+
+Every spare cell and tie net is named after its cluster, and the cluster
+after its point on a lattice at half the grid pitch (specification, section
+14.4). ``spare_c20_r07_xor2_2`` is the second XOR2 of the cluster at column
+20 and line 7, and ``spare_c20_r07_tie_lo`` and ``spare_c20_r07_tie_hi`` are
+that cluster's tie nets, driven by ``spare_c20_r07_tielo`` and
+``spare_c20_r07_tiehi``. The names are the same in the DEF, the database and
+both netlists of the views. The fill and decap cells placed in the gaps
+beside the spares are named ``ECO_SPARE_FILLER_*``. A cluster's spares can
+thus be listed by name, for example ``get_cells spare_c20_r07_*`` in a
+timer.
+
+12.4 Capacity for the tie fix
+-----------------------------
+
+The sizing case of the mix is a fix of the size and place of release 1.1's
+tie fix, a 16-bit equality of ``u_call.rank_largest`` and
+``u_call.rank_second`` reduced into the input of ``u_call.scaled_no_call``.
+Release 1.1 made it with 16 XNOR2, 5 AND4 and one OR2 in new cells. The
+spares have no AND4, so from spares the equality takes 16 XOR-class cells,
+the reduction 8 gates of two and three inputs, and the join into the
+register's input 3 more. One way to map it is given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Step
+     - Spares
+     - Function
+   * - Compare
+     - 8 XOR2, 8 XNOR2
+     - one a bit, the XOR2 giving 1 where a bit of 0 to 7 differs and the
+       XNOR2 giving 1 where a bit of 8 to 15 is equal
+   * - First reduction
+     - 2 NOR3, 1 NOR2
+     - 1 where bits 0 to 7 are equal, in groups of 3, 3 and 2
+   * -
+     - 2 NAND3, 1 NAND2
+     - 0 where bits 8 to 15 are equal, in groups of 3, 3 and 2
+   * - Second reduction
+     - 1 NAND3
+     - 0 where bits 0 to 7 are all equal
+   * -
+     - 1 NOR3
+     - 1 where bits 8 to 15 are all equal
+   * - Join
+     - 2 INV, 1 OAI22
+     - A1 from the NAND3, A2 from the NOR3 through an inverter, B1 and B2
+       from the register's present input through an inverter, Y to the
+       register's D, so that D is the present input or the equality
+
+Both registers of a bit drive the complement in release 1.1's layout, and
+an XOR of two complements is that of the values. Where the two registers
+of a bit drive opposite values, that bit's XOR2 and XNOR2 trade places. The
+fix takes 27 spares, all of which four clusters hold, and the XOR-class
+cells decide that number.
+
+The clusters near the 33 registers (16 of ``rank_largest``, 16 of
+``rank_second`` and ``scaled_no_call``) are counted in this table. A
+cluster counts where its centre lies within 30 um of the box around the
+registers' cells. The other gates are the 13 inverters, buffers, NAND,
+NOR, AOI22, OAI22 and majority cells of each cluster, flip-flops left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 22 10 10 14
+
+   * - Grade
+     - Box of the registers (um)
+     - Clusters within 30 um
+     - XOR2 and XNOR2
+     - Other gates
+     - Four nearest within
+   * - 1.0 GHz (run 16)
+     - (204.17, 64.53) to (216.22, 90.99)
+     - 7: c20_r07, c21_r07, c21_r09, c20_r11, c21_r11, c20_r05, c21_r05
+     - 28
+     - 91
+     - 15.1 um
+   * - 1.1 GHz (run 17)
+     - (207.79, 78.03) to (215.78, 113.13)
+     - 9: c20_r11, c21_r09, c21_r11, c20_r07, c21_r07, c21_r13, c19_r13,
+       c17_r12, c21_r05
+     - 36
+     - 117
+     - 9.9 um
+
+The registers stand just east of the keep-out, where the added points of
+column 20 serve them. In each grade the four nearest clusters hold the 16
+XOR-class cells and every other spare of the fix, so the spares cover the
+tie fix in both grades. The 1.0 GHz grade keeps 12 and the 1.1 GHz grade 20
+more XOR-class cells within 30 um for a further change there. No such fix
+has been laid out or timed.
+
+12.5 Metal-only fix
+-------------------
+
+A logic fix on a shipping layout is made as an ECO on the grade's spare
+layout, as make rebuilds it, and changes the metal and via masks alone. The
+RTL change stands as a patch, as release 1.1's did, and the patched RTL is
+synthesized afresh for the equivalence check. The fix goes as follows:
+
+1. The spares are taken from the clusters nearest the changed logic, by
+   name from the spare map (section 12.1). A combinational spare keeps its
+   dont_touch.
+2. Each used input is taken off its tie net and joined to the fix's net,
+   each used output is joined to its loads, and each pin that the fix
+   replaces is taken off its old net. Inputs that the fix does not use stay
+   tied. No cell is placed, moved, sized or removed, fill included.
+3. The wires of every touched net are destroyed, and the nets are routed
+   again incrementally (``global_route -start_incremental`` and
+   ``-end_incremental``, then ``detailed_route``).
+4. The fix is signed off under a configuration of its own with the grade's
+   limits and a frozen table against the spare layout that keeps
+   base_layers (the same cells in the same places, fill included), with
+   the ports, pins, pin order and outline, and the equivalence check
+   against the patched RTL.
+
+The router also moves the wires of some neighbouring nets, 130 in run 16 and
+124 in run 17 for the tie nets alone, so a fix changes the metal masks
+around its nets too.
+
+A spare flip-flop that a fix uses has its clock pin taken off the tie and
+joined to the nearest leaf net of its clock, and its D to the fix's logic.
+It has only the output QN, so the fix's logic takes its state inverted. If
+it must be scanned, its chain is cut between two neighbouring scanned
+registers of its own scan group, the group of the registers on that leaf
+net, and it is joined there with short wires: SI from the output of the
+first register, SE from the scan enable net, and QN to the SI of the
+second. A spare flip-flop is not joined at a chain's end, because the
+chains end at ``scan_out`` on the north edge, 150 to 250 um from the row
+buffer, too far for x1 and x2 cells. From the new flip-flop on, the chain
+shifts inverted, so the load and unload columns of the chain's later
+flip-flops and the chain's inversion change. The order file records the
+new flip-flop, its position and the changed columns (section 9.5), and the
+chip's test patterns for the grade are made again from it. The scan flush
+(``make check-scan``) then runs on the fixed layout.
+
+12.6 Effect on the layout
+-------------------------
+
+The spares draw no dynamic power, since every input is tied and no clock
+reaches the flip-flops. They add no timing path. Every spare input is on a
+tie net, every output is open, and no net of the design gains a pin, so the
+abstract does not change and the timing changes only through the wires that
+the router moved. The timing models and views are written again from the
+spare layouts, and the abstract must equal ``views/pontoon_cie.lef``. The
+figures of each spare layout against its start are given in this table,
+from the spare script's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz (run 16)
+     - 1.1 GHz (run 17)
+   * - Cells added
+     - 1,281 in 61 clusters
+     - 1,281 in 61 clusters
+   * - Start cells moved or removed
+     - 0
+     - 0
+   * - Fill and decap cells removed under the spares, added in the gaps
+     - 1,390, 1,348
+     - 1,439, 1,308
+   * - Decap area
+     - 9,785.3 to 9,602.9 um2
+     - 9,511.5 to 9,329.3 um2
+   * - Cell area, without fill, decap and taps
+     - 11,541.6 to 11,715.0 um2
+     - 11,794.4 to 11,967.8 um2
+   * - Utilization, cells and macros over the core less the keep-out
+     - 56.3% to 56.8%
+     - 57.1% to 57.6%
+   * - Nets routed, the tie nets
+     - 122
+     - 122
+   * - Other nets whose wires the router moved
+     - 130, 3 clock leaf nets among them
+     - 124, no clock net among them
+   * - Markers of the router's own check, before and after
+     - 4, 4
+     - 4, 4
+   * - Leakage of the spares, TT (estimate)
+     - 1.5 uW
+     - 1.5 uW
+
+The spares take 173.4 um2, the place of 182 um2 of decap cells, about 1.9%
+of the decap. Utilization is counted as in the specification, section 8.1,
+on the nominal keep-out of one twelfth of the outline.
+
+The leakage is estimated from the LVT Liberty views at TT (0.70 V, 25 C),
+with each spare's leakage taken in its tied input state: 1.50 uW with every
+flip-flop holding 0 and 1.54 uW with every flip-flop holding 1. That is about
+0.1% of the 1.46 mW of leakage in run 13's workload power. At SS (0.63 V,
+100 C) the views' state averages give 16.8 uW. These figures are estimates,
+as the views' leakage tables are.

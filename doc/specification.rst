@@ -21,9 +21,10 @@ The block is the top module ``pontoon_cie``, one flat ASAP7 block clocked at
 1.0 GHz. It holds eleven SRAM macros and full scan on four staggered shift
 clocks. A second speed grade, ``pontoon_cie_1100``, is the same RTL laid out
 again for a 1.1 GHz core clock with the same outline and pins (section 13).
-The ports, registers and stream formats are given in the interface
-document (Pontoon-CIE interface, sections 2 to 5). This document gives the
-function, the micro-architecture and the physical plan.
+Both grades carry spare cells for metal-only fixes (section 14). The ports,
+registers and stream formats are given in the interface document
+(Pontoon-CIE interface, sections 2 to 5). This document gives the function,
+the micro-architecture and the physical plan.
 
 1.1 Data flow
 -------------
@@ -1187,3 +1188,287 @@ leave out the leakage of the SLVT cells that the 1.1 GHz layout adds.
 Run 13's workload holds 1.46 mW of leakage, which does not scale with the
 clock, so scaling the whole figure errs high by 0.15 mW. Memory power is
 estimated, so every figure in this section is an estimate.
+
+14 Spare cells
+==============
+
+Both speed grades carry spare cells, so that a late logic fix can be made
+in the metal and via masks alone. They are added in release 1.3 as a
+placement ECO on each grade's signed-off routed layout, as make rebuilds
+it. The start of the 1.0 GHz grade is release 1.1's ECO layout and the
+start of the 1.1 GHz grade is release 1.2's layout (run 15). The logic, the
+place of every start cell, the clock trees, the scan chains and their order
+files, the ports, pins, pin order and outline stay as they are, so the chip
+keeps its test patterns and its abstract. The spares and their tie nets are
+the only additions. The two spare layouts are the shipping layouts of the
+grades. Run 16 adds the spares to the 1.0 GHz grade and run 17 to the
+1.1 GHz grade.
+
+14.1 Cluster
+------------
+
+The spares stand in clusters, each of which holds what a small fix in this
+logic takes. A cluster has 19 spares and one tie-low and one tie-high cell,
+21 cells in all. Every spare is an LVT cell of drive x1 or x2, so that the
+path of a fix can meet SS timing without a change of Vt and the SLVT share
+of section 10 does not move. A 2:1 selection is made from an AOI22 and an
+inverter. The flip-flops are of the design's scan type. The cells of one
+cluster and the tie of each input are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - Kind
+     - Master
+     - Count
+     - Inputs tied
+   * - inv
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - A high
+   * - buf
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - A low
+   * - nand2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - A, B high
+   * - nor2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - A, B high
+   * - xor2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 2
+     - A, B low
+   * - xnor2
+     - ``XNOR2x1_ASAP7_75t_L``
+     - 2
+     - A low, B high
+   * - nand3
+     - ``NAND3x1_ASAP7_75t_L``
+     - 1
+     - A, B, C high
+   * - nor3
+     - ``NOR3x1_ASAP7_75t_L``
+     - 1
+     - A, B, C high
+   * - aoi22
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - A1, A2, B1, B2 high
+   * - oai22
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - A1, A2, B1, B2 high
+   * - maj
+     - ``MAJx2_ASAP7_75t_L``
+     - 1
+     - A, B, C low
+   * - sdfh
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - CLK, D, SE, SI low
+   * - tielo
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - none, drives the cluster's low tie net
+   * - tiehi
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - none, drives the cluster's high tie net
+
+Every input of a spare is joined to the low or high tie net of its own
+cluster, so that the output of every combinational spare rests low, and
+every output is left open. No spare input floats and no spare drives a net
+of the design. The combinational spares carry dont_touch, so that no later
+repair sizes, moves or removes them. The flip-flops carry none, because a
+dont_touch flip-flop stops the clock tree builder.
+
+14.2 Grid
+---------
+
+The clusters stand on a grid over the rows that can take them. The spare
+script finds the grid by query from the layout's rows, its placement
+blockage and its macros, and holds no coordinate of its own. No spare may
+stand in these zones:
+
+- the keep-out of section 8.2
+- each macro with a halo of 2 um, that of the taps and the macro grid
+- a pin-access strip of 2.16 um (eight rows or ten sites) along each core
+  edge
+
+The channels between the row-buffer banks and between the record queue
+macros hold no rows, so the rows leave them out.
+
+The pitch is 20 um, rounded to whole cells, so the core of 229.608 x
+152.280 um is divided into 11 x 8 cells of 20.873 x 19.035 um, and the grid
+points are their centres.
+A point is kept where a square of 6 x 6 um about it lies in the rows and
+clear of every zone, so that its cluster finds free sites next to it. The
+areas from which the count follows are given in this table, from the DEF of
+run 16. The DEF of run 17 gives the same figures, because the grades share
+the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Item
+     - Size
+     - Area (um2)
+   * - Outline
+     - 231.768 x 154.440 um
+     - 35,794
+   * - Core, 1.08 um inside the outline
+     - 229.608 x 152.280 um
+     - 34,964.7
+   * - Keep-out
+     - 57.996 x 51.840 um
+     - 3,006.5
+   * - Macros
+     - 8 x 16.72 x 42.0 + 3 x 8.36 x 33.6 um
+     - 6,460.6
+   * - Macro halos, clipped to the core
+     - 2 um
+     - 1,588.4
+   * - Channels between macros, without rows
+     - one in each row-buffer bank pair, two between queue macros
+     - 1,719.1
+   * - Rows
+     - 758 rows on 564 lines
+     - 22,190.1
+   * - Rows in the pin-access strips
+     - 2.16 um
+     - 952.0
+   * - Rows clear of every zone
+     - rows less the strips
+     - 21,238.1
+
+The rows clear of every zone hold the area of 21,238.1 / 397.3 = 53.5 grid
+cells, and the query keeps 54 of the 88 grid points. The other 34 fall on
+the keep-out, the macros with their halos and the channels.
+
+Next to a dropped point a register can lie farther from every grid point
+than in open rows (section 14.3). The script therefore adds points at the
+half-pitch nodes next to a dropped point, which stand along the edges of
+the skipped zones, where the 6 x 6 um square fits. It adds first the point
+that brings the most registers within 18 um of a point, and stops when no
+register is left farther. It adds 7 points in each grade, so each grade has
+61 clusters and 1,281 spare and tie cells. That is 1.7% of the 76,676
+placed cells of the 1.0 GHz grade and 1.6% of the 79,194 of the 1.1 GHz
+grade. One of the added points differs between the grades, because their
+registers do.
+
+Each cell of a cluster is placed in the free site nearest the cluster's
+point, with every start cell locked. Only the fill and decap cells under it
+are taken out, and the gaps left are filled again, so the tie cells sit
+next to the inputs they hold.
+
+14.3 Distance bound
+-------------------
+
+Every register must lie within 20 um of the centre of a complete cluster,
+the centre being the mean of its 21 cells' centres. A register is every
+instance with a clock pin except the macros, clock gates included. The
+bound is the 18 um reach that the added points serve and 2 um for the
+offset of a cluster's centre from its grid point, since its cells take the
+free sites around the point. In open rows the nearest grid point is at
+most half the diagonal of a grid cell away, sqrt(20.873^2 + 19.035^2) / 2 =
+14.1 um. Next to a skipped zone the nearest grid point can lie beyond the
+zone, and the added points bring it back within 18 um.
+
+The worst distance is 17.88 um in run 16 (``u_recin.record_intensity[116]``)
+and 18.14 um in run 17 (``u_gather.cluster_fields[11]``). The cluster
+centres lie within 0.68 um (run 16) and 0.94 um (run 17) of their points.
+
+14.4 Naming
+-----------
+
+Every spare cell and net has a name that reads as a spare. The names index
+a lattice at half the pitch over the core, CC by column from the west core
+edge and RR by line from the south core edge, so the point of cluster
+``spare_cCC_rRR`` lies at x = 1.08 + 10.4367 CC and y = 1.08 + 9.5175 RR, in
+um. Grid points have odd indices, and points along the zones may take even
+ones. The names are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Object
+     - Name
+     - Example
+   * - Spare cell
+     - ``spare_cCC_rRR_KIND_N``
+     - ``spare_c05_r07_nand2_1``
+   * - Tie-low cell
+     - ``spare_cCC_rRR_tielo``
+     - ``spare_c05_r07_tielo``
+   * - Tie-high cell
+     - ``spare_cCC_rRR_tiehi``
+     - ``spare_c05_r07_tiehi``
+   * - Low tie net
+     - ``spare_cCC_rRR_tie_lo``
+     - ``spare_c05_r07_tie_lo``
+   * - High tie net
+     - ``spare_cCC_rRR_tie_hi``
+     - ``spare_c05_r07_tie_hi``
+
+KIND is one of the kinds of section 14.1, and N counts the spares of that
+kind in the cluster from 1.
+
+14.5 Spare flip-flops
+---------------------
+
+The flip-flops' CLK, D, SE and SI pins are tied low, so they are neither
+sinks of a clock tree nor members of a scan chain. Their state is not
+defined, since their clock never pulses, and their output is open. Had
+sign-off's constraint check read a tied clock pin as an unclocked register,
+the clock pins would have joined the nearest leaf net of ``core_clk``
+instead, with D, SE and SI still tied, and the frozen clock tree would have
+named them. The check (``check_setup``, in the early sign-off run on the
+DEF of run 16) reported this line in each of the modes func, shift, capture
+and mbist:
+
+.. code-block:: text
+
+   0 register clock pins have no clock
+
+The flip-flops therefore keep the tied clock. Sign-off's frozen check
+counts the 122 spare flip-flops of each grade as added to the clock tree and
+to the logic, and the frozen table's exception for the spares
+(``spare_*``) names them, with the reason that they are tied, drive nothing
+and join no clock tree or scan chain. The whole run of run 16 reported:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+           note: clock_tree: frozen.except allows 122 changes
+           note: logic: frozen.except allows 122 changes
+
+14.6 Metal-only fixes
+---------------------
+
+A fix joins spares by metal and vias alone. It takes the spares of the
+clusters nearest the logic that it changes, takes each used input off its
+tie net and joins it to the fix's net, and joins the used outputs. No cell
+is placed, moved, sized or removed, fill included, and every input that the
+fix does not use stays tied. The fix is signed off under a configuration of
+its own with the grade's limits and a frozen table against the spare
+layout that keeps base_layers (the same cells in the same places, fill
+included), with the ports, pins, pin order and outline.
+
+A spare flip-flop that a fix uses has its clock pin taken off the tie and
+joined to the nearest leaf net of its clock. If it must be scanned, the
+chain is cut between two neighbouring scanned registers of its own scan
+group, the group of the registers on that leaf net, and the flip-flop is
+joined there with short wires (SI from the output of the first register, SE
+from the scan enable net, and its output to the SI of the second). It is not
+joined at a chain's end, since the chains end at ``scan_out`` on the north
+edge, too far for x1 and x2 cells. SDFH has only the output QN, so the
+chain's inversion changes from that flip-flop on, and the order file
+records the flip-flop and the changed inversion. The chip's test patterns
+are then made from that file.

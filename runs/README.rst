@@ -197,6 +197,26 @@ figure that the stage does not give.
      - 0
      - 0
      - 67,238 / 16,228
+   * - 16
+     - 1.0
+     - spare ECO, sign-off
+     - 2
+     - +38.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 65,386 / 16,045
+   * - 17
+     - 1.1
+     - spare ECO, sign-off
+     - 2
+     - +15.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 67,238 / 16,228
 
 The records are:
 
@@ -232,9 +252,16 @@ The records are:
   pins from its abstract and is the grade's layout.
 - ``release_1_2.rst``: release 1.2, the 1.1 GHz grade signed off beside
   release 1.1 from a clean checkout.
+- ``run16.rst``: spare cells added to both grades' signed-off layouts as a
+  placement ECO (runs 16 and 17), with the DRC deck's further draws on
+  each spare layout.
+- ``release_1_3.rst``: release 1.3, the two spare layouts signed off from a
+  clean checkout as the shipping layouts of both grades.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
 not edited by hand. The rows named ``pontoon_cie`` are those of run 13's
 layout with the constraints of release 1.0.1, and the rows named
 ``pontoon_cie_eco`` those of the ECO layout of release 1.1, and the rows
 named ``pontoon_cie_1100`` those of the 1.1 GHz grade's layout of run 15.
+The rows named ``pontoon_cie_spare`` and ``pontoon_cie_1100_spare`` are
+those of the spare layouts of runs 16 and 17.

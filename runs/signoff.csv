@@ -31,6 +31,22 @@ pontoon_cie_1100,setup_slack_ns,0.015178
 pontoon_cie_1100,synth_cells,67227
 pontoon_cie_1100,timed_endpoints,109323
 pontoon_cie_1100,wire_length_um,462853
+pontoon_cie_1100_spare,bench_clocks_per_cluster,2
+pontoon_cie_1100_spare,bench_latency_clocks,23
+pontoon_cie_1100_spare,cell_area_um2,11967.8
+pontoon_cie_1100_spare,core_area_um2,34964.7
+pontoon_cie_1100_spare,die_area_um2,35794.2
+pontoon_cie_1100_spare,excepted_endpoints,198
+pontoon_cie_1100_spare,exceptions,29
+pontoon_cie_1100_spare,hold_slack_ns,0.008722
+pontoon_cie_1100_spare,max_delays_ns,0.909
+pontoon_cie_1100_spare,multicycles,7
+pontoon_cie_1100_spare,period_ns,0.909
+pontoon_cie_1100_spare,power_mw,58.7288
+pontoon_cie_1100_spare,setup_slack_ns,0.013234
+pontoon_cie_1100_spare,synth_cells,67227
+pontoon_cie_1100_spare,timed_endpoints,109323
+pontoon_cie_1100_spare,wire_length_um,463978
 pontoon_cie_eco,bench_clocks_per_cluster,2
 pontoon_cie_eco,bench_latency_clocks,23
 pontoon_cie_eco,cell_area_um2,11541.6
@@ -47,3 +63,19 @@ pontoon_cie_eco,setup_slack_ns,0.038718
 pontoon_cie_eco,synth_cells,65375
 pontoon_cie_eco,timed_endpoints,109323
 pontoon_cie_eco,wire_length_um,459552
+pontoon_cie_spare,bench_clocks_per_cluster,2
+pontoon_cie_spare,bench_latency_clocks,23
+pontoon_cie_spare,cell_area_um2,11715
+pontoon_cie_spare,core_area_um2,34964.7
+pontoon_cie_spare,die_area_um2,35794.2
+pontoon_cie_spare,excepted_endpoints,198
+pontoon_cie_spare,exceptions,29
+pontoon_cie_spare,hold_slack_ns,0.004955
+pontoon_cie_spare,max_delays_ns,1
+pontoon_cie_spare,multicycles,7
+pontoon_cie_spare,period_ns,1
+pontoon_cie_spare,power_mw,52.9903
+pontoon_cie_spare,setup_slack_ns,0.038718
+pontoon_cie_spare,synth_cells,65375
+pontoon_cie_spare,timed_endpoints,109323
+pontoon_cie_spare,wire_length_um,460628

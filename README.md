@@ -12,9 +12,26 @@ phasing and prephasing, calls a base with a quality, and returns the updated
 record. It is one flat ASAP7 hard block (top `pontoon_cie`, 231.768 x
 154.440 um) with eleven SRAM macros and full scan on four staggered shift
 clocks, in two speed grades with one abstract: `pontoon_cie` at 1.0 GHz and
-`pontoon_cie_1100` at 1.1 GHz.
+`pontoon_cie_1100` at 1.1 GHz. Both grades carry 61 clusters of spare cells
+for metal-only fixes.
 
 <img src="runs/run13_route.png" alt="Routed layout of release 1.0 without the M8 and M9 grid" width="400">
+
+**Spare cells** for metal-only fixes are added to both grades as a
+placement ECO on each grade's signed-off routed layout (specification,
+section 14; `eco/spare_cells.tcl`): 61 clusters of 19 spares and two tie
+cells, 1,281 cells in free sites, every input tied and every output open,
+no start cell moved, only the 122 tie nets routed. The two spare layouts
+are the shipping layouts of `pontoon_cie` and `pontoon_cie_1100`, with the
+logic, clock trees, scan chains and their order, pins and outline of their
+starts. Each has its own sign-off configuration,
+`signoff/pontoon_cie_spare.toml` and `signoff/pontoon_cie_1100_spare.toml`,
+with a frozen table against its start that names the spares as its only
+exception. Their sign-off runs (runs 16 and 17, `runs/run16.rst`) passed
+every check but the rebuilt check of the timing models, which were then
+written anew from the spare layouts, and every own check passed. The spare
+map and the method of a metal-only fix are in `doc/integration.rst`
+section 12.
 
 **Release 1.2** is commit `f8e205b`. It adds the 1.1 GHz grade,
 `pontoon_cie_1100`: release 1.1's RTL with the tie patch, synthesized for a
@@ -53,21 +70,22 @@ commit.
 | 1.2 | `f8e205b` | the 1.1 GHz grade `pontoon_cie_1100`, release 1.1's RTL laid out again with its pins | `runs/release_1_2.rst` |
 
 The two speed grades are given in this table with their main figures from
-the sign-off runs of release 1.1 and release 1.2 (`runs/release_1_2.rst`); setup is
-func mode, hold the worst of every mode.
+the sign-off runs of their spare layouts (runs 16 and 17, `runs/run16.rst`);
+setup is func mode, hold the worst of every mode.
 
-| Figure | `pontoon_cie`, 1.0 GHz (release 1.1) | `pontoon_cie_1100`, 1.1 GHz (release 1.2) |
+| Figure | `pontoon_cie`, 1.0 GHz (run 16) | `pontoon_cie_1100`, 1.1 GHz (run 17) |
 |---|---|---|
 | Core and lite clocks | 1,000 and 2,000 ps | 909 and 1,818 ps |
-| Setup at SS, func / shift / capture | +38.7 / +264.9 / +606.3 ps | +15.2 / +343.1 / +639.6 ps |
-| Setup at FF, func | +249.8 ps (run 13 margins) | +189.5 ps |
-| Hold at SS | +32.8 ps | +25.9 ps |
-| Hold at FF | +4.97 ps (`scan_en`), +11.9 ps every other path | +8.7 ps (`scan_en` +15.3 ps) |
-| SLVT share | 3.7% | 5.6% |
-| Cells, synthesized (sign-off count) / placed | 65,375 / 76,654 | 67,227 / 79,194 |
+| Setup at SS, func / shift / capture | +38.7 / +264.9 / +606.3 ps | +13.2 / +343.0 / +639.6 ps |
+| Setup at FF, func | +249.8 ps | +189.8 ps |
+| Hold at SS | +26.1 ps (`scan_en`), +32.8 ps every other path | +25.9 ps |
+| Hold at FF | +4.96 ps (`scan_en`), +11.9 ps every other path | +8.7 ps (`scan_en` +15.5 ps) |
+| SLVT share, spares apart | 3.7% | 5.6% |
+| Cells, synthesized (sign-off count) / placed with the spares | 65,375 / 77,957 | 67,227 / 80,475 |
+| Spares | 61 clusters, 1,281 cells, every register within 17.88 um | 61 clusters, 1,281 cells, every register within 18.14 um |
 | Workload power, TT | 52.99 mW | 58.73 mW |
 | Static drop at 1.25 x the workload, VDD / VSS | 1.68% / 2.06% | 1.73% / 2.26% |
-| Skew, core and lite with memory pins, SS | 38.2 ps | 26.3 ps |
+| Skew, core and lite with memory pins, SS | 38.2 ps | 26.2 ps |
 | Port registers from their clock's mean | 10.7 ps | 9.2 ps |
 | Abstract, pins, pin order, outline | `views/pontoon_cie.lef` | equal to release 1.1's |
 | Timing models | `views/` | `views/pontoon_cie_1100/` |
@@ -80,31 +98,34 @@ tools and the steps each one runs are listed in `tools/README.rst`.
 
 ## Targets
 
-The targets against the measured results of the 1.0 GHz grade's release
-1.1 run are given in this table; the 1.1 GHz grade's figures are those of
-the table above and of `runs/run14.rst`. "bench" is the patched testbench as sign-off runs it, and a
-figure of run 13 holds for the release where the table names it.
+The targets against the measured results of the 1.0 GHz grade's spare
+layout (run 16, `runs/run16.rst`) are given in this table; the 1.1 GHz
+grade's figures are those of the table above and of `runs/run16.rst`.
+"bench" is the patched testbench as sign-off runs it, and a figure of run
+13 holds for the release where the table names it.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Setup, func and mbist, SS 0.63 V 100 C | 0 ps | +38.7 ps |
 | Setup, shift and capture, SS | 0 ps | +264.9 ps, +606.3 ps |
-| Hold, every mode, SS and FF | 0 ps | +4.97 ps worst (capture at FF, `scan_en` to a scan enable of `u_call`); +11.9 ps worst of every other path (func at FF) |
-| `scan_en` in capture mode, 2 ns budget | 0 ps | setup +1,198.7 ps (SS), hold +4.97 ps (FF, sign-off); into the test clock gates, under their multicycle, +1,474.4 ps setup (SS) and +509.6 ps hold (FF) |
+| Hold, every mode, SS and FF | 0 ps | +4.96 ps worst (capture at FF, `scan_en` to a scan enable of `u_call`); +11.9 ps worst of every other path (func at FF) |
+| `scan_en` in capture mode, 2 ns budget | 0 ps | setup +1,198.7 ps (SS), hold +4.96 ps (FF, sign-off); into the test clock gates, under their multicycle, +1,474.4 ps setup (SS) and +509.6 ps hold (FF) |
 | Placed timing, func at SS, before repair | within 50 ps | +9.8 ps at global placement (run 13) |
 | Throughput | at most 2.0 clocks per cluster | 2.000 (bench) |
 | Latency, record to result | at most 26 clocks | 23, 25 at most over the bench's runs (bench) |
-| Synthesized cells | planned 50,000, ceiling 100,000 | 65,375 (the patched RTL synthesized afresh); the layout's netlist is release 1.0.1's 65,532 with 22 cells added |
+| Synthesized cells | planned 50,000, ceiling 100,000 | 65,375 (the patched RTL synthesized afresh); the layout's netlist is release 1.0.1's 65,532 with 22 cells and the 1,281 spares added |
 | Die area | 35,790 to 35,800 um2 | 35,794 um2 (231.768 x 154.440 um) |
-| ECO against the released layout | at most 30 cells added, none moved, at most 80 nets rerouted | 22 added, 0 moved, removed or resized, 67 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged |
-| SLVT share | at most 28% | 3.7% |
+| ECO against the released layout (release 1.1) | at most 30 cells added, none moved, at most 80 nets rerouted | 22 added, 0 moved, removed or resized, 67 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged |
+| Spare ECO against its start (release 1.3) | 1,050 to 1,470 cells added, none moved, at most 400 nets rerouted | 1,281 added, 0 moved, removed or resized, 265 nets rerouted (257 in the 1.1 GHz grade); ports, pins, pin order, outline, clock tree, placement and logic unchanged but for the spares |
+| Spares, every register to a complete cluster | 20 um | 17.88 um (18.14 um in the 1.1 GHz grade), 61 complete clusters |
+| SLVT share | at most 28% | 3.7%, the LVT spares apart |
 | Scan groups | 25% each within 2 points | 25.2, 24.1, 23.8, 26.9% of the chained flip-flops |
 | Scan chains | 16, balanced within one flip-flop | 16, within one; all flushed on the final netlist |
 | Skew, core and lite with memory pins, and each shift group | 80 ps | 38.2 ps core and lite at SS, 21.1 ps worst shift group |
 | Port registers from their clock's mean | 25 ps | 10.7 ps |
 | Static drop per rail at the workload (52.99 mW) | 2.4% | VDD 1.35%, VSS 1.65% |
 | Static drop at 1.25 x the larger of workload (52.98 mW) and shift (27.61 mW) power | 3% | VDD 1.68%, VSS 2.06% (workload scaled); shift scaled to the same power 1.41%, 2.02% |
-| Views against the layout | abstract equal, model arcs within 5 ps | equal; 0.83 ps worst |
+| Views against the layout | abstract equal, model arcs within 5 ps | equal; 0.84 ps worst |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30 (29 of 30 by the 12 runs alone), 18 of 20 |
 | Coverage | 90% lines and branches | 99.2%, 96.4% |
 
@@ -129,18 +150,46 @@ describes them.
 | `NAME_scan_chains.txt` | the 16 chains with group, pins, length and flip-flops in shift order |
 | `reports/` | timing of every mode at SS and FF with port slack and port-register latency, static drop with maps and worst instances, power in func and shift |
 
-The abstract and the four timing models are also kept in `views/`, where
-sign-off's rebuilt check holds them to the built ones, and those of the
-released layout before the ECO in `views/base/`. `make check-views` holds
-the abstract to the final DEF and the models' port arcs to flat timing of
-the final layout within 5 ps, and `make views-update` renews the copies.
-`make signoff-base` writes the released layout's views into
-`build/views_base`. The 1.1 GHz grade's views, with the same file names,
-are written into `build/g1100/views` (`make g1100-views`); their abstract
-equals `views/pontoon_cie.lef`, and their timing models are kept in
-`views/pontoon_cie_1100/`.
+The abstract and the four timing models of the 1.0 GHz spare layout are
+also kept in `views/`, where sign-off's rebuilt check holds them to the
+built ones. `make signoff` writes the spare layouts' views into
+`build/flow/views_spare` and `build/g1100/views_spare`. The earlier layouts
+keep their models for their own sign-off: the released layout before the
+ECO in `views/base/` (views in `build/views_base`), release 1.1's ECO layout
+in `views/eco/` (views in `build/views`), and release 1.2's layout of the
+1.1 GHz grade in `views/pontoon_cie_1100/base/` (views in
+`build/g1100/views`). `make check-views` holds the abstract to the final DEF
+and the models' port arcs to flat timing of the final layout within 5 ps.
+The 1.1 GHz grade's views have the same file names; their abstract equals
+`views/pontoon_cie.lef`, and the timing models of its spare layout are kept
+in `views/pontoon_cie_1100/`.
 
 ## Closed and open
+
+Closed in release 1.3, for both grades: 61 clusters of spare cells (two
+each of INV, BUF, NAND2, NOR2, XOR2, XNOR2 and SDFH, one each of NAND3,
+NOR3, AOI22, OAI22 and MAJ, with a tie-low and a tie-high cell) stand in
+free sites of each grade's signed-off layout, every register within 20 um
+of a complete cluster; each spare layout signs off under its own
+configuration with a frozen table holding ports, pins, pin order, outline,
+placement, clock tree and logic to its start, the spares excepted; the
+chain order of each equals its start's; the floorplan check holds the spare
+grid, and shows its rules failing on a removed spare and a floating input
+in CI; the own checks name the tied spares; the timing models are renewed
+from the spare layouts, and the abstract is unchanged.
+
+Open for the spares:
+
+- The spare rules of the floorplan check describe untouched spares, so a
+  fix that uses spares will fail them until the check is told which it
+  took. Each input is held to its own cluster's tie nets, but its tie
+  value is not checked, and spares are found by name and ties.
+- One cluster fewer would put a register 21 um from the nearest complete
+  cluster, so the grid has no spare reach beyond the 20 um bound.
+- In the 1.1 GHz grade, func setup at SS fell from +15.2 to +13.2 ps,
+  because the port budget's reference register at the mean clock arrival
+  changed (`runs/run16.rst`). The data path did not change.
+- No metal-only fix has been laid out or timed with the spares.
 
 Closed in release 1.2, for the 1.1 GHz grade: the grade signs off under its
 own configuration in every mode at SS and FF, with the frozen table holding
@@ -183,13 +232,14 @@ memory BIST on the final netlist.
 Open, for both grades unless an item says otherwise, and stated where
 they arise:
 
-- The DRC deck runs on a sample of the die's windows. Seven draws on this
-  layout covered 220 of the 384 windows with no judged rule broken,
-  and the markers in the 15 rules that stock blocks also break are not judged.
+- The DRC deck runs on a sample of the die's windows. Seven draws on run
+  13's layout covered 220 of the 384 windows with no judged rule broken,
+  and the markers in the rules that stock blocks also break are not judged.
 - The memories have typical timing views only, and their power is the
   specification's estimate, so paths through them, the power and the static
   drop are estimates.
-- The rtl check leaves 521 of 37,774 compare points to random cycles.
+- The rtl check leaves 520 of 37,246 compare points to random cycles (run
+  16).
 - Two control mutants survive (a result-skid send term and a bank select
   term), above the 70% bar. In a release run, which takes the bench's 12
   runs alone, the row counter mutant survives too.
@@ -198,7 +248,7 @@ they arise:
 - The keep-out is open on M1 to M5 as the specification asks, but the
   block's M6 to M8 cross it, so the chip must reach the process monitor
   and thermal diode from M1 to M5 (integration notes, section 2.2).
-- In the 1.0 GHz grade, `scan_en` keeps 4.97 ps of hold at FF in capture mode, the least of any
+- In the 1.0 GHz grade, `scan_en` keeps 4.96 ps of hold at FF in capture mode, the least of any
   path class, for a top that meets the budget's 0 ns minimum input delay.
   The flow's capture-mode hold repair holds `scan_en` at 0, so that the
   layout stays the released one. The four paths into the test clock gates
@@ -214,16 +264,26 @@ on the patched sources, the flow through global placement with its
 floorplan, flow and equivalence checks and the early sign-off, and shows
 each own check rejecting its bad input. For the 1.1 GHz grade it adds the
 lock, design and bench checks of its configuration, whose runs apply its
-clocks, and its early sign-off on its placed database.
+clocks, and its early sign-off and equivalence check on its placed
+database, and the lock check of both spare configurations.
 
 The 1.1 GHz grade is built by `flow/grade.mk` in `build/g1100` as flow
 variant `g1100`, from the patched sources that `make eco-rtl` writes there
 and with the settings of `flow/config_1100.mk`. `make g1100-NAME` runs any
 flow, check or view target NAME for the grade, for example `make
 g1100-final`, `make g1100-timing` or `make g1100-margins`. `make signoff`
-signs off both grades from one checkout, one whole run after the other:
-`make signoff-eco` and `make signoff-base` for the 1.0 GHz grade (`make
-signoff-1000` runs both) and `make signoff-1100` for the 1.1 GHz grade.
+signs off the shipping layouts of both grades from one checkout, one whole
+run after the other: `make signoff-spare` rebuilds release 1.1's ECO layout,
+adds the spares (`make spare`) and signs off the spare layout under
+`signoff/pontoon_cie_spare.toml`, and `make signoff-1100-spare` does the
+same on the 1.1 GHz grade's layout under
+`signoff/pontoon_cie_1100_spare.toml`. Each runs sign-off's extraction, the
+views, the whole sign-off command, the own checks with the spare rules of
+the floorplan check (`make check-spares`) and the chain order against the
+start (`make check-spare-chains`), and the views' checks. The earlier
+layouts keep their targets, which `make signoff` no longer runs: `make
+signoff-eco` and `make signoff-base` for release 1.1 and 1.0 (`make
+signoff-1000` runs both) and `make signoff-1100` for release 1.2.
 
 The RTL of the released design is frozen, and the no-call tie of release
 1.1 is a functional ECO on its routed layout. `eco/` holds the change as
@@ -243,7 +303,8 @@ figures). `make signoff-base` does the same for the released layout under
 Other targets: `make synth`, `make floorplan`, `make place`, `make timing`,
 `make final` (through the GDS), `make views`, `make check-views`, `make
 margins`, `make route-pictures`, `make stage-timing`, `make picture`, `make
-eco-pictures`, `make equiv`, `make early`, and the own checks of
+eco-pictures`, `make spare-pictures` (the spare map), `make equiv`, `make
+early`, and the own checks of
 `scripts/checks.mk`. Builds go to `build/`, which is never committed.
 
 The project needs the installed sign-off command `signoff` (its checks are
