@@ -15,11 +15,11 @@ clocks, in two speed grades with one abstract: `pontoon_cie` at 1.0 GHz and
 `pontoon_cie_1100` at 1.1 GHz. Both grades carry 61 clusters of spare cells
 for metal-only fixes.
 
-<img src="runs/run13_route.png" alt="Routed layout of release 1.0 without the M8 and M9 grid" width="400">
+<img src="runs/release_1_3_spares_1000.png" alt="Spare map of the 1.0 GHz grade, cells only, spares in green" width="400">
 
-**Spare cells** for metal-only fixes are added to both grades as a
-placement ECO on each grade's signed-off routed layout (specification,
-section 14; `eco/spare_cells.tcl`): 61 clusters of 19 spares and two tie
+**Release 1.3** is commit `5f13bdb`. It adds spare cells for metal-only
+fixes to both grades as a placement ECO on each grade's signed-off routed
+layout (specification, section 14; `eco/spare_cells.tcl`): 61 clusters of 19 spares and two tie
 cells, 1,281 cells in free sites, every input tied and every output open,
 no start cell moved, only the 122 tie nets routed. The two spare layouts
 are the shipping layouts of `pontoon_cie` and `pontoon_cie_1100`, with the
@@ -27,11 +27,13 @@ logic, clock trees, scan chains and their order, pins and outline of their
 starts. Each has its own sign-off configuration,
 `signoff/pontoon_cie_spare.toml` and `signoff/pontoon_cie_1100_spare.toml`,
 with a frozen table against its start that names the spares as its only
-exception. Their sign-off runs (runs 16 and 17, `runs/run16.rst`) passed
-every check but the rebuilt check of the timing models, which were then
-written anew from the spare layouts, and every own check passed. The spare
-map and the method of a metal-only fix are in `doc/integration.rst`
-section 12.
+exception. From a clean checkout of that commit, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both starts, added the spares and signed
+off both spare layouts in 89 minutes, each whole run being the run with
+`--release`, and both gave **SIGNOFF PASS** with every own check passing
+(`runs/release_1_3.rst`). The figures are recorded in `runs/signoff.csv`
+under `pontoon_cie_spare` and `pontoon_cie_1100_spare`. The spare map and
+the method of a metal-only fix are in `doc/integration.rst` section 12.
 
 **Release 1.2** is commit `f8e205b`. It adds the 1.1 GHz grade,
 `pontoon_cie_1100`: release 1.1's RTL with the tie patch, synthesized for a
@@ -68,9 +70,11 @@ commit.
 | 1.0.1 | `5b5a939` | `scan_en` timed in capture mode, layout unchanged | `runs/release_1_0_1.rst` |
 | 1.1 | `bb8d73d` | no-call on a tie, as an ECO on release 1.0.1's layout | `runs/release_1_1.rst` |
 | 1.2 | `f8e205b` | the 1.1 GHz grade `pontoon_cie_1100`, release 1.1's RTL laid out again with its pins | `runs/release_1_2.rst` |
+| 1.3 | `5f13bdb` | spare cells in both grades, as a placement ECO on their signed-off layouts; the spare layouts ship | `runs/release_1_3.rst` |
 
 The two speed grades are given in this table with their main figures from
-the sign-off runs of their spare layouts (runs 16 and 17, `runs/run16.rst`);
+the sign-off runs of their spare layouts (runs 16 and 17, `runs/run16.rst`,
+equal in release 1.3's run);
 setup is func mode, hold the worst of every mode.
 
 | Figure | `pontoon_cie`, 1.0 GHz (run 16) | `pontoon_cie_1100`, 1.1 GHz (run 17) |
@@ -232,9 +236,10 @@ memory BIST on the final netlist.
 Open, for both grades unless an item says otherwise, and stated where
 they arise:
 
-- The DRC deck runs on a sample of the die's windows. Seven draws on run
-  13's layout covered 220 of the 384 windows with no judged rule broken,
-  and the markers in the rules that stock blocks also break are not judged.
+- The DRC deck runs on a sample of the die's windows. Seven draws on each
+  spare layout covered 220 (1.0 GHz) and 221 (1.1 GHz) of the 384 windows
+  with no judged rule broken (`runs/release_1_3.rst`), and the markers in
+  the rules that stock blocks also break are not judged.
 - The memories have typical timing views only, and their power is the
   specification's estimate, so paths through them, the power and the static
   drop are estimates.
