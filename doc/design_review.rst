@@ -497,6 +497,62 @@ that held are listed in this table.
      - the method of a metal-only fix in the integration notes (section
        12.5), and the scan flush (``make check-scan``) of any fix that uses
        a spare flip-flop
+   * - R20
+     - Group 3's chains are 793, 794, 794 and 794 flip-flops long in the
+       1.0 GHz grade, and the shortest of the 16 chains (702) is in group 2.
+       A rule that takes the two shortest chains of the design names a
+       chain outside the group, and chains 13 and 14 together leave a
+       spread of two.
+     - medium
+     - The fix's script chains the two flip-flops from each grade's order
+       file so that group 3 stays within one flip-flop, the first into the
+       group's shortest chain (chain 12 in both grades) and the second into
+       another chain of the group. Each is cut in between two neighbours on
+       one lite leaf net, inside that chain's slice (specification, section
+       15.4).
+     - the floorplan check's chain and group rules (``group3_chains``,
+       ``group3_share``), ``make check-metal-chains`` and the scan flush
+       of every chain, on both fixed layouts
+   * - R21
+     - The release 1.3 configurations compare ``views/*.lib`` with models
+       written from the spare layouts. The fix reroutes register interface
+       paths, so the fixed layout's models differ, and one configuration of
+       each grade would fail its rebuilt check in every ``make signoff``.
+     - medium
+     - ``views/`` and ``views/pontoon_cie_1100/`` hold the fixed layouts'
+       models, which the release 1.4 configurations check. The spare
+       layouts' models move to ``views/spare/`` and
+       ``views/pontoon_cie_1100/spare/``, which the release 1.3
+       configurations read.
+     - the rebuilt check of all four configurations in the release run
+   * - R22
+     - A hold bar of 15 ps at FF on the new paths, as the margin of the
+       flow's repair, is one that the design itself does not meet. Sign-off
+       reads 11.9 ps (1.0 GHz) and 8.7 ps (1.1 GHz) at FF outside
+       ``scan_en``, and a spare's scan enable on its neighbours' net has
+       their hold within a few ps.
+     - low
+     - Hold at FF on every path through a used spare is at least the
+       grade's worst register hold outside ``scan_en`` (11.9 or 8.7 ps),
+       reached by the choice of spares, and each new scan enable pin's hold
+       is no worse than the worst other pin on its net (specification,
+       section 15.5).
+     - ``make metal-timing`` (every path through a used spare, each mode at
+       SS and FF, on sign-off's parasitics) and sign-off timing of both
+       fixed layouts
+   * - R23
+     - A lite reset alone while a counter holds 0xFFFF sets bit 3 again in
+       the first lite clock after the reset, so the first read returns 0x8
+       and not the reset value. The planned reset tests left out resets at
+       their minimum length, both resets together, a random start state,
+       resets in each cycle of the counters' transfer and the access in the
+       first lite clock after the reset.
+     - low
+     - The interface document states the outcome in its reset and
+       concurrency tables (sections 4.3 and 6), and the reset runs take in
+       both new bits in every one of those cases.
+     - the patched testbench's reset runs on the RTL and on both grades'
+       final netlists
 
 The reader found no fault in the handling of the tie cells, dont_touch and
 the spare flip-flops against the sign-off command's notes on spares, which

@@ -256,8 +256,9 @@ The registers are given in this table.
    * - 0x000
      - ID
      - RO
-     - 0x0C1E0100
-     - block identifier and version
+     - 0x0C1E0101
+     - block identifier and version; bits 7:0 are the metal revision, 1
+       since release 1.4 (0x0C1E0100 before)
    * - 0x004
      - CONTROL
      - W1S
@@ -275,12 +276,13 @@ The registers are given in this table.
      - W1C
      - 0
      - bit 0 commit done (the last group has loaded), bit 1 a record's rows
-       were overwritten, bit 2 pixel framing error
+       were overwritten, bit 2 pixel framing error, bit 3 counter saturated
+       (OVERWRITTEN_COUNT or OUTSIDE_COUNT holds 0xFFFF, section 4.2)
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 2:0 enable the matching status bits onto ``irq``
+     - bits 3:0 enable the matching status bits onto ``irq``
    * - 0x014
      - OVERWRITTEN_COUNT
      - RO, write clears
@@ -365,7 +367,53 @@ allowed.
 -------------
 
 ``irq`` is high while any bit of IRQ_STATUS is set together with its enable
-bit. Status bits are sticky and are cleared by writing 1.
+bit. Status bits are sticky and are cleared by writing 1, with byte lane 0
+strobed. ``irq`` changes on the lite clock edge on which the status or
+enable changes.
+
+Bit 3 (counter saturated) is set in every lite clock in which
+OVERWRITTEN_COUNT or OUTSIDE_COUNT holds 0xFFFF, as the lite domain reads
+the counter in that clock. A counter stops at 0xFFFF, so the records
+counted after that are lost to it; bit 3 tells software so. While a counter
+stays at 0xFFFF, a write of 1 to bit 3 leaves it set (the event wins, as
+for every status bit). Software clears the counter by a write to it and
+then bit 3 by a write of 1: a counter's write clears it one core clock
+after the write takes effect, before the write's response, so a clear of
+bit 3 written after that response takes effect. IRQ_ENABLE bit 3 enables
+bit 3 onto ``irq`` like bits 2:0. Both bits are 0 after a lite reset
+(section 4.3), and a core reset alone leaves them as they are, although it
+clears the counters.
+
+4.3 Resets
+----------
+
+The effect of each reset on the registers of this section is given in this
+table. The minimum lengths are those of the Pontoon-CIE block
+specification, section 6.3 (four core clocks for ``rst_n``, four lite
+clocks for ``lite_rst_n``). The first lite clock after a lite reset is the
+first rising edge of ``lite_clk`` at which the block no longer counts as in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - The event counters and RESULT_COUNT are cleared. IRQ_STATUS,
+       IRQ_ENABLE, the shadow set and every other register of the lite
+       domain keep their values, bit 3 of IRQ_STATUS included. A read or
+       write in progress completes.
+   * - ``lite_rst_n`` alone
+     - IRQ_STATUS and IRQ_ENABLE are 0, bit 3 included, the shadow set
+       takes its reset values and a transaction in progress is abandoned.
+       The counters keep their values. If a counter holds 0xFFFF, bit 3 is
+       set again in the first lite clock after the reset, so the first read
+       of IRQ_STATUS returns 0x8, and IRQ_ENABLE reads 0.
+   * - ``rst_n`` and ``lite_rst_n`` together
+     - Every register takes its reset value. The counters are 0, so bit 3
+       stays 0 after the resets.
 
 5 Test access port
 ==================
@@ -444,3 +492,12 @@ given in this table.
      - The write wins, and the event of that clock is not counted.
    * - Clearing an IRQ_STATUS bit while its event recurs
      - The event wins, and the bit stays set.
+   * - Clearing IRQ_STATUS bit 3 while a counter holds 0xFFFF, or in the
+       lite clock in which a counter reaches 0xFFFF
+     - The saturation wins, and bit 3 stays set.
+   * - Clearing IRQ_STATUS bit 3 after a counter's clear has been answered
+     - Bit 3 is cleared, unless the other counter holds 0xFFFF or a counter
+       has reached 0xFFFF again.
+   * - Lite reset alone while a counter holds 0xFFFF
+     - Bit 3 is 0 during the reset and set again in the first lite clock
+       after it, so the first read of IRQ_STATUS returns 0x8.
