@@ -52,6 +52,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
 include eco/spare.mk
+include eco/metal.mk
 include flow/grade.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -247,17 +248,19 @@ SIGNOFF_FLAGS  ?=
 
 # make signoff signs off the shipping layout of each speed grade from one
 # checkout, one whole run after the other, and fails if either fails. Each
-# is its grade's signed-off layout with spare cells added (eco/spare.mk):
-# make signoff-spare rebuilds release 1.1's ECO layout of the 1.0 GHz grade,
-# adds the spares and signs off the spare layout under its own
-# configuration, with the own checks and the hand-off views taken from it,
-# and make signoff-1100-spare does the same on the 1.1 GHz grade's layout
-# (flow/grade.mk). The earlier layouts keep their targets: make signoff-eco
+# is its grade's spare layout with the counter-saturation fix joined from
+# its spares by metal alone (eco/metal.mk): make signoff-metal rebuilds
+# release 1.1's ECO layout of the 1.0 GHz grade, adds the spares, applies
+# the fix and signs off the fixed layout under its own configuration, with
+# the own checks and the hand-off views taken from it, and make
+# signoff-1100-metal does the same on the 1.1 GHz grade's layout
+# (flow/grade.mk). The spare layouts keep their targets, make signoff-spare
+# and make signoff-1100-spare. The earlier layouts keep theirs: make signoff-eco
 # signs off release 1.1's ECO layout, make signoff-base the released layout
 # of release 1.0 with its views in a folder of their own, make signoff-1000
 # runs both, and make signoff-1100 signs off release 1.2's layout of the
 # 1.1 GHz grade.
-SIGNOFF_TARGETS   := signoff-spare signoff-1100-spare
+SIGNOFF_TARGETS   := signoff-metal signoff-1100-metal
 BASE_VIEWS        := build/views_base
 SIGNOFF_OUT        = $(BUILD)/signoff
 SIGNOFF_EXTRACT    = $(BUILD)/signoff_parasitics
@@ -369,9 +372,9 @@ FORCE:
 # sign-off; each own check is also shown rejecting its bad input.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare ci-checks
-ci: signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare ci-flow check-floorplan-bad check-flow-bad \
-    ci-checks bench-scan-en-bad g1100-early g1100-equiv check-spares-bad
+.PHONY: ci signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare signoff-ci-metal ci-checks
+ci: signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare signoff-ci-metal ci-flow check-floorplan-bad \
+    check-flow-bad ci-checks bench-scan-en-bad g1100-early g1100-equiv check-spares-bad check-metal-spares-bad
 
 # The scan flush and the Vt count run on the placed layout in CI.
 ci-checks: $(RESULTS)/3_place.odb
@@ -396,6 +399,13 @@ signoff-ci-spare:
 	signoff run signoff/$(DESIGN_NAME)_spare.toml --only lock -j $(THREADS) --out $(BUILD)/signoff-ci-spare
 	signoff run signoff/$(GRADE_NAME)_spare.toml -D build=$(GRADE_BUILD) --only lock -j $(THREADS) \
 	    --out $(GRADE_BUILD)/signoff-ci-spare
+
+# The fixed layouts' configurations run the lock, design and bench checks
+# on the doubly patched sources of each grade.
+signoff-ci-metal: metal-rtl g1100-metal-rtl
+	signoff run signoff/$(DESIGN_NAME)_metal.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-ci-metal
+	signoff run signoff/$(GRADE_NAME)_metal.toml -D build=$(GRADE_BUILD) --only lock,design,bench -j $(THREADS) \
+	    --out $(GRADE_BUILD)/signoff-ci-metal
 
 signoff-ci-1100: g1100-rtl
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_BUILD) --only lock,design,bench -j $(THREADS) \

@@ -1472,3 +1472,249 @@ edge, too far for x1 and x2 cells. SDFH has only the output QN, so the
 chain's inversion changes from that flip-flop on, and the order file
 records the flip-flop and the changed inversion. The chip's test patterns
 are then made from that file.
+
+15 Release 1.4 fix
+==================
+
+Release 1.4 adds an interrupt for a saturated event counter and marks
+itself in the ID register. OVERWRITTEN_COUNT and OUTSIDE_COUNT stop at
+0xFFFF, so the records counted after that are lost to software, which now
+learns of it from IRQ_STATUS bit 3 (Pontoon-CIE interface, sections 4.2 and
+4.3). The chip is past its base-layer masks, so the change is made in both
+grades as a metal-only fix on each grade's spare layout of release 1.3 (section
+14), with the spares alone. The same RTL serves both grades. Every target
+of sections 10 and 13 stands, and the abstract, pins, pin order and outline
+stay those of ``views/pontoon_cie.lef``.
+
+15.1 Function
+-------------
+
+The RTL change is a patch in eco/ applied after release 1.1's, with a model
+patch and a testbench patch of its own. In ``cie_lite_regs`` the interrupt
+status and enable become 4-bit registers, with
+
+.. code-block:: systemverilog
+
+   assign irq_events[3] = (&overwritten_count) | (&outside_count);
+
+and ID reads 0x0C1E0101, whose low byte is the metal revision. Bit 3 is set
+in every lite clock in which a counter holds 0xFFFF and is cleared by
+writing 1 under the W1C rules of bits 2:0, so the saturation wins over a
+clear. IRQ_ENABLE bit 3 enables it onto ``irq``. Both reset to 0 with the
+lite domain, and a core reset alone leaves them as they are. The TAP IDCODE
+is not changed.
+
+The counters are core registers that the lite domain reads directly. The
+lite clock rises with every other core clock edge, so the paths from the
+counters into the new status register have one core period (1,000 or
+909 ps), as those into the read data already have.
+
+15.2 Gates
+----------
+
+The new logic is mapped by hand to the spare kinds of section 14.1, and the
+equivalence check proves the mapping. Where the netlist already has a net
+with exactly a needed function, the fix reads that net. The script
+``eco/metal_logic.py`` finds such nets in the layout's netlist in three
+steps:
+
+1. Every net is simulated on 4,096 random vectors, biased to the control
+   words and to full counters, and compared with the function that the RTL
+   gives for the role.
+2. A matching net is kept only if its cone reads no register or port
+   beyond those of the stimulus.
+3. A net whose cone reads at most 20 inputs is compared on every assignment
+   of them. Nets that read more, the write decodes of IRQ_STATUS and
+   IRQ_ENABLE with 30 inputs, rest on the vectors and on the equivalence
+   check.
+
+Step 3 matters. About 90 nets of each grade match the lite reset on the
+vectors, and most of them are the reset merged with a rare write condition.
+The script also checks its plan against the RTL's next-state functions on
+the vectors before the layout is touched. The nets that the fix reads are
+given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Signal
+     - Function
+     - Source
+   * - ``overwritten_low_n``, ``outside_low_n``
+     - NAND of a counter's bits 14:0
+     - the counters' incrementers, both grades
+   * - counter bit 15
+     - QN of ``u_status.*_count[15]``
+     - the registers
+   * - ``status_clear``
+     - write of IRQ_STATUS with lane 0 strobed
+     - the W1C decode of bits 2:0
+   * - ``enable_load``, ``enable_load_n``
+     - write of IRQ_ENABLE with lane 0 strobed
+     - the load of IRQ_ENABLE bits 2:0
+   * - ``write_bit3``, ``write_bit3_n``
+     - write data bit 3 (held or from the port)
+     - 1.0 GHz netlist; built from its mux in the 1.1 GHz grade
+   * - ``reset``
+     - synchronous lite reset
+     - the lite reset tree
+   * - ``read_load_n``
+     - NOR of the lite reset and the read address handshake
+     - the read data registers' load
+   * - ``read_control_n``
+     - read address outside words 0 to 7
+     - the read decode
+   * - ``read_id``
+     - read address at word 0
+     - the read decode
+   * - ``read_status_n``, ``read_enable_n``
+     - read address low bits not at word 3, not at word 4
+     - the read decode; built from the address bits where absent
+
+The incrementers of both counters hold the carry into bit 15, the AND of
+bits 14:0, in both grades. The fix therefore needs no 16-input detect of
+its own, and it takes 15 gates in the 1.0 GHz grade and 18 in the 1.1 GHz
+grade, where the write data bit 3 and the word-3 decode are built from
+their inputs. The plan of about 32 to 40 gates assumed both detects built
+from the 32 counter bits. No used input stays on a tie. Where a gate needs
+fewer inputs than it has, both pins of a pair take the same net (an AOI22
+with B1 and B2 joined gives NOR(A1 A2, B1)), so the fix's function does not
+rest on a tie cell. The gates of the 1.0 GHz grade are given in this table.
+SDFH has only QN, so each new register's D takes its next value and its QN
+gives the value inverted (``status_n``, ``enable_n``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Gate
+     - Kind
+     - Inputs and function
+   * - ``saturated``
+     - oai22
+     - ``overwritten_low_n``, bit 15 QN, ``outside_low_n``, bit 15 QN:
+       a counter holds 0xFFFF
+   * - ``status_keep``
+     - aoi22
+     - ``status_clear`` and ``write_bit3``, ``status_n`` on both B pins:
+       the bit is set and not cleared
+   * - ``status_hold_n``
+     - nor2
+     - ``status_keep``, ``saturated``
+   * - ``status_next``
+     - nor2
+     - ``reset``, ``status_hold_n``: D of the status register
+   * - ``enable_mux``
+     - oai22
+     - ``enable_load``, ``enable_n``, ``enable_load_n``, ``write_bit3_n``:
+       the loaded or held enable
+   * - ``enable_mux_n``
+     - inv
+     - ``enable_mux``
+   * - ``enable_next``
+     - nor2
+     - ``reset``, ``enable_mux_n``: D of the enable register
+   * - ``irq_next_n``
+     - aoi22
+     - ``status_next`` and ``enable_next``, the old D net of ``u_regs.irq``
+       on both B pins
+   * - ``irq_next``
+     - inv
+     - D of ``u_regs.irq``
+   * - ``read_open``
+     - nor3
+     - ``read_load_n``, ``reset``, ``read_control_n``: a read is taken
+   * - ``read_bit3``
+     - oai22
+     - ``read_status_n``, ``status_n``, ``read_enable_n``, ``enable_n``:
+       bit 3 of the word read
+   * - ``read_data3_n``
+     - aoi22
+     - ``read_bit3`` and ``read_open``, the old D net of read data bit 3
+       on both B pins
+   * - ``read_data3``
+     - inv
+     - D of ``u_regs.s_axil_rdata[3]``
+   * - ``read_data0_n``
+     - aoi22
+     - ``read_id`` and ``read_open``, the old D net of read data bit 0 on
+       both B pins
+   * - ``read_data0``
+     - inv
+     - D of ``u_regs.s_axil_rdata[0]``
+
+The 1.1 GHz grade adds ``write_bit3_n`` (oai22 of the write-held flag, the
+held bit 3 and the port bit 3), ``write_bit3`` (inv) and ``read_status_n``
+(nand3 of the read address bits).
+
+15.3 Layout
+-----------
+
+The script ``eco/metal_fix.tcl`` takes the plan and the spare layout as
+make rebuilds it. Each gate takes the free spare of its kind, from a
+complete cluster, nearest the pins that it joins as far as they are placed,
+so that the same script serves both grades. Each used input comes off its
+tie net and joins its net, each used output takes a new net named
+``metal_fix_NAME``, and the used spares keep dont_touch. No cell is placed,
+moved, sized, swapped or removed, fill included.
+
+Every net whose pins change loses its wires and is routed again on M1 to
+M7. While the router runs, every other net with a wire inside the box of
+the changed nets' pins and 12 um around it is made special, with a copy of
+its wires as special wires, so that the router keeps it; the copies go
+afterwards and each held net's shapes are compared with the start's. The
+script fails if a cell changes, an unchanged net's wires move, a changed
+net stays unrouted, or the router's own check finds more violations than
+at the start.
+
+15.4 Scan
+---------
+
+Both new registers are scanned in group 3, whose four chains are stitched
+as west-to-east slices of the lite registers and are balanced within one
+flip-flop. The script reads the chain lengths from the spare layout's order
+file and puts the first flip-flop into the shortest chain of the group and
+the second into another chain that keeps the group within one flip-flop.
+In both grades group 3 holds 793, 794, 794 and 794 flip-flops, so chain 12
+takes the status register. The enable register goes into chain 14 in the
+1.0 GHz grade and chain 13 in the 1.1 GHz grade, so the group holds 794,
+794, 795 and 794 or 794, 795, 794 and 794 flip-flops. Each flip-flop is cut in between two neighbours of its chain that
+share one lite leaf net, within 30 um of the fix, and is the spare
+flip-flop of a complete cluster inside the chain's slice (the x span of its
+flip-flops) nearest to both neighbours and to the fix. It takes that leaf
+net as its clock, the first neighbour's scan enable net, SI from the first
+neighbour's scan output and its QN to the second neighbour's SI. The chain
+listing of the fixed layout is the start's with the two flip-flops added,
+and the traced order file records the inversion that each adds from its
+place on, so the chip makes the patterns of the two changed chains again.
+
+15.5 Timing
+-----------
+
+Timing is met by the choice of spares, not by repair. Every path through a
+used spare meets setup at SS and hold at SS and FF in every mode. Hold at
+FF must be at least the grade's worst register hold at FF outside
+``scan_en``, 11.9 ps in the 1.0 GHz grade and 8.7 ps in the 1.1 GHz grade,
+and each new scan enable pin's hold must be no worse than that of the worst
+other pin on its scan enable net. ``make metal-timing`` reports the worst
+setup and hold path through each used spare in each mode at SS and FF from
+sign-off's parasitics and fails on a miss.
+
+15.6 Sign-off
+-------------
+
+Each grade's fixed layout has its own configuration,
+``signoff/pontoon_cie_metal.toml`` and ``signoff/pontoon_cie_1100_metal.toml``,
+with the grade's limits and a frozen table against the grade's spare layout
+that keeps the ports, pins, pin order, outline, placement and base layers,
+and the clock tree but for the two used spare flip-flops. Its goals are no
+cell added, moved, resized or removed, and at most 150 nets rerouted. The
+equivalence check compares the fixed layout with the doubly patched RTL
+synthesized afresh, and pairs registers by name, so the netlist that it
+reads is a copy of that synthesis in which the two new registers carry the
+names of the spare flip-flops that hold them (``make metal-synth-named``,
+from the fix's register map). The RTL check pairs the RTL's names, so the
+two registers are listed for it as moved, and what they feed rests on its
+random runs.
+

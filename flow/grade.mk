@@ -8,7 +8,7 @@
 # target g1100-NAME runs this Makefile's target NAME again with the grade's
 # settings, so that the rules of the 1.0 GHz grade serve both.
 
-.PHONY: g1100-rtl signoff-1100 signoff-grade signoff-1100-spare
+.PHONY: g1100-rtl signoff-1100 signoff-grade signoff-1100-spare signoff-1100-metal
 
 GRADE_NAME      := $(DESIGN_NAME)_1100
 GRADE_PERIOD_PS := 909
@@ -64,3 +64,8 @@ signoff-1100: $(RELEASE_LAYOUT) g1100-rtl
 # signed off under its own configuration (eco/spare.mk)
 signoff-1100-spare: g1100-rtl
 	$(GRADE_MAKE) signoff-spare
+
+# The grade's shipping layout of release 1.4: the spare layout with the
+# counter-saturation fix joined from its spares (eco/metal.mk)
+signoff-1100-metal: g1100-rtl
+	$(GRADE_MAKE) signoff-metal

@@ -590,6 +590,50 @@ result spare_zones [expr {[llength $spare_named] > 0 && [llength $zone_faults] =
     [format "%d of %d spare cells in the keep-out, a macro halo (%.1f um) or an edge strip (%.2f um) %s" \
          [llength $zone_faults] [llength $spare_named] $halo_um $edge_strip_um [lrange $zone_faults 0 2]]
 
+# Spares that a metal fix uses, from the fix's list (SPARE_USED_FILE): each
+# is held to the nets that the list gives its pins, and the other rules judge
+# only the spares left.
+set used_spares {}
+if {[info exists ::env(SPARE_USED_FILE)] && $::env(SPARE_USED_FILE) ne ""} {
+  set used_faults {}
+  set file [open $::env(SPARE_USED_FILE)]
+  foreach line [split [read $file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] % 2 == 0} {
+      lappend used_faults "unread line: $line"
+      continue
+    }
+    dict set used_spares [lindex $fields 0] [lrange $fields 1 end]
+  }
+  close $file
+  set used_pins 0
+  dict for {name pins} $used_spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend used_faults "$name missing"
+      continue
+    }
+    set listed {}
+    foreach {pin net_name} $pins {
+      dict set listed $pin 1
+      incr used_pins
+      set iterm [$inst findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      set actual [expr {$net eq "NULL" ? "-" : [$net getName]}]
+      if {$actual ne $net_name} { lappend used_faults "$name/$pin on $actual, not $net_name" }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {![dict exists $listed [[$iterm getMTerm] getName]]} {
+        lappend used_faults "$name/[[$iterm getMTerm] getName] not listed"
+      }
+    }
+  }
+  result spare_used [expr {[dict size $used_spares] > 0 && [llength $used_faults] == 0}] \
+      "[dict size $used_spares] used spares, $used_pins pins, [llength $used_faults] off their fix nets [lrange $used_faults 0 2]"
+}
+
 # Inputs on the cluster's own tie nets
 proc tie_fault {cluster net} {
   set name [$net getName]
@@ -613,7 +657,7 @@ set output_pins 0
 set output_faults {}
 dict for {cluster members} $clusters {
   dict for {member inst} $members {
-    if {$member in {tielo tiehi}} continue
+    if {$member in {tielo tiehi} || [dict exists $used_spares [$inst getName]]} continue
     incr spare_cells_judged
     foreach iterm [$inst getITerms] {
       set pin [$inst getName]/[[$iterm getMTerm] getName]
@@ -642,7 +686,7 @@ set scan_spares 0
 set scan_faults {}
 dict for {cluster members} $clusters {
   dict for {member inst} $members {
-    if {![string match sdfh_* $member]} continue
+    if {![string match sdfh_* $member] || [dict exists $used_spares [$inst getName]]} continue
     incr scan_spares
     set name [$inst getName]
     foreach pin {CLK D SE SI} {

@@ -85,14 +85,15 @@ vars = { CORE_PERIOD_PS = "909" }
 # ------------------------------------------------------------------------------
 
 # Both grades share release 1.1's committed abstract, which must equal the
-# one that make views writes from the spare layout. The grade's timing
-# models are committed in views/pontoon_cie_1100.
+# one that make views writes from the spare layout. The spare layout's
+# timing models are kept in views/pontoon_cie_1100/spare, since release 1.4
+# ships those of the fixed layout.
 [[rebuilt]]
 committed = "views/*.lef"
 built     = "$build/views_spare/*.lef"
 
 [[rebuilt]]
-committed = "views/pontoon_cie_1100/*.lib"
+committed = "views/pontoon_cie_1100/spare/*.lib"
 built     = "$build/views_spare/*.lib"
 
 # ------------------------------------------------------------------------------

@@ -84,13 +84,15 @@ vars = { CORE_PERIOD_PS = "1000" }
 # ------------------------------------------------------------------------------
 
 # The abstract and the timing models that the top takes are committed, and
-# must equal those that make views writes from the spare layout.
+# must equal those that make views writes from the spare layout. The spare
+# layout's timing models are kept in views/spare, since release 1.4 ships
+# those of the fixed layout.
 [[rebuilt]]
 committed = "views/*.lef"
 built     = "$build/views_spare/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/spare/*.lib"
 built     = "$build/views_spare/*.lib"
 
 # ------------------------------------------------------------------------------
