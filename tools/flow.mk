@@ -37,6 +37,9 @@ $(SYNTH_NETLIST): $(RTL_SOURCES) $(RTL_FILE_LIST) $(SYNTH_SDC) constraints/envir
 EQUIV_LAYOUT ?= $(RESULTS)/3_place.odb
 EQUIV_HINTS  ?= $(SYNTH_DIR)/stages
 EQUIV_DIR    ?= $(realpath $(BUILD))/eqcheck
+# A sed script that renames instances of the layout's netlist, such as
+# spare flip-flops that hold an RTL register, so that registers pair by name
+EQUIV_RENAME ?=
 
 .PHONY: eqcheck
 eqcheck: equiv
@@ -46,6 +49,7 @@ equiv: $(EQUIV_LAYOUT) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	DB_FILE=$< NETLIST_FILE=$(EQUIV_DIR)/in/net.v DROP_PORTS="scan_out*" \
 	    $(PNR_RUN) flow/write_netlist.tcl > $(EQUIV_DIR)/write.log
+	$(if $(EQUIV_RENAME),sed -i -f $(EQUIV_RENAME) $(EQUIV_DIR)/in/net.v)
 	libs="$(KIT_SLOW_LIB_FILES)"; \
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(addprefix --lib ,$(KIT_SLOW_LIB_FILES)) \
 	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v \
