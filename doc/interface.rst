@@ -379,7 +379,10 @@ stays at 0xFFFF, a write of 1 to bit 3 leaves it set (the event wins, as
 for every status bit). Software clears the counter by a write to it and
 then bit 3 by a write of 1: a counter's write clears it one core clock
 after the write takes effect, before the write's response, so a clear of
-bit 3 written after that response takes effect. IRQ_ENABLE bit 3 enables
+bit 3 written after that response takes effect. A read returns the
+registers as they stood before its edge, so on the lite edge on which a
+counter first reads 0xFFFF, ``irq`` rises while a read of IRQ_STATUS on that
+edge still returns bit 3 at 0. IRQ_ENABLE bit 3 enables
 bit 3 onto ``irq`` like bits 2:0. Both bits are 0 after a lite reset
 (section 4.3), and a core reset alone leaves them as they are, although it
 clears the counters.

@@ -409,6 +409,97 @@ than 20 minutes on the final netlist. Sign-off therefore runs it, with seed
 bench and gate-level checks, which take the other twelve runs. Sign-off
 allows twelve runs a bench, so the test-mode rounds extend ``tap``.
 
+2.1 Runs of the release 1.4 testbench
+-------------------------------------
+
+The release 1.4 testbench is the frozen one with release 1.1's patches and
+two of its own (eco/), written from the Pontoon-CIE interface, sections 4.2,
+4.3 and 6. Its model takes ID 0x0C1E0101 and 4-bit IRQ_STATUS and
+IRQ_ENABLE, clears a status bit only by a write of 1 in byte lane 0, and
+models bit 3 on every lite edge: a lite reset clears it and a saturation
+wins over a clear. It keeps for each counter the window of core clock edges
+in which the counter may read 0xFFFF and in which it must, from the record
+acceptances and results and from the edges that the run measures. The
+bench checks ``irq`` on every lite clock. Sign-off allows twelve runs a
+bench, so the fix's tests extend five runs, given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Run
+     - Core clocks
+     - Added drives and checks
+   * - ``backpressure``
+     - 11,000
+     - 4-bit IRQ_ENABLE in the random writes and in a read meeting a write,
+       seven directed byte-strobe writes of IRQ_ENABLE read back with
+       ``irq``, the ID
+   * - ``edges``
+     - 408,000
+     - OVERWRITTEN_COUNT reaches 0xFFFF on a planned lite edge, with clears
+       two edges before and after; ``irq`` rises on that edge; six clears
+       while the counter holds 0xFFFF; a counter clear then a clear of bit
+       3, once without lane 0 (ignored) and once with it; OUTSIDE_COUNT
+       reaching 0xFFFF with a clear on the same edge; both counters at
+       0xFFFF, one cleared; a core reset alone, read in the first lite
+       clock after it; the ID
+   * - ``reset_core``
+     - 404,000
+     - three saturations around a core reset at its minimum length, the
+       counter read at 0xFFFF on exactly one lite edge before the clear
+       (the event on a lite edge and between edges) keeps bit 3, and one
+       clock later never sets it; both phases of the reset's release;
+       reads in the first lite clock after it; records in flight lost
+   * - ``reset_lite``
+     - 402,000
+     - a first read in exactly the first lite clock after the reset; with
+       a counter at 0xFFFF, first reads inside the window, on its last
+       edge and one clock later give 0x8, 0x8 and 0x0; then 24 lite resets
+       at minimum length while a counter holds 0xFFFF, from random states
+       (an abandoned enable write, a counted record in each clock around
+       the window's end, both release phases, each register read first),
+       each first read 0x8; a counter read while a clear waits for its
+       write data
+   * - ``reset_both``
+     - 271,000
+     - both resets at minimum length together in traffic, with a counter
+       holding 0xFFFF and reaching it on the core window's first lite edge;
+       reads of 0 and bit 3 staying 0
+
+OUTSIDE_COUNT is saturated by an affine set with tx = -768 pixels, which
+puts every record outside the tile while its rows stay inside, so records
+need no pixels and are accepted every two clocks (about 131,000 clocks a
+saturation). OVERWRITTEN_COUNT is saturated with a tilt of eight rows
+across the slice: one record at x = 65,535 sits on row 7, and records at x
+below 1,024 and y = 0 then find their rows overwritten, within the order
+rule. No run forces or deposits a value in the design. The runs measure a
+counted record in the counter read 8 core clocks after its acceptance on a
+lite edge and 9 between edges, and a core reset's clear 1 or 2 clocks after
+its window starts.
+
+The release 1.4 testbench takes the readings of the interface given in this
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Question
+     - Reading
+   * - When does a write take effect?
+     - On the lite edge that accepts it.
+   * - What does a read return, and when does ``irq`` change?
+     - A read returns the registers as they stood before its edge, and
+       ``irq`` follows the registers from the edge on which they change.
+       On the lite edge on which a counter first reads 0xFFFF, ``irq``
+       rises while a read of IRQ_STATUS on that edge still returns bit 3 at
+       0.
+   * - When do the lite registers leave reset?
+     - On the last edge of the reset window, so a saturation that first
+       shows on the first lite clock after a lite reset gives a first read
+       of 0x0.
+
 3 Figures
 =========
 

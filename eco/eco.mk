@@ -137,9 +137,10 @@ $(ECO_RTL)/files.f: $(ECO_FROZEN_RTL) $(ECO_FROZEN_TB) $(ECO_FROZEN_LIST) $(ECO_
 	sed 's|^rtl/|$(abspath $(ECO_RTL))/|' $(ECO_FROZEN_LIST) > $@
 
 # The sign-off configuration of the ECO reads the design description of the
-# copy, which names the patched RTL, model and testbench.
-$(ECO_SRC)/design.json: design.json $(ECO_RTL)/files.f
-	sed -E 's#"(rtl|tb|models)/#"$(ECO_SRC)/\1/#' $< > $@
+# copy, which names the patched RTL, model and testbench, and the copy's
+# testbench folder for the files that the bench includes.
+$(ECO_SRC)/design.json: design.json $(ECO_RTL)/files.f eco/eco.mk
+	sed -E 's#"(rtl|tb|models)(/|")#"$(ECO_SRC)/\1\2#' $< > $@
 
 # The patched copy is synthesized by the release's script and settings.
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/$(DESIGN_NAME).v

@@ -26,13 +26,10 @@ $(METAL_RTL)/files.f: $(ECO_FROZEN_RTL) $(ECO_FROZEN_TB) $(ECO_FROZEN_LIST) $(ME
 	sed 's|^rtl/|$(abspath $(METAL_RTL))/|' $(ECO_FROZEN_LIST) > $@
 
 # The design description of the copy names the patched RTL, model and
-# testbench, and adds the testbench runs of the fix. The 1.1 GHz grade's
-# states its clocks as well.
-METAL_BENCH_RUNS :=
-
-$(METAL_SRC)/design.json: design.json $(METAL_RTL)/files.f scripts/bench_runs.py
-	sed -E 's#"(rtl|tb|models)/#"$(METAL_SRC)/\1/#' $< > $@.base
-	python3 scripts/bench_runs.py $@.base $@ $(METAL_BENCH_RUNS)
+# testbench, and the copy's testbench folder for the files that the bench
+# includes. The 1.1 GHz grade's states its clocks as well.
+$(METAL_SRC)/design.json: design.json $(METAL_RTL)/files.f eco/metal.mk
+	sed -E 's#"(rtl|tb|models)(/|")#"$(METAL_SRC)/\1\2#' $< > $@
 
 ifeq ($(SIGNOFF_NAME),$(DESIGN_NAME))
 $(METAL_DIR)/design.json: $(METAL_SRC)/design.json
@@ -200,9 +197,11 @@ $(METAL_DIR)/paths/%.log: $(METAL_DIR)/6_final.odb eco/metal_paths.tcl FORCE
 metal-equiv: $(METAL_DIR)/6_final.odb $(METAL_SYNTH_NETLIST)
 	@mkdir -p $(METAL_DIR)/equiv_layout
 	cp $(METAL_DIR)/6_final.odb $(METAL_DIR)/equiv_layout/6_final.odb
+	awk '!/^#/ { name = $$1; gsub(/[][]/, "\\\\&", name); printf "s/ %s (/ \\\\%s$$_DFF_P_  (/\n", $$2, name }' \
+	    $(METAL_DIR)/register_map.txt > $(METAL_DIR)/equiv_rename.sed
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(METAL_DIR)/synth RTL_FILE_LIST=$(METAL_RTL)/files.f \
 	    EQUIV_LAYOUT=$(METAL_DIR)/equiv_layout/6_final.odb EQUIV_HINTS=$(METAL_DIR)/synth/stages \
-	    EQUIV_DIR=$(abspath $(METAL_DIR))/equiv
+	    EQUIV_DIR=$(abspath $(METAL_DIR))/equiv EQUIV_RENAME=$(abspath $(METAL_DIR))/equiv_rename.sed
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -236,7 +235,7 @@ METAL_SIGNOFF_OUT     = $(BUILD)/signoff_metal
 METAL_SIGNOFF_EXTRACT = $(BUILD)/signoff_metal_parasitics
 METAL_SIGNOFF_FILES   = $(METAL_SYNTH_NAMED) $(METAL_DIR)/design.json $(METAL_START)/6_final.def \
                         $(METAL_DIR)/6_final.def $(METAL_DIR)/6_final.gds $(METAL_DIR)/6_final.v
-METAL_CHECKS          = check-metal-spares check-metal-chains check-metal-chains-bad metal-timing \
+METAL_CHECKS          = check-metal-spares check-metal-chains check-metal-chains-bad metal-timing metal-equiv \
                         metal-exhaustive metal-exhaustive-bad
 
 signoff-metal: override VIEWS = $(METAL_VIEWS)
