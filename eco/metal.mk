@@ -149,7 +149,7 @@ check-metal-chains: $(METAL_DIR)/6_final.odb
 define metal_chain_check
 	@diff $(METAL_START)/scan_chains.txt $(1) > $(METAL_DIR)/listing.diff; \
 	added=$$(grep -c '^>' $(METAL_DIR)/listing.diff); removed=$$(grep -c '^<' $(METAL_DIR)/listing.diff); \
-	flops=$$(awk '$$2 ~ /_sdfh_/ { print $$1 }' $(METAL_USED) | sort); \
+	flops=$$(awk '$$1 ~ /_sdfh_/ { print $$1 }' $(METAL_USED) | sort); \
 	listed=$$(awk '/^>/ { print $$3 }' $(METAL_DIR)/listing.diff | sort); \
 	if [ $$added -eq 2 ] && [ $$removed -eq 0 ] && [ -n "$$flops" ] && [ "$$flops" = "$$listed" ]; then \
 	  echo "pass  chain listing: the start's with $$(echo $$listed) added"; \
@@ -211,7 +211,7 @@ metal-equiv: $(METAL_DIR)/6_final.odb $(METAL_SYNTH_NETLIST)
 # that the fix joins and the counters in another, the unused spares in a
 # third
 .PHONY: metal-pictures
-METAL_AREA ?= 126 98 196 140
+METAL_AREA ?= 120 95 200 150
 
 metal-pictures: $(METAL_DIR)/metal_fix.png
 $(METAL_DIR)/metal_fix.png: $(METAL_DIR)/6_final.def $(METAL_USED) scripts/picture.tcl
@@ -264,3 +264,24 @@ metal-exhaustive-bad: $(METAL_DIR)/6_final.v $(METAL_SYNTH_NETLIST) eco/metal_ex
 	python3 eco/metal_exhaustive.py $(METAL_DIR)/6_final.v $(METAL_SYNTH_NETLIST) u_lite_rst.u_sync.sync_out \
 	    u_core_rst.u_sync.sync_out -- $(KIT_SLOW_LIB_FILES) > $(METAL_DIR)/exhaustive_bad.txt 2>&1; \
 	status=$$?; cat $(METAL_DIR)/exhaustive_bad.txt; test $$status -eq 1 && grep -q "^differs:" $(METAL_DIR)/exhaustive_bad.txt
+
+# ------------------------------------------------------------------------------
+# DRC windows
+# ------------------------------------------------------------------------------
+
+# The windows of the die that hold a wire of a changed net, and those of them
+# that the DRC draws reached: the whole run's own draw and the further draws
+# in $(METAL_DRC_DIR)/seedN (signoff run CONFIG --only drc --seed N).
+.PHONY: metal-windows metal-drc-cover
+METAL_WINDOWS = $(METAL_DIR)/changed_windows.txt
+METAL_DRC_DIR ?= $(BUILD)/metal_drc
+
+metal-windows: $(METAL_WINDOWS)
+$(METAL_WINDOWS): $(METAL_DIR)/6_final.odb eco/metal_windows.tcl
+	LAYOUT_FILE=$< REPORT_FILE=$(METAL_DIR)/metal_report.txt WINDOWS_FILE=$@ \
+	    $(PNR_RUN) eco/metal_windows.tcl > $(METAL_DIR)/windows.log 2>&1 || { tail -3 $(METAL_DIR)/windows.log; exit 1; }
+	@tail -1 $(METAL_DIR)/windows.log
+
+metal-drc-cover: $(METAL_WINDOWS)
+	$(PYTHON_EXE) scripts/drc_windows.py --need $(METAL_WINDOWS) $(METAL_SIGNOFF_OUT)/drc \
+	    $(sort $(wildcard $(METAL_DRC_DIR)/seed*/drc))

@@ -1,13 +1,14 @@
 # ==============================================================================
 # drc_windows.py    Die windows that sign-off DRC runs checked
 # ==============================================================================
-"""Usage: drc_windows.py DRC_FOLDER...
+"""Usage: drc_windows.py [--need WINDOWS_FILE] DRC_FOLDER...
 
 Each DRC_FOLDER is the drc folder of a sign-off run, holding one windowN.gds
 for each window of the die that its deck ran on. A window is named by the
 column and row of its square, the die cut into columns and rows of at most
 10 um, found from the shapes that the cut holds. Prints each run's windows
-and the union."""
+and the union. With --need, a file of "column row" lines, it also prints
+which of those windows the runs reached and which none did."""
 
 import math
 import sys
@@ -53,6 +54,13 @@ def window_of(path):
 
 
 def main(folders):
+    need = None
+    if folders[:1] == ["--need"]:
+        if len(folders) < 2:
+            raise SystemExit(__doc__)
+        with open(folders[1]) as stream:
+            need = {tuple(int(v) for v in line.split()) for line in stream if line.strip() and not line.startswith("#")}
+        folders = folders[2:]
     if not folders:
         raise SystemExit(__doc__)
     union = set()
@@ -70,6 +78,10 @@ def main(folders):
         union |= windows
         print(f"{folder}: {len(windows)} windows, {len(new)} not in the runs above")
     print(f"{len(union)} distinct windows of the die's {total} in {len(folders)} runs")
+    if need is not None:
+        missed = sorted(need - union)
+        print(f"{len(need) - len(missed)} of the {len(need)} needed windows reached; not reached: "
+              f"{' '.join(f'({c} {r})' for c, r in missed) or 'none'}")
 
 
 if __name__ == "__main__":
