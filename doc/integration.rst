@@ -2001,3 +2001,192 @@ flip-flop holding 0 and 1.54 uW with every flip-flop holding 1. That is about
 0.1% of the 1.46 mW of leakage in run 13's workload power. At SS (0.63 V,
 100 C) the views' state averages give 16.8 uW. These figures are estimates,
 as the views' leakage tables are.
+
+13 Release 1.4 fix
+==================
+
+Release 1.4 adds IRQ_STATUS and IRQ_ENABLE bit 3, set while an event counter
+holds 0xFFFF, and ID 0x0C1E0101 (Pontoon-CIE interface, sections 4.2 and
+4.3). It is made in both grades as a metal-only fix on each grade's spare
+layout of release 1.3, with the spares alone (specification, section 15).
+No cell is placed, moved, sized or removed, so the base layers, the
+abstract ``views/pontoon_cie.lef``, the pins and the outline stay as they
+are. The fixed layouts are the shipping layouts of both grades, and their
+hand-off views are written into ``build/flow/views_metal`` and
+``build/g1100/views_metal``. The timing models in ``views/`` and
+``views/pontoon_cie_1100/`` are those of the fixed layouts, and those of the
+spare layouts are kept in ``views/spare/`` and
+``views/pontoon_cie_1100/spare/``.
+
+13.1 Changed registers
+----------------------
+
+The registers that the fix adds or whose input it changes are given in this
+table. The two new registers are spare flip-flops and keep the spares'
+names, which differ between the grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - IRQ_STATUS bit 3 (new)
+     - ``spare_c15_r12_sdfh_2``
+     - ``spare_c15_r13_sdfh_2``
+   * - IRQ_ENABLE bit 3 (new)
+     - ``spare_c17_r13_sdfh_2``
+     - ``spare_c15_r13_sdfh_1``
+   * - ``irq``, read data bits 3 and 0
+     - ``u_regs.irq``, ``u_regs.s_axil_rdata[3]``, ``u_regs.s_axil_rdata[0]``
+     - the same
+
+Both new registers are clocked by lite leaf nets of the lite clock tree and
+reset synchronously with the lite domain. Their scan enable is that of
+their chain neighbours.
+
+13.2 Scan chains
+----------------
+
+Each new register is joined into a chain of scan group 3 between two
+neighbours on its own leaf net, so two chains of each grade change. The
+chain listing of each fixed layout (``scan_chains.txt`` in the fix's build
+folder) is the spare layout's with the two registers added, and the order
+file written by ``make views`` traces it, with the load and unload columns
+of every flip-flop. SDFH has only QN, so the chain shifts inverted from each
+new register on, and the chain's inversion flag flips. The chip makes the
+test patterns of the two changed chains of each grade again from the new
+order file. The changes are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 16 18
+
+   * - Grade
+     - Chain
+     - Joined between positions
+     - Length
+     - Inversion
+   * - 1.0 GHz
+     - 12
+     - 652 (``u_regs.s_axil_rdata[1]``) and 653 (``u_regs.s_axil_rdata[7]``)
+     - 793 to 794
+     - flips from 653 on
+   * - 1.0 GHz
+     - 14
+     - 259 (``u_regs.quality[10][15]``) and 260 (``u_regs.quality[10][13]``)
+     - 794 to 795
+     - flips from 260 on
+   * - 1.1 GHz
+     - 12
+     - 448 (``u_regs.quality[14][20]``) and 449 (``u_regs.quality[3][21]``)
+     - 793 to 794
+     - flips from 449 on
+   * - 1.1 GHz
+     - 13
+     - 218 (``u_regs.quality[12][16]``) and 219 (``u_regs.quality[14][19]``)
+     - 794 to 795
+     - flips from 219 on
+
+Group 3 stays within one flip-flop in both grades, and the group shares
+stay within their bound (the floorplan check's ``group3_chains`` and
+``group3_share`` rules on both fixed layouts).
+
+13.3 Masks
+----------
+
+The fix changes wires on M1 to M7 and vias V1 to V6. M8, M9, V7 and V8 and
+every base layer stay as they are. The nets that the router took again are
+given in this table, from the fix's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - Spare gates used, spare flip-flops used
+     - 15, 2
+     - 18, 2
+   * - Nets rerouted, new nets among them
+     - 49, 17
+     - 54, 20
+   * - Other nets whose wires moved
+     - 0
+     - 0
+   * - Nets held as special wiring during the route
+     - 16,855
+     - 13,794
+   * - Markers of the router's own check, before and after
+     - 4, 4
+     - 4, 4
+
+13.4 Spares
+-----------
+
+The fix used spares of four clusters in each grade, the nearest to the
+counters and the interrupt registers, and the used spares keep
+dont_touch. The clusters used are given in this table, with their distance
+to the centre of the joined registers and the counters' top bits. A later
+fix near ``u_regs`` takes the spares left in these clusters and the
+complete clusters within 30 um of the fix: ``spare_c15_r15``,
+``spare_c13_r13``, ``spare_c17_r15`` and ``spare_c13_r11`` in the 1.0 GHz
+grade, ``spare_c13_r15``, ``spare_c13_r11``, ``spare_c17_r13`` and
+``spare_c17_r12`` in the 1.1 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Grade
+     - Cluster
+     - Distance to the fix
+     - Spares used
+   * - 1.0 GHz
+     - ``spare_c15_r12``
+     - 4.7 um
+     - aoi22, 2 nor2, oai22, sdfh_2
+   * - 1.0 GHz
+     - ``spare_c15_r13``
+     - 6.2 um
+     - oai22, aoi22, inv_2, nor3
+   * - 1.0 GHz
+     - ``spare_c17_r12``
+     - 18.6 um
+     - aoi22, inv_1
+   * - 1.0 GHz
+     - ``spare_c17_r13``
+     - 19.4 um
+     - oai22, 2 inv, nor2_1, aoi22, sdfh_2
+   * - 1.1 GHz
+     - ``spare_c15_r13``
+     - 2.8 um
+     - oai22, 2 inv, aoi22, 2 nor2, nor3, sdfh_1, sdfh_2
+   * - 1.1 GHz
+     - ``spare_c15_r12``
+     - 12.4 um
+     - nand3, oai22, nor2_2, aoi22, inv_2
+   * - 1.1 GHz
+     - ``spare_c13_r13``
+     - 19.6 um
+     - oai22, aoi22, inv_1
+   * - 1.1 GHz
+     - ``spare_c15_r15``
+     - 16.7 um
+     - oai22, aoi22, inv_2
+
+Every path through a used spare meets setup at SS and hold at SS and FF
+in every mode on the sign-off runs' extraction (``make metal-timing``). The
+worst setup through a used spare is +147.3 ps (1.0 GHz) and +137.4 ps
+(1.1 GHz) at SS in func mode, from a counter into the status register with
+one core period, and the worst hold at FF +19.5 and +21.8 ps, above the
+grades' 11.9 and 8.7 ps. The grades' figures are unchanged but for those
+given in ``runs/run18.rst``.
+
+The pictures ``runs/run18_fix_1000.png`` and ``runs/run18_fix_1100.png``
+(``make metal-pictures``, ``make g1100-metal-pictures``) show the fix region
+of each grade, x from 120 to 200 um and y from 95 to 150 um, cells only:
+the used spares in purple, the joined registers and the counters in
+yellow, and the other spares in green.

@@ -217,6 +217,26 @@ figure that the stage does not give.
      - 0
      - 0
      - 67,238 / 16,228
+   * - 18
+     - 1.0
+     - metal fix, sign-off
+     - 2
+     - +38.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 65,190 / 16,032
+   * - 19
+     - 1.1
+     - metal fix, sign-off
+     - 2
+     - +15.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 65,572 / 16,083
 
 The records are:
 
@@ -257,6 +277,9 @@ The records are:
   each spare layout.
 - ``release_1_3.rst``: release 1.3, the two spare layouts signed off from a
   clean checkout as the shipping layouts of both grades.
+- ``run18.rst``: the counter-saturation fix of release 1.4 joined from the
+  spares of both grades by metal alone (runs 18 and 19), their sign-off
+  runs and DRC draws.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
 not edited by hand. The rows named ``pontoon_cie`` are those of run 13's
@@ -264,4 +287,6 @@ layout with the constraints of release 1.0.1, and the rows named
 ``pontoon_cie_eco`` those of the ECO layout of release 1.1, and the rows
 named ``pontoon_cie_1100`` those of the 1.1 GHz grade's layout of run 15.
 The rows named ``pontoon_cie_spare`` and ``pontoon_cie_1100_spare`` are
-those of the spare layouts of runs 16 and 17.
+those of the spare layouts of runs 16 and 17, and the rows named
+``pontoon_cie_metal`` and ``pontoon_cie_1100_metal`` those of the fixed
+layouts of runs 18 and 19.

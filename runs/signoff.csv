@@ -31,6 +31,22 @@ pontoon_cie_1100,setup_slack_ns,0.015178
 pontoon_cie_1100,synth_cells,67227
 pontoon_cie_1100,timed_endpoints,109323
 pontoon_cie_1100,wire_length_um,462853
+pontoon_cie_1100_metal,bench_clocks_per_cluster,2
+pontoon_cie_1100_metal,bench_latency_clocks,23
+pontoon_cie_1100_metal,cell_area_um2,11967.8
+pontoon_cie_1100_metal,core_area_um2,34964.7
+pontoon_cie_1100_metal,die_area_um2,35794.2
+pontoon_cie_1100_metal,excepted_endpoints,198
+pontoon_cie_1100_metal,exceptions,29
+pontoon_cie_1100_metal,hold_slack_ns,0.008722
+pontoon_cie_1100_metal,max_delays_ns,0.909
+pontoon_cie_1100_metal,multicycles,7
+pontoon_cie_1100_metal,period_ns,0.909
+pontoon_cie_1100_metal,power_mw,58.7319
+pontoon_cie_1100_metal,setup_slack_ns,0.015722
+pontoon_cie_1100_metal,synth_cells,65561
+pontoon_cie_1100_metal,timed_endpoints,109341
+pontoon_cie_1100_metal,wire_length_um,464559
 pontoon_cie_1100_spare,bench_clocks_per_cluster,2
 pontoon_cie_1100_spare,bench_latency_clocks,23
 pontoon_cie_1100_spare,cell_area_um2,11967.8
@@ -63,6 +79,22 @@ pontoon_cie_eco,setup_slack_ns,0.038718
 pontoon_cie_eco,synth_cells,65375
 pontoon_cie_eco,timed_endpoints,109323
 pontoon_cie_eco,wire_length_um,459552
+pontoon_cie_metal,bench_clocks_per_cluster,2
+pontoon_cie_metal,bench_latency_clocks,23
+pontoon_cie_metal,cell_area_um2,11715
+pontoon_cie_metal,core_area_um2,34964.7
+pontoon_cie_metal,die_area_um2,35794.2
+pontoon_cie_metal,excepted_endpoints,198
+pontoon_cie_metal,exceptions,29
+pontoon_cie_metal,hold_slack_ns,0.00577
+pontoon_cie_metal,max_delays_ns,1
+pontoon_cie_metal,multicycles,7
+pontoon_cie_metal,period_ns,1
+pontoon_cie_metal,power_mw,52.9935
+pontoon_cie_metal,setup_slack_ns,0.038718
+pontoon_cie_metal,synth_cells,65179
+pontoon_cie_metal,timed_endpoints,109341
+pontoon_cie_metal,wire_length_um,461076
 pontoon_cie_spare,bench_clocks_per_cluster,2
 pontoon_cie_spare,bench_latency_clocks,23
 pontoon_cie_spare,cell_area_um2,11715

@@ -17,6 +17,26 @@ for metal-only fixes.
 
 <img src="runs/release_1_3_spares_1000.png" alt="Spare map of the 1.0 GHz grade, cells only, spares in green" width="400">
 
+**Release 1.4, in progress.** IRQ_STATUS and IRQ_ENABLE bit 3 (an event
+counter holds 0xFFFF) and ID 0x0C1E0101 are laid out in both grades as a
+metal-only fix on each grade's spare layout, with the spares alone
+(specification, section 15; `eco/metal_fix.tcl`): 15 spare gates and two
+spare flip-flops in the 1.0 GHz grade, 18 and two in the 1.1 GHz grade, no
+cell placed, moved, sized or removed, 49 and 54 nets rerouted and no other
+wire moved. The development sign-off runs of the two fixed layouts are
+runs 18 and 19 (`runs/run18.rst`), and `make signoff` now signs off the
+fixed layouts. Run 19 (1.1 GHz) passes every check but the
+rebuilt check of its timing models, which are renewed from it in
+`views/pontoon_cie_1100/` in this commit. Run 18 (1.0 GHz) passes every
+check but two: its timing models, which are renewed from it
+in `views/` in this commit, and one point of the equivalence check, the
+register `u_issue.k2_low[3][17]`, which the fix does not touch and which
+that check leaves undecided against the fresh synthesis. That item stands
+open in `signoff/pending` with a reason that starts with `tool:`, and the
+project's own equivalence check (`make metal-equiv`) proves the whole fixed
+layout of each grade equal to the doubly patched RTL. Release 1.4's run
+from a clean checkout has not been made.
+
 **Release 1.3** is commit `5f13bdb`. It adds spare cells for metal-only
 fixes to both grades as a placement ECO on each grade's signed-off routed
 layout (specification, section 14; `eco/spare_cells.tcl`): 61 clusters of 19 spares and two tie
@@ -121,6 +141,7 @@ grade's figures are those of the table above and of `runs/run16.rst`.
 | Die area | 35,790 to 35,800 um2 | 35,794 um2 (231.768 x 154.440 um) |
 | ECO against the released layout (release 1.1) | at most 30 cells added, none moved, at most 80 nets rerouted | 22 added, 0 moved, removed or resized, 67 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged |
 | Spare ECO against its start (release 1.3) | 1,050 to 1,470 cells added, none moved, at most 400 nets rerouted | 1,281 added, 0 moved, removed or resized, 265 nets rerouted (257 in the 1.1 GHz grade); ports, pins, pin order, outline, clock tree, placement and logic unchanged but for the spares |
+| Metal fix against the spare layout (release 1.4, runs 18 and 19) | no cell added, moved, resized or removed, at most 150 nets rerouted | 0 cells, 49 nets rerouted (54 in the 1.1 GHz grade); ports, pins, pin order, outline, placement and base layers unchanged, the clock tree but for the two used spare flip-flops |
 | Spares, every register to a complete cluster | 20 um | 17.88 um (18.14 um in the 1.1 GHz grade), 61 complete clusters |
 | SLVT share | at most 28% | 3.7%, the LVT spares apart |
 | Scan groups | 25% each within 2 points | 25.2, 24.1, 23.8, 26.9% of the chained flip-flops |
@@ -154,21 +175,64 @@ describes them.
 | `NAME_scan_chains.txt` | the 16 chains with group, pins, length and flip-flops in shift order |
 | `reports/` | timing of every mode at SS and FF with port slack and port-register latency, static drop with maps and worst instances, power in func and shift |
 
-The abstract and the four timing models of the 1.0 GHz spare layout are
-also kept in `views/`, where sign-off's rebuilt check holds them to the
-built ones. `make signoff` writes the spare layouts' views into
-`build/flow/views_spare` and `build/g1100/views_spare`. The earlier layouts
-keep their models for their own sign-off: the released layout before the
+The abstract and the four timing models of the 1.0 GHz fixed layout (run
+18) are also kept in `views/`, where sign-off's rebuilt check holds them to
+the built ones. `make signoff` writes the fixed layouts' views into
+`build/flow/views_metal` and `build/g1100/views_metal`. The earlier layouts
+keep their models for their own sign-off: the spare layouts of release 1.3
+in `views/spare/` and `views/pontoon_cie_1100/spare/` (views in
+`build/flow/views_spare` and `build/g1100/views_spare`), the released layout before the
 ECO in `views/base/` (views in `build/views_base`), release 1.1's ECO layout
 in `views/eco/` (views in `build/views`), and release 1.2's layout of the
 1.1 GHz grade in `views/pontoon_cie_1100/base/` (views in
 `build/g1100/views`). `make check-views` holds the abstract to the final DEF
 and the models' port arcs to flat timing of the final layout within 5 ps.
 The 1.1 GHz grade's views have the same file names; their abstract equals
-`views/pontoon_cie.lef`, and the timing models of its spare layout are kept
-in `views/pontoon_cie_1100/`.
+`views/pontoon_cie.lef`, and the timing models of its fixed layout (run 19)
+are kept in `views/pontoon_cie_1100/`.
 
 ## Closed and open
+
+Done for release 1.4, in both grades, in runs 18 and 19: the fix's RTL,
+model and testbench patches apply after release 1.1's, and the bench,
+coverage and mutants pass on them (bench 18 of 18 on each grade's clocks);
+the fix is metal only, with the reused nets found by function and checked
+on every input assignment where they read at most 20 inputs; no other
+net's wires moved; the floorplan check holds the used spares to their
+nets and every other spare to the spare rules; group 3 stays within one
+flip-flop and the scan flush passes with the new inversions; every path
+through a used spare meets setup at SS and hold at SS and FF in every mode,
+hold at FF above the grade's bar (`make metal-timing`); the fixed layouts
+are proved equal to the doubly patched RTL by the project's equivalence
+check.
+
+Open for release 1.4:
+
+- Release 1.4's run from a clean checkout, `make signoff
+  SIGNOFF_FLAGS=--release`, has not been made, and the 1.0 GHz grade cannot
+  pass it while the equivalence item below is open.
+- Sign-off's equivalence check leaves one register of the 1.0 GHz fixed
+  layout, `u_issue.k2_low[3][17]`, undecided against the fresh synthesis
+  (at patience 1, 4 and 16 and at 3, 8 and 12 threads), and the item is open in
+  `signoff/pending` with a `tool:` reason. The fix does not touch that
+  register. The project's equivalence check proves the whole layout equal
+  to the doubly patched RTL, and `make metal-exhaustive` finds the
+  register's next state equal to the fresh synthesis's on all 2^24
+  assignments of its 24 inputs.
+- Sign-off pairs registers by name, so its equivalence check reads a copy
+  of the fresh synthesis in which the two new registers carry the spare
+  flip-flops' names, and its RTL check lists them as moved.
+- DRC draws: 16 of the 17 windows that hold a changed wire in the
+  1.0 GHz grade (ten draws) and 3 of the 22 in the 1.1 GHz grade (the whole
+  run's draw) were reached
+  (`runs/run18.rst`); the others were not checked.
+- The write decodes of IRQ_STATUS and IRQ_ENABLE that the fix reuses read
+  30 inputs and are matched on random vectors only; the equivalence checks
+  cover them.
+- The fix took spares of four clusters in each grade, up to 19.6 um from
+  the fix; a later fix near the register interface has the spares left
+  there and in the complete clusters around (integration notes, section
+  13.4).
 
 Closed in release 1.3, for both grades: 61 clusters of spare cells (two
 each of INV, BUF, NAND2, NOR2, XOR2, XNOR2 and SDFH, one each of NAND3,
@@ -184,16 +248,15 @@ from the spare layouts, and the abstract is unchanged.
 
 Open for the spares:
 
-- The spare rules of the floorplan check describe untouched spares, so a
-  fix that uses spares will fail them until the check is told which it
-  took. Each input is held to its own cluster's tie nets, but its tie
-  value is not checked, and spares are found by name and ties.
+- The spare rules of the floorplan check describe untouched spares, and a
+  fix's list of used spares (`SPARE_USED_FILE`) holds those to their new
+  nets. Each unused input is held to its own cluster's tie nets, but its
+  tie value is not checked, and spares are found by name and ties.
 - One cluster fewer would put a register 21 um from the nearest complete
   cluster, so the grid has no spare reach beyond the 20 um bound.
 - In the 1.1 GHz grade, func setup at SS fell from +15.2 to +13.2 ps,
   because the port budget's reference register at the mean clock arrival
   changed (`runs/run16.rst`). The data path did not change.
-- No metal-only fix has been laid out or timed with the spares.
 
 Closed in release 1.2, for the 1.1 GHz grade: the grade signs off under its
 own configuration in every mode at SS and FF, with the frozen table holding
@@ -270,23 +333,34 @@ floorplan, flow and equivalence checks and the early sign-off, and shows
 each own check rejecting its bad input. For the 1.1 GHz grade it adds the
 lock, design and bench checks of its configuration, whose runs apply its
 clocks, and its early sign-off and equivalence check on its placed
-database, and the lock check of both spare configurations.
+database, the lock check of both spare configurations, the lock, design
+and bench checks of both fixed layouts' configurations on the doubly
+patched sources, and the used-spare rule of the floorplan check rejecting
+a wrong list.
 
 The 1.1 GHz grade is built by `flow/grade.mk` in `build/g1100` as flow
 variant `g1100`, from the patched sources that `make eco-rtl` writes there
 and with the settings of `flow/config_1100.mk`. `make g1100-NAME` runs any
 flow, check or view target NAME for the grade, for example `make
 g1100-final`, `make g1100-timing` or `make g1100-margins`. `make signoff`
-signs off the shipping layouts of both grades from one checkout, one whole
-run after the other: `make signoff-spare` rebuilds release 1.1's ECO layout,
-adds the spares (`make spare`) and signs off the spare layout under
-`signoff/pontoon_cie_spare.toml`, and `make signoff-1100-spare` does the
-same on the 1.1 GHz grade's layout under
-`signoff/pontoon_cie_1100_spare.toml`. Each runs sign-off's extraction, the
-views, the whole sign-off command, the own checks with the spare rules of
-the floorplan check (`make check-spares`) and the chain order against the
-start (`make check-spare-chains`), and the views' checks. The earlier
-layouts keep their targets, which `make signoff` no longer runs: `make
+signs off the fixed layouts of both grades from one checkout, one whole run
+after the other: `make signoff-metal` rebuilds release 1.1's ECO layout,
+adds the spares (`make spare`), applies the counter-saturation fix (`make
+metal`, after `make metal-rtl`, `make metal-synth` and the plan of
+`eco/metal_logic.py`) and signs off the fixed layout under
+`signoff/pontoon_cie_metal.toml`, and `make signoff-1100-metal` does the
+same on the 1.1 GHz grade's spare layout under
+`signoff/pontoon_cie_1100_metal.toml`. Each runs sign-off's extraction, the
+views, the whole sign-off command, the own checks with the floorplan check
+told the used spares (`make check-metal-spares`), the chain listing against
+the start (`make check-metal-chains`), every path through a used spare
+(`make metal-timing`), the project's equivalence check (`make metal-equiv`)
+and, in the 1.0 GHz grade, the exhaustive comparison of the register that
+sign-off leaves undecided (`make metal-exhaustive`), and the views' checks.
+`make metal-windows` and `make metal-drc-cover` list the DRC windows that
+hold a changed wire and those that the draws reached. The spare layouts
+keep their targets, `make signoff-spare` and `make signoff-1100-spare`, and
+the earlier layouts theirs, which `make signoff` no longer runs: `make
 signoff-eco` and `make signoff-base` for release 1.1 and 1.0 (`make
 signoff-1000` runs both) and `make signoff-1100` for release 1.2.
 
