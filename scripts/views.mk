@@ -127,7 +127,8 @@ views-reports: $(VIEW_REPORTS)/timing/summary.txt $(VIEW_PORT_REPORTS) \
                $(VIEW_REPORTS)/ir/summary.txt $(VIEW_REPORTS)/power/summary.txt $(VIEW_REPORTS)/power/shift.txt
 
 VIEW_REPORT_RUN = SIGNOFF_DIR=$(VIEWS_SIGNOFF) CHECKS_DIR=$(VIEWS_CHECKS) LIMITS_FILE=$(LIMITS_CONFIG) \
-                  CONFIG_FILE=$(SIGNOFF_CONFIG) LEF_FILE=$(VIEW).lef tclsh scripts/views_reports.tcl
+                  CONFIG_FILE=$(SIGNOFF_CONFIG) LEF_FILE=$(VIEW).lef LAYOUT_DEF=$(VIEWS_LAYOUT)/6_final.def \
+                  tclsh scripts/views_reports.tcl
 
 $(VIEW_REPORTS)/timing/summary.txt: $(VIEWS_SIGNOFF)/report.json scripts/views_reports.tcl
 	@REPORT_DIR=$(@D) $(VIEW_REPORT_RUN) timing

@@ -42,11 +42,16 @@ proc figure {name} {
   dict get $::run figures $name
 }
 
-# The layout that the sign-off run judged
+# The layout that the sign-off run judged: the views' own DEF among its
+# inputs, which also hold the start DEF of a run with a frozen table
 set judged {}
+set layout [file normalize $::env(LAYOUT_DEF)]
 dict for {path digest} [dict get $run inputs] {
-  if {[string match *.def $path]} { set judged "[file tail $path] (sha256 [string range $digest 0 11])" }
+  if {[string match *.def $path] && [file normalize $path] eq $layout} {
+    set judged "[file tail $path] (sha256 [string range $digest 0 11])"
+  }
 }
+if {$judged eq {}} { error "the sign-off run's inputs hold no $::env(LAYOUT_DEF)" }
 set heading "Sign-off run verdict [dict get $run verdict], on $judged."
 
 set modes   {func mbist shift capture}
