@@ -15,27 +15,30 @@ clocks, in two speed grades with one abstract: `pontoon_cie` at 1.0 GHz and
 `pontoon_cie_1100` at 1.1 GHz. Both grades carry 61 clusters of spare cells
 for metal-only fixes.
 
-<img src="runs/release_1_3_spares_1000.png" alt="Spare map of the 1.0 GHz grade, cells only, spares in green" width="400">
+<img src="runs/run18_fix_1000.png" alt="Fix region of the 1.0 GHz grade, cells only: used spares in purple, joined registers and counters in yellow, other spares in green" width="400">
 
-**Release 1.4, in progress.** IRQ_STATUS and IRQ_ENABLE bit 3 (an event
+**Release 1.4** is commit `025cbe1`, signed off in the 1.1 GHz grade and
+not in the 1.0 GHz grade. IRQ_STATUS and IRQ_ENABLE bit 3 (an event
 counter holds 0xFFFF) and ID 0x0C1E0101 are laid out in both grades as a
 metal-only fix on each grade's spare layout, with the spares alone
 (specification, section 15; `eco/metal_fix.tcl`): 15 spare gates and two
 spare flip-flops in the 1.0 GHz grade, 18 and two in the 1.1 GHz grade, no
 cell placed, moved, sized or removed, 49 and 54 nets rerouted and no other
-wire moved. The development sign-off runs of the two fixed layouts are
-runs 18 and 19 (`runs/run18.rst`), and `make signoff` now signs off the
-fixed layouts. Run 19 (1.1 GHz) passes every check but the
-rebuilt check of its timing models, which are renewed from it in
-`views/pontoon_cie_1100/` in this commit. Run 18 (1.0 GHz) passes every
-check but two: its timing models, which are renewed from it
-in `views/` in this commit, and one point of the equivalence check, the
-register `u_issue.k2_low[3][17]`, which the fix does not touch and which
-that check leaves undecided against the fresh synthesis. That item stands
-open in `signoff/pending` with a reason that starts with `tool:`, and the
-project's own equivalence check (`make metal-equiv`) proves the whole fixed
-layout of each grade equal to the doubly patched RTL. Release 1.4's run
-from a clean checkout has not been made.
+wire moved. The fixed layouts are the shipping layouts. From a clean
+checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+both starts, added the spares, applied the fix and signed off both fixed
+layouts in 106 minutes (`runs/release_1_4.rst`), with every own check
+passing and every layout byte for byte that of the development runs 18 and
+19 (`runs/run18.rst`). The 1.1 GHz grade gave **SIGNOFF PASS**. The
+1.0 GHz grade gave **SIGNOFF FAIL** on one item: sign-off's equivalence
+check leaves the register `u_issue.k2_low[3][17]`, which the fix does not
+touch, undecided against the fresh synthesis, and that item stands open in
+`signoff/pending` with a reason that starts with `tool:`. The project's own
+equivalence check (`make metal-equiv`) proves the whole fixed layout of
+each grade equal to the doubly patched RTL, and `make metal-exhaustive`
+finds that register's next state equal to the fresh synthesis's on all
+2^24 input assignments. The figures are recorded in `runs/signoff.csv`
+under `pontoon_cie_metal` and `pontoon_cie_1100_metal`.
 
 **Release 1.3** is commit `5f13bdb`. It adds spare cells for metal-only
 fixes to both grades as a placement ECO on each grade's signed-off routed
@@ -91,26 +94,26 @@ commit.
 | 1.1 | `bb8d73d` | no-call on a tie, as an ECO on release 1.0.1's layout | `runs/release_1_1.rst` |
 | 1.2 | `f8e205b` | the 1.1 GHz grade `pontoon_cie_1100`, release 1.1's RTL laid out again with its pins | `runs/release_1_2.rst` |
 | 1.3 | `5f13bdb` | spare cells in both grades, as a placement ECO on their signed-off layouts; the spare layouts ship | `runs/release_1_3.rst` |
+| 1.4 | `025cbe1` | counter-saturation interrupt and ID 0x0C1E0101, as a metal-only fix on the spare layouts; the fixed layouts ship; signed off at 1.1 GHz, not at 1.0 GHz (one equivalence point undecided) | `runs/release_1_4.rst` |
 
 The two speed grades are given in this table with their main figures from
-the sign-off runs of their spare layouts (runs 16 and 17, `runs/run16.rst`,
-equal in release 1.3's run);
-setup is func mode, hold the worst of every mode.
+release 1.4's run of their fixed layouts (`runs/release_1_4.rst`, equal to
+runs 18 and 19); setup is func mode, hold the worst of every mode.
 
-| Figure | `pontoon_cie`, 1.0 GHz (run 16) | `pontoon_cie_1100`, 1.1 GHz (run 17) |
+| Figure | `pontoon_cie`, 1.0 GHz (release 1.4) | `pontoon_cie_1100`, 1.1 GHz (release 1.4) |
 |---|---|---|
 | Core and lite clocks | 1,000 and 2,000 ps | 909 and 1,818 ps |
-| Setup at SS, func / shift / capture | +38.7 / +264.9 / +606.3 ps | +13.2 / +343.0 / +639.6 ps |
-| Setup at FF, func | +249.8 ps | +189.8 ps |
+| Setup at SS, func / shift / capture | +38.7 / +263.6 / +606.3 ps | +15.7 / +343.0 / +639.6 ps |
+| Setup at FF, func | +250.0 ps | +188.9 ps |
 | Hold at SS | +26.1 ps (`scan_en`), +32.8 ps every other path | +25.9 ps |
-| Hold at FF | +4.96 ps (`scan_en`), +11.9 ps every other path | +8.7 ps (`scan_en` +15.5 ps) |
+| Hold at FF | +5.77 ps (`scan_en`), +11.9 ps every other path | +8.7 ps |
 | SLVT share, spares apart | 3.7% | 5.6% |
-| Cells, synthesized (sign-off count) / placed with the spares | 65,375 / 77,957 | 67,227 / 80,475 |
-| Spares | 61 clusters, 1,281 cells, every register within 17.88 um | 61 clusters, 1,281 cells, every register within 18.14 um |
+| Cells, synthesized afresh (sign-off count) / placed with the spares | 65,179 / 77,957 | 65,561 / 80,475 |
+| Spares | 61 clusters, 1,281 cells, every register within 17.88 um; 17 used by the fix | 61 clusters, 1,281 cells, every register within 18.14 um; 20 used by the fix |
 | Workload power, TT | 52.99 mW | 58.73 mW |
 | Static drop at 1.25 x the workload, VDD / VSS | 1.68% / 2.06% | 1.73% / 2.26% |
-| Skew, core and lite with memory pins, SS | 38.2 ps | 26.2 ps |
-| Port registers from their clock's mean | 10.7 ps | 9.2 ps |
+| Skew, core and lite with memory pins, SS | 36.9 ps | 28.6 ps |
+| Port registers from their clock's mean | 9.8 ps | 9.2 ps |
 | Abstract, pins, pin order, outline | `views/pontoon_cie.lef` | equal to release 1.1's |
 | Timing models | `views/` | `views/pontoon_cie_1100/` |
 
@@ -122,37 +125,38 @@ tools and the steps each one runs are listed in `tools/README.rst`.
 
 ## Targets
 
-The targets against the measured results of the 1.0 GHz grade's spare
-layout (run 16, `runs/run16.rst`) are given in this table; the 1.1 GHz
-grade's figures are those of the table above and of `runs/run16.rst`.
+The targets against the measured results of the 1.0 GHz grade's fixed
+layout in release 1.4's run (`runs/release_1_4.rst`, equal to run 18) are
+given in this table; the 1.1 GHz grade's figures are those of the table
+above and of `runs/run18.rst`.
 "bench" is the patched testbench as sign-off runs it, and a figure of run
 13 holds for the release where the table names it.
 
 | Target | Limit | Measured |
 |---|---|---|
 | Setup, func and mbist, SS 0.63 V 100 C | 0 ps | +38.7 ps |
-| Setup, shift and capture, SS | 0 ps | +264.9 ps, +606.3 ps |
-| Hold, every mode, SS and FF | 0 ps | +4.96 ps worst (capture at FF, `scan_en` to a scan enable of `u_call`); +11.9 ps worst of every other path (func at FF) |
-| `scan_en` in capture mode, 2 ns budget | 0 ps | setup +1,198.7 ps (SS), hold +4.96 ps (FF, sign-off); into the test clock gates, under their multicycle, +1,474.4 ps setup (SS) and +509.6 ps hold (FF) |
+| Setup, shift and capture, SS | 0 ps | +263.6 ps, +606.3 ps |
+| Hold, every mode, SS and FF | 0 ps | +5.77 ps worst (capture at FF, `scan_en` to a scan enable of `u_call`); +11.9 ps worst of every other path (func at FF) |
+| `scan_en` in capture mode, 2 ns budget | 0 ps | setup +1,196.3 ps (SS), hold +5.77 ps (FF, sign-off); into the test clock gates, under their multicycle, +1,472.2 ps setup (SS) and +510.7 ps hold (FF) |
 | Placed timing, func at SS, before repair | within 50 ps | +9.8 ps at global placement (run 13) |
 | Throughput | at most 2.0 clocks per cluster | 2.000 (bench) |
 | Latency, record to result | at most 26 clocks | 23, 25 at most over the bench's runs (bench) |
-| Synthesized cells | planned 50,000, ceiling 100,000 | 65,375 (the patched RTL synthesized afresh); the layout's netlist is release 1.0.1's 65,532 with 22 cells and the 1,281 spares added |
+| Synthesized cells | planned 50,000, ceiling 100,000 | 65,179 (the doubly patched RTL synthesized afresh); the layout's netlist is release 1.0.1's 65,532 with 22 cells and the 1,281 spares added |
 | Die area | 35,790 to 35,800 um2 | 35,794 um2 (231.768 x 154.440 um) |
 | ECO against the released layout (release 1.1) | at most 30 cells added, none moved, at most 80 nets rerouted | 22 added, 0 moved, removed or resized, 67 nets rerouted; ports, pins, pin order, outline, clock tree and placement unchanged |
 | Spare ECO against its start (release 1.3) | 1,050 to 1,470 cells added, none moved, at most 400 nets rerouted | 1,281 added, 0 moved, removed or resized, 265 nets rerouted (257 in the 1.1 GHz grade); ports, pins, pin order, outline, clock tree, placement and logic unchanged but for the spares |
-| Metal fix against the spare layout (release 1.4, runs 18 and 19) | no cell added, moved, resized or removed, at most 150 nets rerouted | 0 cells, 49 nets rerouted (54 in the 1.1 GHz grade); ports, pins, pin order, outline, placement and base layers unchanged, the clock tree but for the two used spare flip-flops |
-| Spares, every register to a complete cluster | 20 um | 17.88 um (18.14 um in the 1.1 GHz grade), 61 complete clusters |
+| Metal fix against the spare layout (release 1.4) | no cell added, moved, resized or removed, at most 150 nets rerouted | 0 cells, 49 nets rerouted (54 in the 1.1 GHz grade); ports, pins, pin order, outline, placement and base layers unchanged, the clock tree but for the two used spare flip-flops |
+| Spares, every register to a complete cluster | 20 um | 17.88 um (18.14 um in the 1.1 GHz grade), 61 complete clusters after the fix |
 | SLVT share | at most 28% | 3.7%, the LVT spares apart |
 | Scan groups | 25% each within 2 points | 25.2, 24.1, 23.8, 26.9% of the chained flip-flops |
 | Scan chains | 16, balanced within one flip-flop | 16, within one; all flushed on the final netlist |
-| Skew, core and lite with memory pins, and each shift group | 80 ps | 38.2 ps core and lite at SS, 21.1 ps worst shift group |
-| Port registers from their clock's mean | 25 ps | 10.7 ps |
+| Skew, core and lite with memory pins, and each shift group | 80 ps | 36.9 ps core and lite at SS, 21.1 ps worst shift group |
+| Port registers from their clock's mean | 25 ps | 9.8 ps |
 | Static drop per rail at the workload (52.99 mW) | 2.4% | VDD 1.35%, VSS 1.65% |
 | Static drop at 1.25 x the larger of workload (52.98 mW) and shift (27.61 mW) power | 3% | VDD 1.68%, VSS 2.06% (workload scaled); shift scaled to the same power 1.41%, 2.02% |
 | Views against the layout | abstract equal, model arcs within 5 ps | equal; 0.84 ps worst |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30 (29 of 30 by the 12 runs alone), 18 of 20 |
-| Coverage | 90% lines and branches | 99.2%, 96.4% |
+| Coverage | 90% lines and branches | 99.3%, 96.6% (the doubly patched sources) |
 
 The RTL is frozen as of commit `13245e5`, and the outline is fixed by
 `OUTLINE_UM` in `flow/config.mk` (specification, section 8.1).
@@ -193,39 +197,41 @@ are kept in `views/pontoon_cie_1100/`.
 
 ## Closed and open
 
-Done for release 1.4, in both grades, in runs 18 and 19: the fix's RTL,
-model and testbench patches apply after release 1.1's, and the bench,
-coverage and mutants pass on them (bench 18 of 18 on each grade's clocks);
-the fix is metal only, with the reused nets found by function and checked
-on every input assignment where they read at most 20 inputs; no other
-net's wires moved; the floorplan check holds the used spares to their
-nets and every other spare to the spare rules; group 3 stays within one
-flip-flop and the scan flush passes with the new inversions; every path
-through a used spare meets setup at SS and hold at SS and FF in every mode,
-hold at FF above the grade's bar (`make metal-timing`); the fixed layouts
-are proved equal to the doubly patched RTL by the project's equivalence
-check.
+Closed in release 1.4, in both grades (release 1.4's run, equal to runs
+18 and 19): the fix's RTL, model and testbench patches apply after release
+1.1's, and the bench, coverage and mutants pass on them (bench 18 of 18 on
+each grade's clocks); the fix is metal only, with the reused nets found by
+function and checked on every input assignment where they read at most 20
+inputs; no other net's wires moved; the floorplan check holds the used
+spares to their nets and every other spare to the spare rules; group 3
+stays within one flip-flop and the scan flush passes with the new
+inversions; every path through a used spare meets setup at SS and hold at
+SS and FF in every mode, hold at FF above the grade's bar (`make
+metal-timing`); the fixed layouts are proved equal to the doubly patched
+RTL by the project's equivalence check; the 1.1 GHz grade's fixed layout
+gives SIGNOFF PASS under `--release`.
 
 Open for release 1.4:
 
-- Release 1.4's run from a clean checkout, `make signoff
-  SIGNOFF_FLAGS=--release`, has not been made, and the 1.0 GHz grade cannot
-  pass it while the equivalence item below is open.
-- Sign-off's equivalence check leaves one register of the 1.0 GHz fixed
-  layout, `u_issue.k2_low[3][17]`, undecided against the fresh synthesis
-  (at patience 1, 4 and 16 and at 3, 8 and 12 threads), and the item is open in
+- The 1.0 GHz grade is not signed off: in release 1.4's run sign-off's
+  equivalence check left one register of its fixed layout,
+  `u_issue.k2_low[3][17]`, undecided against the fresh synthesis, as it did
+  in development at patience 1, 4 and 16 and at 3, 8 and 12 threads, and
+  a release run counts the open item as a failure. The item is open in
   `signoff/pending` with a `tool:` reason. The fix does not touch that
-  register. The project's equivalence check proves the whole layout equal
-  to the doubly patched RTL, and `make metal-exhaustive` finds the
-  register's next state equal to the fresh synthesis's on all 2^24
-  assignments of its 24 inputs.
+  register, a bit of a 16 x 9 product that the fresh synthesis builds from
+  other gates than the layout's. The project's equivalence check proves
+  the whole layout equal to the doubly patched RTL, and `make
+  metal-exhaustive` finds the register's next state equal to the fresh
+  synthesis's on all 2^24 assignments of its 24 inputs.
 - Sign-off pairs registers by name, so its equivalence check reads a copy
   of the fresh synthesis in which the two new registers carry the spare
   flip-flops' names, and its RTL check lists them as moved.
-- DRC draws: 16 of the 17 windows that hold a changed wire in the
-  1.0 GHz grade (ten draws) and 3 of the 22 in the 1.1 GHz grade (the whole
-  run's draw) were reached
-  (`runs/run18.rst`); the others were not checked.
+- DRC draws: twelve draws a grade reached 16 of the 17 windows that hold a
+  changed wire in the 1.0 GHz grade (not (15 9)) and 17 of the 22 in the
+  1.1 GHz grade (not (14 10), (15 8), (15 9), (16 9), (16 10)), with no
+  judged rule broken (`runs/release_1_4.rst`); the windows not reached were
+  not checked by the deck.
 - The write decodes of IRQ_STATUS and IRQ_ENABLE that the fix reuses read
   30 inputs and are matched on random vectors only; the equivalence checks
   cover them.
@@ -233,6 +239,11 @@ Open for release 1.4:
   the fix; a later fix near the register interface has the spares left
   there and in the complete clusters around (integration notes, section
   13.4).
+- The hand-off reports' heading (`scripts/views_reports.tcl`) took the
+  last DEF among the sign-off run's inputs, which was the frozen start's
+  for release 1.1's ECO layout and both fixed layouts, release 1.4's run
+  included; the figures below it were the judged layout's. The heading
+  names the views' own DEF from the commit after release 1.4's run.
 
 Closed in release 1.3, for both grades: 61 clusters of spare cells (two
 each of INV, BUF, NAND2, NOR2, XOR2, XNOR2 and SDFH, one each of NAND3,
@@ -299,15 +310,15 @@ memory BIST on the final netlist.
 Open, for both grades unless an item says otherwise, and stated where
 they arise:
 
-- The DRC deck runs on a sample of the die's windows. Seven draws on each
-  spare layout covered 220 (1.0 GHz) and 221 (1.1 GHz) of the 384 windows
-  with no judged rule broken (`runs/release_1_3.rst`), and the markers in
+- The DRC deck runs on a sample of the die's windows. Twelve draws on each
+  fixed layout covered 249 (1.0 GHz) and 245 (1.1 GHz) of the 384 windows
+  with no judged rule broken (`runs/release_1_4.rst`), and the markers in
   the rules that stock blocks also break are not judged.
 - The memories have typical timing views only, and their power is the
   specification's estimate, so paths through them, the power and the static
   drop are estimates.
-- The rtl check leaves 520 of 37,246 compare points to random cycles (run
-  16).
+- The rtl check leaves 523 of 37,252 compare points to random cycles
+  (release 1.4's run, 1.0 GHz grade).
 - Two control mutants survive (a result-skid send term and a bank select
   term), above the 70% bar. In a release run, which takes the bench's 12
   runs alone, the row counter mutant survives too.
