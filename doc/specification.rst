@@ -60,7 +60,58 @@ target, as the one whose placed instance count lies nearest 50,000
 (section 11).
 
 Records are accepted at most once every two clocks (section 4.2), so the
-block sustains one cluster per two clocks at either setting.
+block sustains one cluster per two clocks at either setting. LANES = 4
+shortens the lane slot of section 4.4 to one clock but leaves the
+acceptance rule as it is, and it does not give one cluster per clock. The
+figure at LANES = 4 is derived from the rule, because no run simulates that
+setting (Pontoon-CIE verification plan, section 7).
+
+The acceptance rule comes from the latency bound of section 4.7. Clusters
+issue and results leave in record order, and a row of pixels takes at least
+256 clocks to write. A record whose rows are complete when it is accepted
+must therefore never follow a record that still waits for a row. The record
+order of section 4.6 lets a record's row lie one row below the largest row
+before it, so a record on row C-2, whose rows are complete, can follow one
+on row C-1, which waits for row C. The throttle holds the stream while a
+record is queued and L = C-1, and it can do this only when it knows the
+class of the latest accepted record against C, which is formed from that
+record's exact row. ``s_axis_rec_tready`` is a register, and at one record
+per clock the row would have to be known at the edge that accepts the
+record.
+
+A bound on the row does not remove the wait. The order rule bounds a row
+only from below, at L-1, because y may step ahead by any number of rows.
+The pixel writer starts row C only when C <= L+2 (section 4.3), and the
+four slots hold no more than rows C-4 to C-1. While row C is written, L is
+at least C-2 and every new record lies on row C-3 or above. The records of
+a stream paced by the pixels lie on rows C-3 to C-1, on both sides of the
+line between the rows that are complete and the row being written. A
+bound that leaves out part of the arithmetic, for example the tilt term
+c x that section 4.6 limits to less than one row, is uncertain by up to one
+row, which is exactly the difference between a record that may be followed
+and one that may not. The throttle would have to hold the stream whenever
+the bound spans that line, which is the common case.
+
+The exact row cannot be formed in time at one record per clock. It takes
+two products and a sum (section 2.1), then the tile base and the compares
+against C. In a stream at one record per clock, a record is on the bus only
+in the clock that ends with its handshake. Its data arrive 450 ps into that
+clock, which leaves the block 520 ps after the setup uncertainty (section
+13.2). The record input gives the products and sum a clock of their own and
+the compares and throttle another, behind the input register. The record
+inputs, which end at the input register and the record count, have 81.3 ps
+of margin at SS in run 13 (section 13.3). The two-clock rate is reached
+only because the input register samples a record in the clock in which it
+waits for ``s_axis_rec_tready``, and its row is then registered by the edge
+that accepts it (section 4.2). A stream at one record per clock leaves no
+such clock.
+
+A four-lane part at one cluster per clock therefore needs more than the
+parameter. It needs another acceptance scheme, possibly with another row
+buffer, and would be specified, verified and laid out as a derivative of
+its own. A row buffer with more slots does not by itself remove the need
+for the exact row, because the order rule still bounds a row only from
+below.
 
 2 Arithmetic
 ============
@@ -384,7 +435,7 @@ counts it. This happens only when records break the order rule of section
 Within a tile, records arrive with y (fraction included) never decreasing.
 The affine set must keep every record's registered row at least the largest
 registered row of the records before it less one. For records in y order
-this holds when the tilt across the slice, |c| x 511, is less than one row,
+this holds when the tilt across the slice, ``|c|`` x 511, is less than one row,
 and d is positive. Within this range the block loses no record and never
 stalls for good. Outside it, records may be reported as overwritten.
 
