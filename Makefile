@@ -372,9 +372,48 @@ FORCE:
 # sign-off; each own check is also shown rejecting its bad input.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare signoff-ci-metal ci-checks
-ci: signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare signoff-ci-metal ci-flow check-floorplan-bad \
-    check-flow-bad ci-checks bench-scan-en-bad g1100-early g1100-equiv check-spares-bad check-metal-spares-bad
+.PHONY: ci ci-lane-sim ci-lane-config ci-lane-flow ci-lane-grade signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare \
+        signoff-ci-metal ci-checks
+
+# The patched copies of the sources come first, since the lanes share
+# them. Four lanes then run side by side, each step after the other within
+# its lane: the sign-off checks of the frozen sources, those of the other
+# configurations' sources on fewer threads, the 1.0 GHz grade's flow with
+# its checks, and the 1.1 GHz grade's flow. Every step prints its time, and
+# make prints a lane's output as one block when the lane ends.
+CI_SOURCES       := eco-rtl metal-rtl g1100-rtl g1100-metal-rtl
+CI_SIM_STEPS     := signoff-ci
+CI_CONFIG_STEPS  := signoff-ci-eco signoff-ci-1100 signoff-ci-metal signoff-ci-spare bench-scan-en-bad
+CI_FLOW_STEPS    := synth place check-flow check-floorplan equiv early ci-checks check-spares-bad \
+                    check-metal-spares-bad check-floorplan-bad check-flow-bad
+CI_GRADE_STEPS   := g1100-synth g1100-place g1100-early g1100-equiv
+CI_CONFIG_THREADS = 4
+
+# $(call ci_steps,STEPS,SETTINGS)
+define ci_steps
+	@for step in $(1); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j1 $$step $(2) || \
+	      { echo "CI step $$step FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "CI step $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
+endef
+
+ci:
+	$(call ci_steps,$(CI_SOURCES))
+	@$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-lane-sim ci-lane-config ci-lane-flow ci-lane-grade
+
+ci-lane-sim:
+	$(call ci_steps,$(CI_SIM_STEPS))
+
+ci-lane-config:
+	$(call ci_steps,$(CI_CONFIG_STEPS),THREADS=$(CI_CONFIG_THREADS))
+
+ci-lane-flow:
+	$(call ci_steps,$(CI_FLOW_STEPS))
+
+ci-lane-grade:
+	$(call ci_steps,$(CI_GRADE_STEPS))
 
 # The scan flush and the Vt count run on the placed layout in CI.
 ci-checks: $(RESULTS)/3_place.odb
