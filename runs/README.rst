@@ -211,7 +211,7 @@ figure that the stage does not give.
      - 1.1
      - spare ECO, sign-off
      - 2
-     - +15.2
+     - +13.2
      - 0
      - +8.7
      - 0
@@ -280,6 +280,9 @@ The records are:
 - ``run18.rst``: the counter-saturation fix of release 1.4 joined from the
   spares of both grades by metal alone (runs 18 and 19), their sign-off
   runs and DRC draws.
+- ``release_1_4.rst``: release 1.4, the two fixed layouts signed off from a
+  clean checkout, the 1.1 GHz grade passing and the 1.0 GHz grade failing
+  on one undecided equivalence point.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
 not edited by hand. The rows named ``pontoon_cie`` are those of run 13's

@@ -107,8 +107,8 @@ whole run's lines (``build/flow/signoff.log`` and ``report.json``):
    PASS  equiv        11,913 of 11,913 registers' next states proved equal to the
                       patched RTL synthesized afresh
    PASS  rtl          11,479 of 11,999 registers proved; 0 differences in 64 random runs
-   PASS  bench        18 of 18, the tie tiles of fullscale and backpressure included
-   PASS  gatesim      24 of 24, the patched bench on the fresh synthesis and the ECO netlist
+   PASS  bench        18 of 18
+   PASS  gatesim      24 of 24, the fresh synthesis and the ECO netlist
    PASS  coverage     lines 99.2%, branches 96.4%
    PASS  mutants      30 of 30, 18 of 20
    PASS  slack        setup/func/SS +38.7 ps, hold/capture/FF +4.97 ps (scan_en), as before
@@ -205,23 +205,29 @@ the ECO configuration's design and bench checks.
 Not checked
 ===========
 
-The DRC deck ran on the run's own draw of 77 of the die's 384 windows,
-with no judged rule broken. Four of them, the columns and rows (21, 6),
-(21, 7), (21, 8) and (22, 8) of ``scripts/drc_windows.py``, hold 21 of the
-22 new cells; the window (22, 7), which holds ``u_call.tie_compare_13``,
-was not drawn. The ECO's cells were routed by
-the router, whose own check gives the same four markers as in the released
-layout. The router moved the wires of 12 nets that the ECO did not touch;
-they are counted in the 67 rerouted nets, which the frozen check allows
-for, and are not held to their old shapes. The repair step of the script,
-which would swap the new cells to a faster threshold voltage on a setup
-miss, never ran, since no path missed. The equivalence check of the start
-layout without the ECO against the patched RTL ended undecided rather than
-with a named difference, so the check's failure on a missing ECO is shown
-only as an undecided run, which the project counts as a failure. The tie
-tests run on the patched RTL and on the ECO's final netlist (sign-off's
-bench and gate-level checks); the frozen RTL fails them (runs
-``backpressure``, ``fullscale`` and ``tap``), which shows that release 1.0
-called the ties that its own runs produced (147 saturated ties in
-``fullscale`` and one in ``tap``). The first-cluster and near-tie cases
-were checked against the model only, with no separate reference.
+The DRC deck ran on the run's own draw of 77 of the die's 384 windows, with
+no judged rule broken. Four of them, the columns and rows (21, 6), (21, 7),
+(21, 8) and (22, 8) of ``scripts/drc_windows.py``, hold 21 of the 22 new
+cells; the window (22, 7), which holds ``u_call.tie_compare_13``, was not
+drawn. The ECO's cells were routed by the router, whose own check gives the
+same four markers as in the released layout. The router moved the wires of
+12 nets that the ECO did not touch; they are counted in the 67 rerouted
+nets, which the frozen check allows for, and are not held to their old
+shapes. The repair step of the script, which would swap the new cells to a
+faster threshold voltage on a setup miss, never ran, since no path missed.
+The equivalence check of the start layout without the ECO against the
+patched RTL ended undecided rather than with a named difference, so the
+check's failure on a missing ECO is shown only as an undecided run, which
+the project counts as a failure. The tie tiles of ``fullscale`` and
+``backpressure`` ran in neither the bench nor the gate-level check of this
+release's sign-off. The copy's design description named the patched model
+and testbench sources but kept the frozen testbench folder as the include
+path, so both checks read the frozen include files, which hold the runs
+(commit ``2412973`` corrected the path after release 1.3). No tie tile ran
+on the ECO's final netlist. The tiles passed on the patched RTL when the
+testbench patch was written, and the frozen RTL failed ``backpressure``,
+``fullscale`` and ``tap`` there (commit ``0c90d57``), which shows that
+release 1.0 called the ties that its own runs produced (147 saturated ties
+in ``fullscale`` and one in ``tap``). The ECO layout's function rests on
+the equivalence checks above. The first-cluster and near-tie cases were
+checked against the model only, with no separate reference.

@@ -144,4 +144,8 @@ Not checked
   specification's figures), so the paths through them, the power and the
   drop are estimates in both grades.
 - The scan flush and the netlist BIST run without cell delays.
-
+- The tie tiles of ``fullscale`` and ``backpressure`` ran in neither grade's
+  sign-off bench and gate-level checks. The design descriptions of the
+  patched copies kept the frozen testbench folder as the include path, so
+  the checks read the frozen include files, which hold the runs (corrected
+  after release 1.3 in commit ``2412973``).

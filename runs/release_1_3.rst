@@ -192,3 +192,7 @@ Not checked
 - In a release run the mutants check takes the bench's 12 runs alone, so
   mutant 17 (caught by run rows) and the two control mutants survive, as
   in releases 1.1 and 1.2.
+- The tie tiles of ``fullscale`` and ``backpressure`` ran in neither
+  grade's sign-off bench and gate-level checks, which read the frozen
+  testbench's include files through the copies' design descriptions
+  (corrected after this release in commit ``2412973``).
