@@ -2186,7 +2186,18 @@ grades' 11.9 and 8.7 ps. The grades' figures are unchanged but for those
 given in ``runs/run18.rst``.
 
 The pictures ``runs/run18_fix_1000.png`` and ``runs/run18_fix_1100.png``
-(``make metal-pictures``, ``make g1100-metal-pictures``) show the fix region
-of each grade, x from 120 to 200 um and y from 95 to 150 um, cells only:
-the used spares in purple, the joined registers and the counters in
-yellow, and the other spares in green.
+(``make metal-pictures`` and ``make g1100-metal-pictures``) show the fix
+region of the layouts of run 18 (1.0 GHz) and run 19 (1.1 GHz). The used
+spares are drawn in red with an orange frame, and each cluster that holds
+them is labelled in white with the column and line of its name (c15_r12
+for ``spare_c15_r12``). The joined registers and the
+counters are drawn in blue and the other spares in dark green. No other
+cell and no wire is drawn. The window runs from x = 146 to 190 um and
+y = 108 to 150 um in the 1.0 GHz grade, and from x = 125 to 170 um and
+y = 104 to 150 um in the 1.1 GHz grade.
+
+.. image:: ../runs/run18_fix_1000.png
+   :width: 600
+
+.. image:: ../runs/run18_fix_1100.png
+   :width: 600

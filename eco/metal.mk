@@ -207,18 +207,37 @@ metal-equiv: $(METAL_DIR)/6_final.odb $(METAL_SYNTH_NETLIST)
 # Picture
 # ------------------------------------------------------------------------------
 
-# The fix region, cells only: the used spares in one colour, the registers
-# that the fix joins and the counters in another, the unused spares in a
-# third
-.PHONY: metal-pictures
-METAL_AREA ?= 120 95 200 150
+.PHONY: metal-pictures layout-picture
+
+# The fix region: the used spares in red, framed and labelled with their
+# cluster, the registers that the fix joins and the counters in blue, and
+# the other spares in dark green. No other cell is drawn. The window of
+# each grade holds its used spares, the joined registers and the spare
+# clusters beside them.
+METAL_AREA   ?= $(if $(filter $(DESIGN_NAME),$(SIGNOFF_NAME)),146 108 190 150,125 104 170 150)
+METAL_JOINED  = u_regs.irq* u_regs.s_axil_rdata* u_status.overwritten_count* u_status.outside_count*
 
 metal-pictures: $(METAL_DIR)/metal_fix.png
 $(METAL_DIR)/metal_fix.png: $(METAL_DIR)/6_final.def $(METAL_USED) scripts/picture.tcl
-	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.03 IMAGE_AREA="$(METAL_AREA)" \
-	    IMAGE_HIGHLIGHT="0=spare_* 1=u_regs.irq* 1=u_regs.s_axil_rdata* 1=u_status.overwritten_count* \
-	    1=u_status.outside_count* $$(awk '!/^#/ { printf "3=%s ", $$1 }' $(METAL_USED))" \
-	    HIDE_LAYERS="$(SPARE_HIDDEN)" QT_QPA_PLATFORM=offscreen \
+	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 IMAGE_AREA="$(METAL_AREA)" \
+	    IMAGE_HIGHLIGHT="$$(awk '!/^#/ { printf "4=%s ", $$1 }' $(METAL_USED)) $(addprefix 7=,$(METAL_JOINED)) 5=spare_*" \
+	    IMAGE_FRAME=4 IMAGE_LABEL='^spare_(c[0-9]+_r[0-9]+)_' HIDE_LAYERS="$(SPARE_HIDDEN)" \
+	    HIDE_CONTROLS="Instances/StdCells/* Instances/Physical/*" QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit scripts/picture.tcl > $(@:.png=.log) 2>&1
+
+# The whole routed layout, 600 pixels across for the README: the cells in
+# green, the SRAM macros in blue and the keep-out in the dark red of its M4
+# and M5 blockage, with the port pins marked on the die edges. Of the wires
+# only the port nets on M4 and M5, the pin layers, are drawn. The window is
+# the die with a margin for the markers.
+LAYOUT_AREA   = -5 -5 236.768 159.440
+LAYOUT_HIDDEN = M1 V1 M2 V2 M3 V3 V4 V5 M6 V6 M7 V7 M8 V8 M9
+
+layout-picture: $(METAL_DIR)/layout.png
+$(METAL_DIR)/layout.png: $(METAL_DIR)/6_final.def scripts/picture.tcl
+	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 IMAGE_AREA="$(LAYOUT_AREA)" \
+	    IMAGE_HIGHLIGHT="7=*.u_ram 5=*" IMAGE_PORT_NETS=1 HIDE_LAYERS="$(LAYOUT_HIDDEN)" \
+	    HIDE_CONTROLS=Misc/Instances/Blockages QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -exit scripts/picture.tcl > $(@:.png=.log) 2>&1
 
 # ------------------------------------------------------------------------------
