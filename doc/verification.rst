@@ -406,8 +406,9 @@ because ``tap`` already covers the passing test.
 the team's simulator, against under a second for every other run, and more
 than 20 minutes on the final netlist. Sign-off therefore runs it, with seed
 13, as a second bench of its coverage and mutants checks, and not in its
-bench and gate-level checks, which take the other twelve runs. Sign-off
-allows twelve runs a bench, so the test-mode rounds extend ``tap``.
+bench and gate-level checks, which take the other twelve runs (section
+7.1). Sign-off allows twelve runs a bench, so the test-mode rounds extend
+``tap``.
 
 2.1 Runs of the release 1.4 testbench
 -------------------------------------
@@ -748,8 +749,91 @@ edge that takes a commit is not modelled either, and no run makes one.
 The row numbers pass 16,384 only in ``rows``, and never wrap past 65,535.
 Records there read only the first rows of each tile and the rows around
 row 16,384, so the pixels of the other rows are never compared, and only the
-pixel ready rules apply to them. No netlist runs ``rows``, and a release
-counts the mutants of the twelve runs alone, where bit 14 of the pixel
-writer's front row stuck at 0 survives. In test mode only the pulse of ring
-state 0 is checked, in capture mode. The shift pulses of groups 1 to 3 and
-the chains themselves are left to the scan shift simulation on the netlist.
+pixel ready rules apply to them. No netlist runs ``rows``. In test mode only
+the pulse of ring state 0 is checked, in capture mode. The shift pulses of
+groups 1 to 3 and the chains themselves are left to the scan shift
+simulation on the netlist.
+
+7.1 Mutants that no run catches
+-------------------------------
+
+A release counts the mutants of the twelve runs alone. Three mutants of
+sign-off's draw survive there, under the same numbers on the frozen sources
+and on both fixed layouts, and no run within the bench's limits can catch
+them. They are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Number
+     - Mutant
+     - Reason
+   * - 17
+     - bit 14 of the pixel writer's front row stuck at 0
+     - it first differs after 4,194,304 pixel beats
+   * - 99
+     - the skid register's valid bit never set (``send`` stuck at 1 in
+       ``~send``)
+     - the skid register is never loaded at ``LANES`` = 2
+   * - 100
+     - the slot 1 banks enabled in every clock (``read_hit[1]`` stuck at 1
+       in ``bank_ce``)
+     - an extra read returns the words that are already waiting
+
+The clock figures below come from ``rows`` and the twelve runs on the
+sources of the 1.0 GHz fixed layout, simulated in Verilator with a probe
+bound into the design that is not part of the testbench, and from the
+mutants check of that layout. Both grades run the same clocks.
+
+The front row counts the rows completed since the core reset, and nothing
+else loads it. Bit 14 first rises when 16,384 rows of 256 beats have been
+accepted, which takes 4,194,304 pixel beats and as many core clocks at the
+full pixel rate. Until then the mutant equals the design. In ``rows`` the
+bit rises on core clock edge 4,194,328. The mutant first changes a port 18
+clocks later, on edge 4,194,346, where the design raises
+``m_axis_res_tvalid`` for the first record that waited for the row just
+completed. The mutant's C has fallen back to 0, so that record and those
+behind it never issue, and the run fails on edge 4,207,341 because the
+traffic does not drain. In the sign-off checks of the fixed layout the
+twelve runs took 11.5 s to 18.9 s together in Verilator and ``rows`` 15 s to
+33 s alone, as the machine's load varied, so a run that reached the bit
+would keep the bench within its 40 s only on a quiet machine. The gate-level
+check decides it. Its runs of the fixed layout ran at about 8,000 core
+clocks a second on the synthesized netlist and 1,600 on the final one, so
+4.2 million clocks would take about 9 and 44 minutes from each of the four
+starts, or about 3.5 hours in all.
+
+The skid register loads when a result arrives with the stall low while the
+result register is full and ``m_axis_res_tready`` is low. With the stall
+low, ``tready`` was high in the clock before, so the result register was
+then empty or sending its result. It is full now only if a result arrived in
+that clock as well. The issue stage takes a cluster at most once every
+4/LANES clocks in which the lanes move (specification, section 4.4), and
+every lane stage moves on the same registered stall (section 4.8), so at
+``LANES`` = 2 results arrive at least two moving clocks apart. The skid
+register is therefore never loaded, and the mutant, which only keeps its
+valid bit at 0, changes nothing. In the twelve runs ``tready`` fell with the
+result register full in 424 clocks (233 of them in ``backpressure``), no
+result arrived in any of them, and the skid register was never loaded.
+
+The mutant reads the slot 1 banks in every clock in which they are neither
+read nor written, at the addresses of the last issued cluster. Read data
+waits at the bank outputs while the stall holds, so an extra read changes a
+port only if it comes at other addresses before the waiting data is taken.
+The addresses load only when a cluster issues, which needs the stall low,
+and the next cluster can issue no earlier than the first moving clock after
+the read, which is also the clock that takes the read data. While the stall
+holds nothing issues, so the addresses still belong to the waiting cluster
+when its data is taken, and the extra read returns the same words. A cluster
+that needs no pixels takes whatever the banks hold, but its S(t) is missing
+(specification, section 2.6), so those words reach no port. A write to a
+waiting bank would change the design's own result as well. In the twelve
+runs slot 1 data was taken 266 times after such an extra read (175 in
+``backpressure``, the rest in the reset runs and ``bist``), always at the
+waiting cluster's addresses.
+
+At ``LANES`` = 4 a cluster can issue in every clock. The skid register is
+then needed, and a stall in the clock after a read exposes the extra read,
+so both control mutants would be reachable, but no run simulates four
+lanes.

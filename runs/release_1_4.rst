@@ -231,6 +231,33 @@ fixed layout's. ``scripts/views_reports.tcl`` now takes the views' own DEF
 and fails if the run's inputs lack it; the reports of this run were not
 written again.
 
+Open
+====
+
+These items are open after this run:
+
+- The 1.0 GHz grade's ``tool:`` row in ``signoff/pending``. Sign-off's
+  equivalence check leaves ``u_issue.k2_low[3][17]`` undecided, so the
+  grade is not signed off. The project's equivalence check of the whole
+  layout and the exhaustive comparison of that register stand in (above).
+- The DRC windows that hold a changed wire and that no draw reached: (15 9)
+  in the 1.0 GHz grade, and (14 10), (15 8), (15 9), (16 9) and (16 10) in
+  the 1.1 GHz grade. The command's draw favours windows that hold more
+  wires, and those over the keep-out hold only M6 and M7 wires, so they are
+  seldom drawn. Five of the six lie over the keep-out, and (14 10) at its
+  west edge (windows of 9.657 x 9.653 um, keep-out from x 144.9 to 202.8 um
+  and y 51.5 to 103.0 um).
+- The memories have typical timing views only, so timing, power and static
+  drop through them are estimates.
+- The three mutants that survive the twelve runs of a release run in both
+  grades (17, 99 and 100) cannot be caught by any run within the bench's
+  limits (verification plan, section 7.1): bit 14 of the pixel writer's
+  row count first differs after 4,194,304 pixel beats, and the two control
+  mutants change no port at ``LANES`` = 2.
+- Four lanes give one cluster per two clocks, not the one per clock that
+  the requirements ask. The design accepts a record at most once every two
+  clocks at either ``LANES`` setting (specification, section 1.2).
+
 Not checked
 ===========
 
