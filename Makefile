@@ -53,6 +53,7 @@ include scripts/views.mk
 include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk
+include tests/survivors/survivors.mk
 include flow/grade.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -719,6 +719,10 @@ simulator command and its options are set in ``tools/``.
      - every run in Verilator with ``--binary --timing``, as sign-off runs it
    * - ``xprop``
      - the four-state check
+   * - ``survivor-trace``
+     - every run in Verilator on the 1.0 GHz fixed layout's sources, with the
+       monitor of ``tests/survivors`` bound in (section 7.1), from
+       ``tests/survivors/survivors.mk``
 
 A run passes when the simulator exits 0 and the last line the bench prints is
 ``BENCH PASS``. The memory and kit cell simulation models come from
@@ -781,21 +785,22 @@ them. They are given in this table.
        in ``bank_ce``)
      - an extra read returns the words that are already waiting
 
-The clock figures below come from ``rows`` and the twelve runs on the
-sources of the 1.0 GHz fixed layout, simulated in Verilator with a probe
-bound into the design that is not part of the testbench, and from the
-mutants check of that layout. Both grades run the same clocks.
+The counts below come from ``make survivor-trace``, which runs the
+bench's thirteen runs in Verilator on the sources of the 1.0 GHz fixed
+layout with a monitor of the design's internal nets bound in
+(``tests/survivors``), and from the runs of the mutants check of that
+layout. The monitor is not part of the testbench, which never reads inside
+the design. Both grades run the same clocks.
 
 The front row counts the rows completed since the core reset, and nothing
 else loads it. Bit 14 first rises when 16,384 rows of 256 beats have been
 accepted, which takes 4,194,304 pixel beats and as many core clocks at the
 full pixel rate. Until then the mutant equals the design. In ``rows`` the
-bit rises on core clock edge 4,194,328. The mutant first changes a port 18
-clocks later, on edge 4,194,346, where the design raises
-``m_axis_res_tvalid`` for the first record that waited for the row just
-completed. The mutant's C has fallen back to 0, so that record and those
-behind it never issue, and the run fails on edge 4,207,341 because the
-traffic does not drain. In the sign-off checks of the fixed layout the
+bit rises on core clock edge 4,194,328. The mutant's C then falls back to
+0, so the records that wait for row 16,384 and those behind them never
+issue. The mutant's own run of ``rows`` in the mutants check fails on edge
+4,207,341, with 78 results outstanding, because the traffic does not
+drain. In the sign-off checks of the fixed layout the
 twelve runs took 11.5 s to 18.9 s together in Verilator and ``rows`` 15 s to
 33 s alone, as the machine's load varied, so a run that reached the bit
 would keep the bench within its 40 s only on a quiet machine. The gate-level
