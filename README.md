@@ -103,34 +103,27 @@ These items are open:
   register. The project's equivalence check of the whole layout and the
   exhaustive comparison of that register on all 2^24 assignments of its
   inputs stand in.
-- DRC windows that hold a changed wire and that no draw reached, after
-  twelve draws a grade (release 1.4). These are (15 9) in the 1.0 GHz grade
-  and (14 10), (15 8), (15 9), (16 9) and (16 10) in the 1.1 GHz grade. The
-  command's draw favours windows that hold more wires, and those over the
-  keep-out hold only M6 and M7 wires, so they are seldom drawn. Five of the
-  six lie over the keep-out, and (14 10) at its west edge. The draws
-  covered 249 and 245 of the 384 windows, and the markers in the rules that
-  stock blocks also break are not judged.
+- DRC windows that hold a changed wire and that no draw reached in twelve
+  draws a grade (release 1.4): (15 9) at 1.0 GHz, and (14 10), (15 8),
+  (15 9), (16 9) and (16 10) at 1.1 GHz. The command's draw favours windows
+  that hold more wires, and those over the keep-out, where five of the six
+  lie, hold only M6 and M7 wires, so they are seldom drawn. The draws
+  covered 249 and 245 of the 384 windows.
 - The memories have typical timing views only, and their power is the
   specification's estimate. Timing through the memories, the power and the
   static drop are therefore estimates.
-- Three mutants of sign-off's draw survive the twelve runs of a release run
-  in both grades, and no run within the bench's limits can catch them
-  (verification plan, section 7.1). Bit 14 of the pixel writer's row count
-  stuck at 0 first differs after 4,194,304 pixel beats, which only the
-  second bench's `rows` run reaches, at about 20 s on the RTL and hours on
-  the netlists. The skid register's valid bit held at 0 and the slot 1
-  bank enable held high change no port at `LANES` = 2, since results never
-  arrive in two moving clocks in a row and an extra read returns the words
-  already waiting. Both would be reachable at four lanes, which no run
-  simulates.
-- Four lanes. The requirements ask for one cluster per clock at four lanes,
-  but the design accepts a record at most once every two clocks at either
-  `LANES` setting, so four lanes give one cluster per two clocks. The record
-  throttle that keeps the 26-clock latency bound must know each accepted
-  record's exact row before it accepts the next, and a record that arrives
-  450 ps into the clock leaves no time to form it (specification, section
-  1.2). The RTL is unchanged, and no run simulates four lanes.
+- Three mutants of sign-off's draw survive a release run in both grades,
+  and no run within the bench's limits can catch them (verification plan,
+  section 7.1). Bit 14 of the pixel writer's row count first differs after
+  4,194,304 pixel beats, which only the second bench's `rows` run reaches.
+  The skid register's valid bit and the slot 1 bank enable change no port
+  at `LANES` = 2.
+- The requirements ask for one cluster per clock at four lanes. The design
+  accepts a record at most once every two clocks at either `LANES` setting,
+  because the record throttle that keeps the 26-clock latency bound must
+  know each accepted record's exact row before it accepts the next, so four
+  lanes give one cluster per two clocks (specification, section 1.2). No
+  run simulates four lanes.
 - `scan_en` keeps 5.77 ps of hold at FF in capture mode in the 1.0 GHz grade
   (release 1.4), for a top that meets its budget's 0 ns minimum input delay
   and changes it only while `test_clk` is stopped (integration notes,
