@@ -348,12 +348,32 @@ metal-timing``), ``make metal-equiv`` and, in the 1.0 GHz grade, ``make
 metal-exhaustive``. ``make metal-windows`` and ``make metal-drc-cover`` list
 the DRC windows that hold a changed wire and those that the draws reached.
 
-7 Layouts and sign-off targets
+7 Release 1.4.1
+===============
+
+Release 1.4.1 is commit ``8a0f286``. It changes no layout, RTL or testbench.
+The README takes the short hand-off form, and the release history moves to
+this document. CI runs in four lanes side by side and prints each step's
+time, 371 s on a clean checkout against 1,281 s before. The specification
+derives why four lanes give one cluster per two clocks (section 1.2), and
+the verification plan shows from their traces why the three mutants that
+survive a release run cannot be caught within the bench's limits (section
+7.1, ``make survivor-trace``). ``make layout-picture`` draws the whole fixed
+layout, and the fix pictures mark the used spares. The records of releases
+1.1 to 1.3 no longer say that the tie tiles ran in sign-off.
+
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt every layout byte for byte
+as in release 1.4 and signed off both fixed layouts in 92 minutes, with the
+same outcome: SIGNOFF PASS at 1.1 GHz, and SIGNOFF FAIL at 1.0 GHz on the
+undecided equivalence point alone, with every own check passing in both
+grades (``runs/release_1_4_1.rst``).
+
+8 Layouts and sign-off targets
 ==============================
 
 Every release's layout keeps its sign-off target and its committed timing
 models, which its configuration's rebuilt check reads. They are given in
-this table. ``make signoff`` runs only the release 1.4 targets.
+this table. ``make signoff`` runs only the release 1.4 targets, which release 1.4.1 keeps.
 
 =======  ===========================  ==========================  ======================  ==================================  =============================
 Release  Layout                       Configuration               Target                  Committed models                    Built views

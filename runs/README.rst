@@ -283,6 +283,9 @@ The records are:
 - ``release_1_4.rst``: release 1.4, the two fixed layouts signed off from a
   clean checkout, the 1.1 GHz grade passing and the 1.0 GHz grade failing
   on one undecided equivalence point.
+- ``release_1_4_1.rst``: release 1.4.1, hand-off documents and CI with the
+  layouts unchanged; both fixed layouts rebuilt byte for byte and signed
+  off again, with the same outcome as release 1.4.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
 not edited by hand. The rows named ``pontoon_cie`` are those of run 13's

@@ -204,7 +204,9 @@ Pictures
 
 The fix regions of both grades, with the used spares marked
 (``runs/run18_fix_1000.png`` and ``runs/run18_fix_1100.png``, from ``make
-metal-pictures`` on the layouts that this run rebuilt byte for byte):
+metal-pictures`` on the layouts that this run rebuilt byte for byte). The
+files were drawn again for release 1.4.1, from the same layouts, with the
+used spares framed and labelled:
 
 .. image:: run18_fix_1000.png
    :width: 600

@@ -22,7 +22,8 @@ layout-picture`.*
 
 The targets are given in this table against the measured figures of the two
 shipping layouts, the fixed layouts of release 1.4. The figures are those of
-release 1.4's run at commit `025cbe1` ([run record](runs/release_1_4.rst)).
+release 1.4.1's run at commit `8a0f286` ([run record](runs/release_1_4_1.rst)),
+which rebuilt release 1.4's layouts byte for byte and gave its figures.
 A figure marked ¹ is not in that run's excerpts. It is taken from the
 sign-off reports and own checks of runs 18 and 19
 ([run record](runs/run18.rst), [sign-off figures](runs/signoff.csv)), whose
@@ -40,8 +41,8 @@ memory views, so they are estimates.
 | SLVT share, unused spares apart | at most 28% | 3.7% | 5.6% |
 | Skew, core and lite with memory pins, SS | at most 80 ps | 36.9 ps | 28.6 ps |
 | Skew, worst shift group, SS | at most 80 ps | 21.1 ps ¹ | own check passed |
-| Port registers from their clock's mean | at most 25 ps | 9.8 ps ¹ | 9.2 ps ¹ |
-| Throughput | at most 2.0 clocks per cluster | 2.0 ¹ | 2.0 ¹ |
+| Port registers from their clock's mean | at most 25 ps | 9.8 ps | 9.2 ps |
+| Throughput | at most 2.0 clocks per cluster | 2.0 | 2.0 |
 | Latency, record to result | at most 26 clocks | 25 at most ¹ | 25 at most ¹ |
 | Die area | 35,790 to 35,800 um2 | 35,794 um2 | 35,794 um2 |
 | Synthesized cells | at most 100,000 | 65,179 | 65,561 |
@@ -50,7 +51,7 @@ memory views, so they are estimates.
 | Scan groups, share of the chained flip-flops | 25% within 2 points | 25.2, 24.1, 23.8, 26.9% | 25.2, 24.1, 23.8, 26.9% |
 | Scan group 3 chains | within one flip-flop | 794, 794, 795, 794 | 794, 795, 794, 794 |
 | Mutants in a release run, all and control | at least 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| Coverage, lines and branches | at least 90% | 99.3%, 96.6% ¹ | 99.3%, 96.6% ¹ |
+| Coverage, lines and branches | at least 90% | 99.3%, 96.6% | 99.3%, 96.6% |
 | Views, model arcs against flat timing | within 5 ps | 0.55 ps | 0.55 ps |
 | Equivalence with the doubly patched RTL, sign-off | proved | 1 of 11,915 registers undecided | proved |
 | Equivalence with the doubly patched RTL, own check | proved | proved | proved |
@@ -68,7 +69,7 @@ and pin order, so the top places either from `views/pontoon_cie.lef`.
 | Placed cells, 1,281 spares included | 77,957 | 80,475 |
 | Workload power, TT (estimate) | 52.99 mW | 58.73 mW |
 | Timing models | `views/` | `views/pontoon_cie_1100/` |
-| Release 1.4 verdict | SIGNOFF FAIL, not signed off (section 4) | SIGNOFF PASS |
+| Release 1.4.1 verdict | SIGNOFF FAIL, not signed off (section 4) | SIGNOFF PASS |
 
 ## 3 Releases
 
@@ -84,7 +85,7 @@ changed, closed and left open.
 | 1.2 | `f8e205b` | the 1.1 GHz grade, release 1.1's RTL laid out again | PASS | [1.2](runs/release_1_2.rst) |
 | 1.3 | `5f13bdb` | spare cells in both grades, as a placement ECO | PASS, both grades | [1.3](runs/release_1_3.rst) |
 | 1.4 | `025cbe1` | counter-saturation interrupt and ID 0x0C1E0101, metal only | PASS at 1.1 GHz, FAIL at 1.0 GHz | [1.4](runs/release_1_4.rst) |
-| 1.4.1 | in preparation | | | |
+| 1.4.1 | `8a0f286` | hand-off documents, CI in four lanes, surviving mutants traced; layouts unchanged | PASS at 1.1 GHz, FAIL at 1.0 GHz | [1.4.1](runs/release_1_4_1.rst) |
 
 ## 4 Closed and open
 
@@ -99,7 +100,7 @@ These items are open:
 
 - The 1.0 GHz grade's `tool:` row in `signoff/pending`. Sign-off's equivalence
   check leaves `u_issue.k2_low[3][17]` undecided against the fresh synthesis
-  of the doubly patched RTL (release 1.4). The fix does not touch that
+  of the doubly patched RTL (releases 1.4 and 1.4.1). The fix does not touch that
   register. The project's equivalence check of the whole layout and the
   exhaustive comparison of that register on all 2^24 assignments of its
   inputs stand in.
@@ -125,7 +126,7 @@ These items are open:
   lanes give one cluster per two clocks (specification, section 1.2). No
   run simulates four lanes.
 - `scan_en` keeps 5.77 ps of hold at FF in capture mode in the 1.0 GHz grade
-  (release 1.4), for a top that meets its budget's 0 ns minimum input delay
+  (release 1.4.1's run), for a top that meets its budget's 0 ns minimum input delay
   and changes it only while `test_clk` is stopped (integration notes,
   section 8.1).
 - The rtl check leaves 523 of 37,252 compare points to random cycles (run
