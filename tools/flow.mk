@@ -16,15 +16,27 @@ PNR_RUN     = $(PNR_EXE) -no_splash -exit
 
 SYNTH_EFFORT ?= high
 
+# The record of how operators were built and which polarity registers took
+# (report_choices), written beside the netlist by the same run. A fix's
+# reference synthesis names the record of its layout's synthesis as
+# SYNTH_LIKE and is built by synthesize -like.
+SYNTH_CHOICES = $(SYNTH_DIR)/choices.txt
+SYNTH_LIKE   ?=
+
 $(SYNTH_NETLIST): $(RTL_SOURCES) $(RTL_FILE_LIST) $(SYNTH_SDC) constraints/environment.sdc \
-                  constraints/ports.sdc tools/synth.tcl $(SYNTH_DIR)/settings.txt
+                  constraints/ports.sdc tools/synth.tcl $(SYNTH_DIR)/settings.txt $(SYNTH_LIKE)
 	@mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN_NAME) LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR) RTL_FILE_LIST=$(RTL_FILE_LIST) \
-	SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC=$(SYNTH_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(THREADS) SYNTH_LIKE=$(abspath $(SYNTH_LIKE)) \
 	PLATFORM_DIR="$(KIT_PLATFORM_DIR)" TECH_LEF="$(KIT_TECH_LEF)" SYNTH_LIB_FILES="$(KIT_SLOW_LIB_FILES)" \
 	SYNTH_LEF_FILES="$(KIT_SC_LEF) $(KIT_ADDITIONAL_LEFS)" SYNTH_DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	    $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	@grep -E "FLOW-040|FLOW-063|PROOF-001" $(SYNTH_DIR)/synth.log
+	@test -s $(SYNTH_CHOICES) || { echo "FAIL  $(SYNTH_CHOICES) is missing or empty"; exit 1; }
+	$(if $(SYNTH_LIKE),@grep -q "FLOW-063" $(SYNTH_DIR)/synth.log || \
+	    { echo "FAIL  synthesis did not follow $(SYNTH_LIKE)"; exit 1; })
+
+$(SYNTH_CHOICES): $(SYNTH_NETLIST) ;
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

@@ -59,7 +59,16 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+# A fix's reference synthesis follows the record of the synthesis that its
+# layout was built from (SYNTH_LIKE, the choices.txt written below), so that
+# operators that the fix leaves as they were are built from the same cells
+# and the registers keep their polarity. FLOW-063 in the log counts both.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages {*}$like
 
 # ------------------------------------------------------------------------------
 # Results
@@ -69,3 +78,8 @@ report_results                > $out/results.txt
 report_cell_usage -flat       > $out/cell_usage.txt
 report_estimate -path_count 4 > $out/estimate.txt
 write_netlist $out/$top.v
+
+# The record of how the operators were built and which polarity the
+# registers took, for a later fix's reference synthesis. Writing it leaves
+# the netlist as it is.
+report_choices                > $out/choices.txt
