@@ -41,7 +41,10 @@ endif
 
 # The doubly patched copy is synthesized afresh by the release's script and
 # settings, in a make of its own, where the flow's synthesis rule makes the
-# netlist, so the rule stands only outside it.
+# netlist, so the rule stands only outside it. It follows the record of the
+# synthesis that the grade's layout was built from (the frozen RTL's at
+# 1.0 GHz, release 1.1's RTL at 1.1 GHz), so that the operators and
+# registers that the fix leaves alone are built as the layout holds them.
 METAL_SYNTH_NETLIST = $(METAL_DIR)/synth/$(DESIGN_NAME).v
 
 metal-synth: $(METAL_SYNTH_NETLIST)
@@ -61,8 +64,10 @@ $(METAL_SYNTH_NAMED): $(METAL_SYNTH_NETLIST) $(METAL_DIR)/6_final.odb
 	@test $$(grep -cE "^ +[A-Za-z0-9_]+ spare_c[0-9]+_r[0-9]+_sdfh_[0-9]+ " $@) -eq 2 || \
 	    { echo "FAIL  $@ does not name both registers as spares"; exit 1; }
 ifneq ($(SYNTH_DIR),$(METAL_DIR)/synth)
-$(METAL_SYNTH_NETLIST): $(METAL_RTL)/files.f $(SYNTH_SDC) constraints/environment.sdc constraints/ports.sdc tools/synth.tcl
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth RTL_FILE_LIST=$(METAL_RTL)/files.f
+$(METAL_SYNTH_NETLIST): $(METAL_RTL)/files.f $(SYNTH_SDC) constraints/environment.sdc constraints/ports.sdc tools/synth.tcl \
+                        $(SYNTH_CHOICES)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth RTL_FILE_LIST=$(METAL_RTL)/files.f \
+	    SYNTH_LIKE=$(SYNTH_CHOICES)
 endif
 
 # ------------------------------------------------------------------------------
@@ -265,10 +270,12 @@ signoff-metal: $(METAL_SIGNOFF_FILES)
 # Exhaustive comparison
 # ------------------------------------------------------------------------------
 
-# The registers whose proof against the fresh synthesis the equivalence
-# check leaves undecided (signoff/pending) are compared on every assignment
-# of the inputs that their next state reads. A register compared with its
-# neighbour in the reference must differ.
+# The register whose proof sign-off's equivalence check left undecided
+# against a fresh synthesis that did not follow the layout synthesis's
+# record (releases 1.4 and 1.4.1) is compared on every assignment of the
+# inputs that its next state reads, against the reference built with the
+# record. A register compared with its neighbour in the reference must
+# differ.
 .PHONY: metal-exhaustive metal-exhaustive-bad
 METAL_EXHAUSTIVE ?= $(if $(filter $(DESIGN_NAME),$(SIGNOFF_NAME)),u_issue.k2_low[3][17])
 

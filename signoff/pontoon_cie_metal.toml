@@ -17,7 +17,9 @@ related_clocks = [["core_clk", "lite_clk"]]
 build = "build/flow"
 
 # The equivalence check compares the fixed layout with the doubly patched
-# RTL synthesized afresh by the grade's synthesis script and settings. It
+# RTL synthesized afresh by the grade's synthesis script and settings,
+# following the record of how the synthesis that the grade's layout was
+# built from made its operators and registers (make metal-synth). It
 # pairs registers by name, so its copy of the netlist names the two new
 # registers as the spare flip-flops that hold them (make metal-synth-named).
 [files]
