@@ -28,9 +28,11 @@ next to the base call's rank and no-call registers, no cell moved, pins,
 outline, clock tree and scan chains unchanged. Its views are written from
 the ECO layout, and the figures of run 13 given here hold for it within
 the differences listed in its release record. Release 1.3 adds spare cells
-for metal-only fixes to both grades as a placement ECO (section 12), and
-the spare layouts of release 1.3 are the shipping layouts of both grades,
-with the pins, clock trees and scan chains of their starts. The hand-off
+for metal-only fixes to both grades as a placement ECO (section 12).
+Release 1.4 joins IRQ_STATUS and IRQ_ENABLE bit 3 from those spares by
+metal alone (section 13), and its fixed layouts are the shipping layouts of
+both grades, with the placement, pins, clock trees and scan chains of the
+spare layouts. The hand-off
 views (GDS, LEF abstract, Liberty models, netlist, SPEF, SDC and the scan
 chain order file) are written by ``make views`` from the final layout. The
 SRAM macros have typical Liberty views only, so every figure that rests on
@@ -866,8 +868,11 @@ Every hold figure of the block includes 10 ps of clock uncertainty. The
 layout flow repairs hold 15 ps past that, and after routing the flow read
 12.0 ps at FF (run 13). Sign-off read 11.9 ps, in the func and mbist modes
 at FF (run 13), on every path but those of ``scan_en``. Timed in capture
-mode from release 1.0.1, ``scan_en`` keeps 5.0 ps at FF, which the flow's
-hold repair does not raise (section 8.1).
+mode, ``scan_en`` keeps 5.77 ps at FF in the shipping 1.0 GHz layout
+(release 1.4's fixed layout, release 1.4.1 run), which the flow's hold
+repair did not raise, since the layout was released before ``scan_en`` was
+timed (section 8.1). Release 1.0.1's run read 5.0 ps on the same path of
+run 13's layout.
 
 A top that times the block flat reads its hold 4 to 6 ps worse than the
 block's own sign-off. This is the allowance from which the flow's 15 ps
@@ -879,8 +884,9 @@ arrival. On those terms the worst internal hold path keeps at least 5.9 ps
 in a flat top, and the smallest hold slack at a port, 13.8 ps at the
 AXI4-Lite inputs at FF (13.3 ps at the scan inputs in capture mode), is what
 the chip may spend on clock skew at the boundary, less the same 6 ps.
-``scan_en`` has 5.0 ps at FF in capture mode, so the chip must drive it no
-earlier than the capture clock's mean arrival at the block's registers.
+``scan_en`` has 5.77 ps at FF in capture mode in the shipping layout
+(release 1.4.1 run), so the chip must drive it no earlier than the capture
+clock's mean arrival at the block's registers.
 
 8 Test access
 =============
@@ -986,13 +992,17 @@ this table (``make clock-latency``, release 1.0.1 run).
      - setup 2,071.2, hold 5.2
      - as at SS
 
-Sign-off reads the same hold path at 28.2 ps (SS) and 5.0 ps (FF). The
-four gates of the clock unit (one NOR2 shared by the three enables and one
+Release 1.0.1's sign-off read the same hold path at 28.2 ps (SS) and
+5.0 ps (FF). In the shipping layout, release 1.4's fixed layout, sign-off
+reads ``scan_en``'s worst hold in capture mode at 26.1 ps (SS) and 5.77 ps
+(FF), on the same endpoint, ``u_call.scaled_quality_entry[8][4]/SE``
+(release 1.4.1 run). The four gates of the clock unit (one NOR2 shared by the three enables and one
 AO21 for each) are the only loads of ``scan_en`` other than scan enables.
 The paths through them into the test clock gates have 1,474.4 ps of setup
 and 991.3 ps of hold slack at SS, and 2,188.3 and 509.6 ps at FF. Without
 the multicycle their setup would miss by 2,275.6 ps at SS and 1,561.7 ps at
-FF. The hold slack of 5.0 ps at FF is the least of any path class in the
+FF. The hold slack of 5.77 ps at FF in the shipping layout (release 1.4.1
+run; 5.0 ps in release 1.0.1's run) is the least of any path class in the
 block (``make margins``). It holds for a top that meets the budget's 0 ns
 minimum input delay at the mean arrival of the capture clock, and leaves no
 allowance for a top that drives ``scan_en`` earlier.
@@ -1380,8 +1390,9 @@ The following were not measured, or are not settled:
 - A path from the chip to the process monitor and thermal diode in the
   keep-out (section 2.2).
 - How early a top drives ``scan_en`` against the capture clock. Its hold
-  slack of 5.0 ps at FF (section 8.1) holds only for the budget's minimum
-  input delay of 0 ns at the clock's mean arrival.
+  slack of 5.77 ps at FF in the shipping layout (section 8.1, release 1.4.1
+  run) holds only for the budget's minimum input delay of 0 ns at the
+  clock's mean arrival.
 
 11 Speed grades
 ===============

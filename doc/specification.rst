@@ -1185,7 +1185,8 @@ Scan is inserted and stitched again in the 1.1 GHz layout under the rules
 of section 7.1 (16 chains in four groups of a quarter each), so the grade
 has its own chain order. Its hold repair in capture mode leaves
 ``scan_en`` free, so ``scan_en`` gets the flow's 15 ps hold margin, which
-the 1.0 GHz layout does not give it (5.0 ps at FF, release 1.0.1 run).
+the 1.0 GHz layout does not give it (5.77 ps at FF in its shipping layout,
+release 1.4.1 run; 5.0 ps in release 1.0.1's run).
 The multicycle on the
 four clock-unit paths of ``scan_en`` and its testbench assertion are the
 same in both grades.

@@ -308,6 +308,7 @@ $(METAL_WINDOWS): $(METAL_DIR)/6_final.odb eco/metal_windows.tcl
 	    $(PNR_RUN) eco/metal_windows.tcl > $(METAL_DIR)/windows.log 2>&1 || { tail -3 $(METAL_DIR)/windows.log; exit 1; }
 	@tail -1 $(METAL_DIR)/windows.log
 
+# The further draws are listed in the order of their seeds' numbers.
 metal-drc-cover: $(METAL_WINDOWS)
 	$(PYTHON_EXE) scripts/drc_windows.py --need $(METAL_WINDOWS) $(METAL_SIGNOFF_OUT)/drc \
-	    $(sort $(wildcard $(METAL_DRC_DIR)/seed*/drc))
+	    $$(ls -d $(METAL_DRC_DIR)/seed*/drc 2>/dev/null | sort -V)
