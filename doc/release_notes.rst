@@ -368,12 +368,37 @@ same outcome: SIGNOFF PASS at 1.1 GHz, and SIGNOFF FAIL at 1.0 GHz on the
 undecided equivalence point alone, with every own check passing in both
 grades (``runs/release_1_4_1.rst``).
 
-8 Layouts and sign-off targets
+8 Release 1.4.2
+===============
+
+Release 1.4.2 is commit ``19f031f``. It changes no layout, netlist, RTL or
+testbench. Each synthesis now writes its record of how it built its
+operators and which polarity its registers took (``choices.txt``, beside the
+netlist, which stays byte for byte as before). Each grade's fix reference,
+the doubly patched RTL synthesized by the grade's script and settings,
+follows the record of the synthesis that the grade's layout was built from:
+the frozen RTL's at 1.0 GHz and release 1.1's RTL at 1.1 GHz. In each grade
+218 of the 237 operators followed the record. The 1.0 GHz reference then
+builds the cone of ``u_issue.k2_low[3][17]`` as the layout holds it, and
+sign-off's equivalence check proves all 11,915 registers of both fixed
+layouts, so the ``tool:`` row and with it ``signoff/pending`` are gone.
+
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt every layout byte for byte
+as in release 1.4.1, with every own check passing in both grades
+(``runs/release_1_4_2.rst``). The 1.0 GHz grade gave SIGNOFF PASS. The
+1.1 GHz grade gave SIGNOFF FAIL on the record item alone, because its fix
+reference's cell count moved from 65,561 to 67,218, beyond the record
+check's 2% band. Both ``synth_cells`` rows of ``runs/signoff.csv`` were
+renewed after the run.
+The integration notes now give the shipping layout's ``scan_en`` hold at FF
+(5.77 ps), and ``make metal-drc-cover`` lists the DRC draws by seed number.
+
+9 Layouts and sign-off targets
 ==============================
 
 Every release's layout keeps its sign-off target and its committed timing
 models, which its configuration's rebuilt check reads. They are given in
-this table. ``make signoff`` runs only the release 1.4 targets, which release 1.4.1 keeps.
+this table. ``make signoff`` runs only the release 1.4 targets, which releases 1.4.1 and 1.4.2 keep.
 
 =======  ===========================  ==========================  ======================  ==================================  =============================
 Release  Layout                       Configuration               Target                  Committed models                    Built views

@@ -44,7 +44,7 @@ pontoon_cie_1100_metal,multicycles,7
 pontoon_cie_1100_metal,period_ns,0.909
 pontoon_cie_1100_metal,power_mw,58.7319
 pontoon_cie_1100_metal,setup_slack_ns,0.015722
-pontoon_cie_1100_metal,synth_cells,65561
+pontoon_cie_1100_metal,synth_cells,67218
 pontoon_cie_1100_metal,timed_endpoints,109341
 pontoon_cie_1100_metal,wire_length_um,464559
 pontoon_cie_1100_spare,bench_clocks_per_cluster,2
@@ -92,7 +92,7 @@ pontoon_cie_metal,multicycles,7
 pontoon_cie_metal,period_ns,1
 pontoon_cie_metal,power_mw,52.9935
 pontoon_cie_metal,setup_slack_ns,0.038718
-pontoon_cie_metal,synth_cells,65179
+pontoon_cie_metal,synth_cells,65371
 pontoon_cie_metal,timed_endpoints,109341
 pontoon_cie_metal,wire_length_um,461076
 pontoon_cie_spare,bench_clocks_per_cluster,2

@@ -22,7 +22,7 @@ layout-picture`.*
 
 The targets are given in this table against the measured figures of the two
 shipping layouts, the fixed layouts of release 1.4. The figures are those of
-release 1.4.1's run at commit `8a0f286` ([run record](runs/release_1_4_1.rst)),
+release 1.4.2's run at commit `19f031f` ([run record](runs/release_1_4_2.rst)),
 which rebuilt release 1.4's layouts byte for byte and gave its figures.
 A figure marked ¹ is not in that run's excerpts. It is taken from the
 sign-off reports and own checks of runs 18 and 19
@@ -45,7 +45,7 @@ memory views, so they are estimates.
 | Throughput | at most 2.0 clocks per cluster | 2.0 | 2.0 |
 | Latency, record to result | at most 26 clocks | 25 at most ¹ | 25 at most ¹ |
 | Die area | 35,790 to 35,800 um2 | 35,794 um2 | 35,794 um2 |
-| Synthesized cells | at most 100,000 | 65,179 | 65,561 |
+| Synthesized cells, fix reference | at most 100,000 | 65,371 | 67,218 |
 | Metal fix, cells added, moved, resized, removed | none | 0 | 0 |
 | Metal fix, nets rerouted | at most 150 | 49 | 54 |
 | Scan groups, share of the chained flip-flops | 25% within 2 points | 25.2, 24.1, 23.8, 26.9% | 25.2, 24.1, 23.8, 26.9% |
@@ -53,7 +53,7 @@ memory views, so they are estimates.
 | Mutants in a release run, all and control | at least 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | Coverage, lines and branches | at least 90% | 99.3%, 96.6% | 99.3%, 96.6% |
 | Views, model arcs against flat timing | within 5 ps | 0.55 ps | 0.55 ps |
-| Equivalence with the doubly patched RTL, sign-off | proved | 1 of 11,915 registers undecided | proved |
+| Equivalence with the doubly patched RTL, sign-off | proved | proved | proved |
 | Equivalence with the doubly patched RTL, own check | proved | proved | proved |
 
 ## 2 Speed grades
@@ -69,7 +69,7 @@ and pin order, so the top places either from `views/pontoon_cie.lef`.
 | Placed cells, 1,281 spares included | 77,957 | 80,475 |
 | Workload power, TT (estimate) | 52.99 mW | 58.73 mW |
 | Timing models | `views/` | `views/pontoon_cie_1100/` |
-| Release 1.4.1 verdict | SIGNOFF FAIL, not signed off (section 4) | SIGNOFF PASS |
+| Release 1.4.2 verdict | SIGNOFF PASS | SIGNOFF FAIL, record item alone (section 4) |
 
 ## 3 Releases
 
@@ -86,6 +86,7 @@ changed, closed and left open.
 | 1.3 | `5f13bdb` | spare cells in both grades, as a placement ECO | PASS, both grades | [1.3](runs/release_1_3.rst) |
 | 1.4 | `025cbe1` | counter-saturation interrupt and ID 0x0C1E0101, metal only | PASS at 1.1 GHz, FAIL at 1.0 GHz | [1.4](runs/release_1_4.rst) |
 | 1.4.1 | `8a0f286` | hand-off documents, CI in four lanes, surviving mutants traced; layouts unchanged | PASS at 1.1 GHz, FAIL at 1.0 GHz | [1.4.1](runs/release_1_4_1.rst) |
+| 1.4.2 | `19f031f` | fix references synthesized following the layouts' synthesis records; layouts unchanged | PASS at 1.0 GHz, FAIL (record) at 1.1 GHz | [1.4.2](runs/release_1_4_2.rst) |
 
 ## 4 Closed and open
 
@@ -94,16 +95,19 @@ in the metal alone from the spares, and the project's equivalence check proves
 each fixed layout equal to the doubly patched RTL. Every path through a used
 spare meets setup at SS and hold at SS and FF in every mode. The scan flush
 passes through the changed chains, and every own check passes in both grades.
-The 1.1 GHz grade signs off.
+The 1.0 GHz grade signs off with `--release` and an empty pending list
+(release 1.4.2). Sign-off's equivalence check proves every register of both
+fixed layouts against the doubly patched RTL, synthesized following the
+record of the synthesis that each layout was built from. Releases 1.4 and
+1.4.1 left `u_issue.k2_low[3][17]` undecided at 1.0 GHz against a reference
+that built that register's product anew.
 
 These items are open:
 
-- The 1.0 GHz grade's `tool:` row in `signoff/pending`. Sign-off's equivalence
-  check leaves `u_issue.k2_low[3][17]` undecided against the fresh synthesis
-  of the doubly patched RTL (releases 1.4 and 1.4.1). The fix does not touch that
-  register. The project's equivalence check of the whole layout and the
-  exhaustive comparison of that register on all 2^24 assignments of its
-  inputs stand in.
+- The 1.1 GHz grade's release 1.4.2 run failed the record check alone: the
+  fix reference's cell count moved from 65,561 to 67,218, beyond the check's
+  2% band. The two `synth_cells` rows of `runs/signoff.csv` are renewed, and
+  the grade awaits a release run on them.
 - DRC windows that hold a changed wire and that no draw reached in twelve
   draws a grade (release 1.4): (15 9) at 1.0 GHz, and (14 10), (15 8),
   (15 9), (16 9) and (16 10) at 1.1 GHz. The command's draw favours windows
@@ -126,7 +130,7 @@ These items are open:
   lanes give one cluster per two clocks (specification, section 1.2). No
   run simulates four lanes.
 - `scan_en` keeps 5.77 ps of hold at FF in capture mode in the 1.0 GHz grade
-  (release 1.4.1's run), for a top that meets its budget's 0 ns minimum input delay
+  (release 1.4.2's run), for a top that meets its budget's 0 ns minimum input delay
   and changes it only while `test_clk` is stopped (integration notes,
   section 8.1).
 - The rtl check leaves 523 of 37,252 compare points to random cycles (run
