@@ -42,7 +42,7 @@ module cie_tap (
   localparam logic [3:0]  INSTR_BIST_CTRL   = 4'b1000;
   localparam logic [3:0]  INSTR_BIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE        = 4'b0001;
-  localparam logic [31:0] IDCODE            = 32'h10C1_E001;
+  localparam logic [31:0] IDCODE            = 32'h20C1_E001;
 
   tap_state_t  tap_state;
   tap_state_t  tap_state_next;

@@ -128,7 +128,7 @@ module netlist_bist_tb;
   localparam int          MarchWrites   = 5;
   localparam int          MarchReads    = 5;
   localparam int          BistDeadline  = 20000;
-  localparam logic [31:0] Idcode        = 32'h10C1_E001;
+  localparam logic [31:0] Idcode        = 32'h20C1_E001;
   localparam logic [3:0]  IrIdcode      = 4'b0001;
   localparam logic [3:0]  IrBistCtrl    = 4'b1000;
   localparam logic [3:0]  IrBistStatus  = 4'b1001;
