@@ -2,7 +2,9 @@
 // cie_result_output.sv    Result register, skid buffer and registered stall
 // =============================================================================
 
-module cie_result_output (
+module cie_result_output #(
+  parameter int LANES = 2
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -133,6 +135,17 @@ module cie_result_output (
     if (!rst && skid_valid) begin
       assert (!take);
     end
+  end
+
+  // At two lanes a cluster issues at most once every two clocks in which the
+  // lanes move, and call_valid holds while the stall is high, so a result
+  // taken is never followed by another in the next clock. The skid register
+  // then never loads. Four lanes can deliver a result in every clock, so the
+  // check is left out there.
+  if (LANES == 2) begin : gen_two_lanes
+    results_two_clocks_apart : assert property (
+      @(posedge clk) disable iff (rst !== 1'b0) !($past(take) && call_valid)
+    );
   end
 
 endmodule

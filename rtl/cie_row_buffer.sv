@@ -256,4 +256,12 @@ module cie_row_buffer (
     @(posedge clk) disable iff (rst !== 1'b0) (read_hit & write_hit) == 4'd0
   );
 
+  // A bank pair is enabled only for a write to its slot, or for a read of a
+  // cluster that needs pixels in a clock in which the lanes move.
+  bank_enabled_on_request_only : assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+    (bank_ce & ~((write_enable ? 4'd1 << write_slot : 4'd0) |
+                 ((read_valid && !stall && read_bottom_slot != read_top_slot - 2'd1) ? (4'd1 << read_top_slot) | (4'd1 << read_bottom_slot) : 4'd0))) == 4'd0
+  );
+
 endmodule

@@ -526,7 +526,9 @@ module pontoon_cie #(
     .call_last        (call_last)
   );
 
-  cie_result_output u_out (
+  cie_result_output #(
+    .LANES (LANES)
+  ) u_out (
     .clk               (core_clk_group[2]),
     .rst               (core_rst),
     .scan_en           (scan_en),
