@@ -55,7 +55,12 @@ export MAX_ROUTING_LAYER   = M7
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(DESIGN_DIR)/pins.tcl
+export PRE_IO_PLACEMENT_TCL          = $(DESIGN_DIR)/pins_release.tcl
+
+# The spare clusters go in after the resizer and before legalization. Their
+# grid is chosen from the registers' global places, and the placement repair
+# then never sees them.
+export PRE_DETAIL_PLACE_TCL          = $(DESIGN_DIR)/spares.tcl
 
 export PLACE_DENSITY       = 0.65
 

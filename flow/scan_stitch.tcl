@@ -14,10 +14,12 @@ set column_pitch     [expr {20.0 * $dbu}]
 # Scan flip-flops by group
 # ------------------------------------------------------------------------------
 
+# Spare flip-flops (spare_*) hold their clock and scan pins on tie cells and
+# join a chain only by a local cut in a later fix, so they are passed over.
 set members {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SI] eq "NULL"} continue
+  if {[$master findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
   set group [clock_group $inst]
   if {$group < 0} {
     utl::error FLW 201 "Scan flip-flop [$inst getName] takes no group clock."
