@@ -32,7 +32,7 @@ SYNTH_SDC     := constraints/synth.sdc
 # the flow and the RTL alone.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-.PHONY: all synth floorplan place cts grt route final stage-timing route-pictures signoff signoff-base signoff-timing \
+.PHONY: all synth floorplan place cts grt route final stage-timing route-pictures signoff signoff-timing \
         check-bumps check-bumps-bad ci-flow check-flow check-floorplan check-floorplan-bad \
         check-flow-bad equiv early timing picture clean-flow
 all: place
@@ -50,10 +50,11 @@ include tb/bench.mk
 include scripts/integration.mk
 include scripts/checks.mk
 include scripts/views.mk
-include eco/eco.mk
-include eco/spare.mk
-include eco/metal.mk
 include tests/survivors/survivors.mk
+include tests/trial/trial.mk
+include tests/formal/formal.mk
+include flow/spares.mk
+include eco/metal.mk
 include flow/grade.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -77,7 +78,7 @@ KIT_VIEWS = PLATFORM_DIR="$(KIT_PLATFORM_DIR)" TECH_LEF="$(KIT_TECH_LEF)" \
 SDC_FILES       := $(wildcard constraints/*.sdc)
 FLOORPLAN_HOOKS := flow/config.mk $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan.tcl \
                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl $(GRADE_PLACE_HOOKS)
+PLACE_HOOKS     := flow/scan_stitch.tcl flow/spares.tcl flow/pins_release.tcl views/pontoon_cie.lef
 CTS_HOOKS       := flow/cts.tcl flow/post_cts.tcl
 ROUTE_HOOKS     := flow/global_route.tcl
 FINAL_HOOKS     := flow/final.tcl flow/post_final.tcl
@@ -103,10 +104,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
 	$(ORFS) do-place
 
 # Hold in the test modes is repaired after the tree, each mode in a session
-# of its own, on top of the flow's repair. The released 1.0 GHz layout holds
-# scan_en at 0 in the capture repair (flow/mode_hold.tcl).
-HOLD_MODES           := shift capture
-CAPTURE_HOLD_SCAN_EN ?= held
+# of its own, on top of the flow's repair.
+HOLD_MODES := shift capture
 
 cts: $(RESULTS)/4_cts.def
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) flow/mode_hold.tcl
@@ -114,7 +113,6 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_HOOKS) flow/mode_hold.tcl
 	for mode in $(HOLD_MODES); do \
 	  SLOW_LIB_FILES="$(KIT_SLOW_LIB_FILES)" FAST_LIB_FILES="$(KIT_FAST_LIB_FILES)" PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" DB_FILE=$@ SDC_FILE=constraints/$$mode.sdc \
-	  CAPTURE_HOLD_SCAN_EN=$(CAPTURE_HOLD_SCAN_EN) \
 	    $(PNR_RUN) flow/mode_hold.tcl > $(dir $(subst /results/,/logs/,$@))4_2_$${mode}_hold.log 2>&1 || exit 1; \
 	  grep -E "^$$mode (before|after)" $(dir $(subst /results/,/logs/,$@))4_2_$${mode}_hold.log; \
 	done
@@ -235,6 +233,22 @@ $(BUILD)/congestion.png: $(RESULTS)/5_1_grt.def flow/congestion_picture.tcl
 	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1
 
+# The whole routed layout, 600 pixels across for the README: the cells in
+# green, the SRAM macros in blue and the keep-out in the dark red of its M4
+# and M5 blockage, with the port pins marked on the die edges. Of the wires
+# only the port nets on M4 and M5, the pin layers, are drawn. The window is
+# the die with a margin for the markers.
+LAYOUT_AREA   = -5 -5 236.768 159.440
+LAYOUT_HIDDEN = M1 V1 M2 V2 M3 V3 V4 V5 M6 V6 M7 V7 M8 V8 M9
+
+.PHONY: layout-picture
+layout-picture: $(BUILD)/layout.png
+$(BUILD)/layout.png: $(RESULTS)/6_final.def scripts/picture.tcl
+	$(KIT_VIEWS) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=600 IMAGE_AREA="$(LAYOUT_AREA)" \
+	    IMAGE_HIGHLIGHT="7=*.u_ram 5=*" IMAGE_PORT_NETS=1 HIDE_LAYERS="$(LAYOUT_HIDDEN)" \
+	    HIDE_CONTROLS=Misc/Instances/Blockages QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit scripts/picture.tcl > $(@:.png=.log) 2>&1
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -243,34 +257,19 @@ clean-flow:
 # ------------------------------------------------------------------------------
 
 # The project's own checks of the targets that the sign-off command leaves out
-SIGNOFF_CHECKS ?= check-bumps check-scan check-netlist-bist check-vt check-skew check-shift-ir margins
+SIGNOFF_CHECKS ?= check-bumps check-scan check-netlist-bist check-vt check-skew check-shift-ir margins check-spares
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
 
-# make signoff signs off the shipping layout of each speed grade from one
-# checkout, one whole run after the other, and fails if either fails. Each
-# is its grade's spare layout with the counter-saturation fix joined from
-# its spares by metal alone (eco/metal.mk): make signoff-metal rebuilds
-# release 1.1's ECO layout of the 1.0 GHz grade, adds the spares, applies
-# the fix and signs off the fixed layout under its own configuration, with
-# the own checks and the hand-off views taken from it, and make
-# signoff-1100-metal does the same on the 1.1 GHz grade's layout
-# (flow/grade.mk). The spare layouts keep their targets, make signoff-spare
-# and make signoff-1100-spare. The earlier layouts keep theirs: make signoff-eco
-# signs off release 1.1's ECO layout, make signoff-base the released layout
-# of release 1.0 with its views in a folder of their own, make signoff-1000
-# runs both, and make signoff-1100 signs off release 1.2's layout of the
-# 1.1 GHz grade.
-SIGNOFF_TARGETS   := signoff-metal signoff-1100-metal
-BASE_VIEWS        := build/views_base
-SIGNOFF_OUT        = $(BUILD)/signoff
-SIGNOFF_EXTRACT    = $(BUILD)/signoff_parasitics
-BASE_SIGNOFF_OUT     = $(BUILD)/signoff_base
-BASE_SIGNOFF_EXTRACT = $(BUILD)/signoff_base_parasitics
-BASE_SIGNOFF_FILES   = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
-ECO_CHECKS           = check-eco-chains check-eco-chains-bad eco-timing
-ECO_SIGNOFF_FILES    = $(ECO_SYNTH_NETLIST) $(ECO_SRC)/design.json $(RESULTS)/6_final.def \
-                       $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.v
+# make signoff signs off the layout of each speed grade from one checkout,
+# one whole run after the other, and fails if either fails: make
+# signoff-1000 the 1.0 GHz grade's and make signoff-1100 the 1.1 GHz
+# grade's (flow/grade.mk), each under its own configuration, with the own
+# checks and the hand-off views taken from it.
+SIGNOFF_TARGETS := signoff-1000 signoff-1100
+SIGNOFF_OUT      = $(BUILD)/signoff
+SIGNOFF_EXTRACT  = $(BUILD)/signoff_parasitics
+LAYOUT_FILES     = $(SYNTH_NETLIST) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(RESULTS)/6_final.v
 
 # $(call signoff_layout,CONFIG,LAYOUT,OUT,EXTRACT,EXTRA_CHECKS)
 # Sign-off's extraction runs first and alone, and the hand-off views are
@@ -294,7 +293,7 @@ define signoff_layout
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) THREADS=$(THREADS) \
 	      CHECK_LAYOUT=$(2)/6_final.odb BIST_NETLIST=$(2)/6_final.v BUMPS_DEF=$(2)/6_final.def \
 	      WORKLOAD_REPORT=$(3)/report.json SKEW_SPEF_DIR=$(3)/parasitics \
-	      MARGINS_SPEF_DIR=$(3)/parasitics ECO_SPEF_DIR=$(3)/parasitics BUMPS_CONFIG=$(1) || status=1; \
+	      MARGINS_SPEF_DIR=$(3)/parasitics BUMPS_CONFIG=$(1) || status=1; \
 	done; \
 	for target in views check-views; do \
 	  $(MAKE) --no-print-directory -j $(VIEWS_JOBS) $$target BUILD=$(BUILD) VIEWS=$(VIEWS) VIEWS_LAYOUT=$(2) \
@@ -305,7 +304,7 @@ define signoff_layout
 	exit $$status
 endef
 
-.PHONY: signoff-eco signoff-1000
+.PHONY: signoff-1000
 
 signoff:
 	@status=0; \
@@ -314,19 +313,8 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-1000:
-	@status=0; \
-	for target in signoff-eco signoff-base; do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	exit $$status
-
-signoff-eco: $(ECO_SIGNOFF_FILES)
-	$(call signoff_layout,signoff/$(DESIGN_NAME)_eco.toml,$(ECO_DIR),$(SIGNOFF_OUT),$(SIGNOFF_EXTRACT),$(ECO_CHECKS))
-
-signoff-base: VIEWS = $(BASE_VIEWS)
-signoff-base: $(BASE_SIGNOFF_FILES)
-	$(call signoff_layout,signoff/$(DESIGN_NAME).toml,$(RESULTS),$(BASE_SIGNOFF_OUT),$(BASE_SIGNOFF_EXTRACT))
+signoff-1000: $(LAYOUT_FILES)
+	$(call signoff_layout,$(SIGNOFF_CONFIG),$(RESULTS),$(SIGNOFF_OUT),$(SIGNOFF_EXTRACT))
 
 # The bump feed points of the sign-off configuration must be those that the
 # final layout's M9 straps give, or the drop analysis reads a stale grid.
@@ -356,7 +344,7 @@ check-bumps-bad:
 	test $$status -ne 0 && grep -q "^FAIL  bump feed points" $(BUILD)/check_bumps_bad.txt
 
 # Timing and electrical checks alone, between layouts
-signoff-timing: $(BASE_SIGNOFF_FILES)
+signoff-timing: $(LAYOUT_FILES)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only slack,electrical \
 	    --out $(BUILD)/signoff_timing
 
@@ -373,21 +361,19 @@ FORCE:
 # sign-off; each own check is also shown rejecting its bad input.
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-lane-sim ci-lane-config ci-lane-flow ci-lane-grade signoff-ci signoff-ci-eco signoff-ci-1100 signoff-ci-spare \
-        signoff-ci-metal ci-checks
+.PHONY: ci ci-lane-sim ci-lane-config ci-lane-flow ci-lane-grade signoff-ci signoff-ci-1100 ci-checks
 
-# The patched copies of the sources come first, since the lanes share
-# them. Four lanes then run side by side, each step after the other within
-# its lane: the sign-off checks of the frozen sources, those of the other
-# configurations' sources on fewer threads, the 1.0 GHz grade's flow with
-# its checks, and the 1.1 GHz grade's flow. Every step prints its time, and
-# make prints a lane's output as one block when the lane ends.
-CI_SOURCES       := eco-rtl metal-rtl g1100-rtl g1100-metal-rtl
+# Four lanes run side by side, each step after the other within its lane:
+# the sign-off checks of the sources, those of the 1.1 GHz configuration on
+# fewer threads with the bad cases of the simulation checks, the 1.0 GHz
+# grade's flow with its checks, and the 1.1 GHz grade's flow with its
+# checks. Every step prints its time, and make prints a lane's output as one
+# block when the lane ends.
 CI_SIM_STEPS     := signoff-ci
-CI_CONFIG_STEPS  := signoff-ci-eco signoff-ci-1100 signoff-ci-metal signoff-ci-spare bench-scan-en-bad
+CI_CONFIG_STEPS  := signoff-ci-1100 bench-scan-en-bad
 CI_FLOW_STEPS    := synth place check-flow check-floorplan equiv early ci-checks check-spares-bad \
                     check-metal-spares-bad check-floorplan-bad check-flow-bad
-CI_GRADE_STEPS   := g1100-synth g1100-place g1100-early g1100-equiv
+CI_GRADE_STEPS   := g1100-synth g1100-place g1100-check-floorplan g1100-check-spares-bad g1100-early g1100-equiv
 CI_CONFIG_THREADS = 4
 
 # $(call ci_steps,STEPS,SETTINGS)
@@ -401,7 +387,6 @@ define ci_steps
 endef
 
 ci:
-	$(call ci_steps,$(CI_SOURCES))
 	@$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-lane-sim ci-lane-config ci-lane-flow ci-lane-grade
 
 ci-lane-sim:
@@ -424,29 +409,9 @@ ci-checks: $(RESULTS)/3_place.odb
 signoff-ci:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-ci
 
-# The ECO's configuration runs its design and bench checks on the patched
-# copy of the sources.
-signoff-ci-eco: $(ECO_SRC)/design.json
-	signoff run signoff/$(DESIGN_NAME)_eco.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci-eco
-
 # The 1.1 GHz grade's configuration runs the lock, design and bench checks
 # on its own design description, whose runs apply the grade's clocks. Its
 # early sign-off runs on its placed database (g1100-early).
-# The spare layouts' configurations read the same design descriptions and
-# benches as those of the ECO and of the 1.1 GHz grade, so CI runs only their
-# lock check.
-signoff-ci-spare:
-	signoff run signoff/$(DESIGN_NAME)_spare.toml --only lock -j $(THREADS) --out $(BUILD)/signoff-ci-spare
-	signoff run signoff/$(GRADE_NAME)_spare.toml -D build=$(GRADE_BUILD) --only lock -j $(THREADS) \
-	    --out $(GRADE_BUILD)/signoff-ci-spare
-
-# The fixed layouts' configurations run the lock, design and bench checks
-# on the doubly patched sources of each grade.
-signoff-ci-metal: metal-rtl g1100-metal-rtl
-	signoff run signoff/$(DESIGN_NAME)_metal.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-ci-metal
-	signoff run signoff/$(GRADE_NAME)_metal.toml -D build=$(GRADE_BUILD) --only lock,design,bench -j $(THREADS) \
-	    --out $(GRADE_BUILD)/signoff-ci-metal
-
 signoff-ci-1100: g1100-rtl
 	signoff run signoff/$(GRADE_NAME).toml -D build=$(GRADE_BUILD) --only lock,design,bench -j $(THREADS) \
 	    --out $(GRADE_BUILD)/signoff-ci

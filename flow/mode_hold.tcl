@@ -22,20 +22,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Capture mode times scan_en at its port budget. CAPTURE_HOLD_SCAN_EN says
-# how hold is repaired here: "held", with scan_en at 0, keeps the 1.0 GHz
-# layout as released (its scan_en paths meet their budget at sign-off as
-# laid out, and repairing them would move cells in every region); "free",
-# for a new layout, repairs the scan_en paths to the same margin as the rest.
+# Capture mode times scan_en at its port budget, and its paths are repaired
+# to the same margin as the rest.
 set mode [file rootname [file tail $::env(SDC_FILE)]]
-set scan_en_rule $::env(CAPTURE_HOLD_SCAN_EN)
-if {$scan_en_rule ni {held free}} {
-  error "CAPTURE_HOLD_SCAN_EN is $scan_en_rule, not held or free"
-}
-if {$mode eq "capture" && $scan_en_rule eq "held"} {
-  set_case_analysis 0 [get_ports scan_en]
-}
-puts "$mode: scan_en $scan_en_rule in hold repair"
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 

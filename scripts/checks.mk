@@ -7,7 +7,7 @@
 .PHONY: check-scan check-scan-bad check-netlist-bist check-netlist-bist-bad check-vt check-vt-bad \
         check-skew check-skew-bad check-shift-ir check-shift-ir-bad margins
 
-CHECKS          := build/checks
+CHECKS          ?= $(BUILD)/checks
 CHECK_LAYOUT    ?= $(RESULTS)/6_final.odb
 CHECK_CHAINS    ?= $(dir $(CHECK_LAYOUT))scan_chains.txt
 WORKLOAD_REPORT ?= build/signoff/$(DESIGN_NAME)/report.json

@@ -4,7 +4,7 @@
 
 .PHONY: views view-files views-reports views-update check-views check-views-bad
 
-VIEWS         ?= build/views
+VIEWS         ?= $(BUILD)/views
 VIEW          := $(VIEWS)/$(DESIGN_NAME)
 VIEW_REPORTS  := $(VIEWS)/reports
 VIEW_LOGS     := $(VIEWS)/logs
@@ -169,17 +169,15 @@ $(VIEW_REPORTS)/timing/%_ports.txt: $(VIEW_LAYOUT_DB) $(VIEWS_SPEF_SS) $(VIEWS_S
 # Committed copies
 # ------------------------------------------------------------------------------
 
-# The abstract and the timing models of the shipping layouts are kept in
-# views/ (1.0 GHz) and views/pontoon_cie_1100 (1.1 GHz), where sign-off's
-# rebuilt check compares them with those just built. The models of earlier
-# layouts are kept for their own sign-off: views/base for the released
-# layout before the ECO of release 1.1, views/eco for that ECO layout and
-# views/pontoon_cie_1100/base for the 1.1 GHz grade before its spares
-# (make views-update VIEWS=FOLDER VIEWS_COMMITTED=FOLDER after the layout's
-# sign-off target).
+# The timing models of each grade's layout are kept in views/ (1.0 GHz) and
+# views/pontoon_cie_1100 (1.1 GHz), where sign-off's rebuilt check compares
+# them with those just built (make views-update VIEWS_COMMITTED=FOLDER after
+# the grade's sign-off target). The abstract views/pontoon_cie.lef is release
+# 1.4's, which the top places either grade from. It is never written again:
+# the rebuilt check holds each grade's new abstract to it byte for byte.
 VIEWS_COMMITTED ?= views
 
-views-update: $(VIEW).lef $(VIEW_MODELS)
+views-update: $(VIEW_MODELS)
 	mkdir -p $(VIEWS_COMMITTED)
 	cp $^ $(VIEWS_COMMITTED)/
 

@@ -47,16 +47,16 @@ vars = { CORE_PERIOD_PS = "1000" }
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The abstract and the timing models of the released layout before the
-# ECO of release 1.1 are kept in views/base, and must equal those that make
-# views writes from that layout (make signoff-base).
+# The top places either grade from release 1.4's abstract, which stays
+# committed as it is and must equal the one that make views writes from
+# this layout. The timing models are this layout's.
 [[rebuilt]]
-committed = "views/base/*.lef"
-built     = "build/views_base/*.lef"
+committed = "views/*.lef"
+built     = "$build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/base/*.lib"
-built     = "build/views_base/*.lib"
+committed = "views/*.lib"
+built     = "$build/views/*.lib"
 
 # ------------------------------------------------------------------------------
 # Memories

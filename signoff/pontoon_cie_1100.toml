@@ -2,40 +2,22 @@
 # pontoon_cie_1100.toml    Sign-off configuration of the 1.1 GHz grade
 # ==============================================================================
 
-# The 1.1 GHz grade is release 1.1's function, the frozen RTL with the tie
-# patch, laid out again for a 909 ps core clock. It reads the patched RTL,
-# model and testbench that make eco-rtl copies into the grade's folder, and
-# the grade's design description, which states its clocks.
+# The 1.1 GHz grade is laid out from the same RTL for a 909 ps core clock.
+# Its design description states its clocks.
 include = "signoff/pontoon_cie_1100.limits.toml"
 design  = "$build/design.json"
 
 # The chip divides lite_clk from the core clock, so the two keep one phase.
 related_clocks = [["core_clk", "lite_clk"]]
 
-# The grade's build folder, and that of the 1.0 GHz grade whose released
-# layout holds the pins; others may be given with -D.
+# The flow's build folder; another may be given with -D build=FOLDER.
 [vars]
-build   = "build/g1100"
-release = "build/flow"
+build = "build/g1100"
 
-# The equivalence check compares the layout with the patched RTL synthesized
-# afresh for the 909 ps clock.
 [files]
 synth = "$build/synth/pontoon_cie.v"
 def   = "$build/orfs/results/asap7/pontoon_cie/g1100/6_final.def"
 gds   = "$build/orfs/results/asap7/pontoon_cie/g1100/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Pins of release 1.1
-# ------------------------------------------------------------------------------
-
-# The top places either grade from one abstract, so the grade keeps the
-# ports, pins, pin order and outline of release 1.1's final layout. The
-# cells, the tree and the wiring are the grade's own.
-[frozen]
-start  = "$release/eco/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "a second speed grade that the top swaps for release 1.1 with the same abstract"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -67,16 +49,15 @@ vars = { CORE_PERIOD_PS = "909" }
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Both grades share release 1.1's committed abstract, which must equal the
-# one that make views writes from the grade's layout. The timing models of
-# this layout are kept in views/pontoon_cie_1100/base, since release 1.3
-# ships those of the grade's spare layout.
+# The top places either grade from release 1.4's abstract, which stays
+# committed as it is and must equal the one that make views writes from
+# this layout. The timing models are this layout's.
 [[rebuilt]]
 committed = "views/*.lef"
 built     = "$build/views/*.lef"
 
 [[rebuilt]]
-committed = "views/pontoon_cie_1100/base/*.lib"
+committed = "views/pontoon_cie_1100/*.lib"
 built     = "$build/views/*.lib"
 
 # ------------------------------------------------------------------------------
@@ -85,11 +66,11 @@ built     = "$build/views/*.lib"
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["$build/eco/src/models/fakeram_256x64.sv"]
+model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["$build/eco/src/models/fakeregfile_128x64.sv"]
+model = ["models/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------------------
 # Benches
@@ -101,10 +82,9 @@ model = ["$build/eco/src/models/fakeregfile_128x64.sv"]
 # mutants checks run and the gate-level check does not.
 [[extra_bench]]
 top       = "pontoon_cie_tb"
-files     = ["$build/eco/src/models/fakeram_256x64.sv", "$build/eco/src/models/fakeregfile_128x64.sv",
-             "$build/eco/src/tb/cie_model_pkg.sv", "$build/eco/src/tb/cie_tb_pkg.sv",
-             "$build/eco/src/tb/pontoon_cie_tb.sv"]
-inc       = ["$build/eco/src/tb"]
+files     = ["models/fakeram_256x64.sv", "models/fakeregfile_128x64.sv", "tb/cie_model_pkg.sv",
+             "tb/cie_tb_pkg.sv", "tb/pontoon_cie_tb.sv"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=rows +seed=13"]
 

@@ -2,10 +2,10 @@
 # survivors.mk    Trace of the mutants that no run catches
 # ==============================================================================
 
-# The bench's thirteen runs on the doubly patched sources of the 1.0 GHz
-# fixed layout, with a monitor of the design's internal nets bound in. It
-# prints the counts that the verification plan gives for the three mutants
-# that survive a release run, and runs outside CI and sign-off.
+# The bench's thirteen runs on the design's sources, with a monitor of the
+# design's internal nets bound in. It prints the counts that the
+# verification plan gives for the mutants that survive a release run, and
+# runs outside CI and sign-off.
 SURVIVOR_BUILD    = $(BUILD)/survivor_trace
 SURVIVOR_MONITOR := tests/survivors/cie_survivor_monitor.sv
 SURVIVOR_LIST     = $(SURVIVOR_BUILD)/bench.f
@@ -13,13 +13,13 @@ SURVIVOR_BENCH    = $(SURVIVOR_BUILD)/obj/$(BENCH_TOP)
 
 .PHONY: survivor-trace
 
-$(SURVIVOR_LIST): $(METAL_RTL)/files.f tests/survivors/survivors.mk
+$(SURVIVOR_LIST): $(RTL_FILE_LIST) tests/survivors/survivors.mk
 	@mkdir -p $(@D)
-	@{ echo "+incdir+$(METAL_SRC)/tb"; \
+	@{ echo "+incdir+tb"; \
 	  for file in $(BENCH_CELLS); do echo "-v $$file"; done; \
-	  for file in $(addprefix $(METAL_SRC)/,$(BENCH_MODELS)); do echo $$file; done; \
-	  sed -e 's/#.*//' $(METAL_RTL)/files.f; \
-	  for file in $(addprefix $(METAL_SRC)/,$(BENCH_SOURCES)) $(SURVIVOR_MONITOR); do echo $$file; done; } > $@
+	  for file in $(BENCH_MODELS); do echo $$file; done; \
+	  sed -e 's/#.*//' $(RTL_FILE_LIST); \
+	  for file in $(BENCH_SOURCES) $(SURVIVOR_MONITOR); do echo $$file; done; } > $@
 
 $(SURVIVOR_BENCH): $(SURVIVOR_LIST) $(SURVIVOR_MONITOR)
 	@mkdir -p $(@D)

@@ -1,210 +1,0 @@
-# ==============================================================================
-# pontoon_cie_1100_spare.toml    Sign-off configuration of the 1.1 GHz spare layout
-# ==============================================================================
-
-# The shipping layout of the 1.1 GHz grade is release 1.2's layout with
-# spare cells added as a placement ECO (make g1100-spare). It reads the
-# patched RTL, model and testbench that make eco-rtl copies into the grade's
-# folder, and the grade's design description, which states its clocks.
-include = "signoff/pontoon_cie_1100.limits.toml"
-design  = "$build/design.json"
-
-# The chip divides lite_clk from the core clock, so the two keep one phase.
-related_clocks = [["core_clk", "lite_clk"]]
-
-# The grade's build folder; another may be given with -D build=FOLDER.
-[vars]
-build = "build/g1100"
-
-# The equivalence check compares the spare layout with the patched RTL
-# synthesized afresh for the 909 ps clock. The spares are tied and drive
-# nothing.
-[files]
-synth = "$build/synth/pontoon_cie.v"
-def   = "$build/spare/6_final.def"
-gds   = "$build/spare/6_final.gds"
-
-# ------------------------------------------------------------------------------
-# Start database
-# ------------------------------------------------------------------------------
-
-# Release 1.2's layout as make rebuilds it, whose ports, pins, pin order and
-# outline are release 1.1's. Logic, the place of every start cell, the clock
-# tree, ports, pins, pin order and outline stay; the spare cells and their
-# tie nets are the only additions.
-[frozen]
-start  = "$build/orfs/results/asap7/pontoon_cie/g1100/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare_*"]
-reason = "spare cells added in free sites of the released layout for later metal-only fixes; they are tied, drive nothing and join no clock tree or scan chain"
-
-# The grid gives about 55 to 65 clusters of 21 cells (specification, spare
-# cells), no start cell moves, and the router takes the tie nets and may move
-# some of their neighbours' wires.
-[[goal]]
-figure = "cells_added"
-min    = 1050
-max    = 1470
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 400
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-# Every mode reads the core period of the 1.1 GHz grade.
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-vars = { CORE_PERIOD_PS = "909" }
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-vars = { CORE_PERIOD_PS = "909" }
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-vars = { CORE_PERIOD_PS = "909" }
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
-vars = { CORE_PERIOD_PS = "909" }
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# Both grades share release 1.1's committed abstract, which must equal the
-# one that make views writes from the spare layout. The spare layout's
-# timing models are kept in views/pontoon_cie_1100/spare, since release 1.4
-# ships those of the fixed layout.
-[[rebuilt]]
-committed = "views/*.lef"
-built     = "$build/views_spare/*.lef"
-
-[[rebuilt]]
-committed = "views/pontoon_cie_1100/spare/*.lib"
-built     = "$build/views_spare/*.lib"
-
-# ------------------------------------------------------------------------------
-# Memories
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["$build/eco/src/models/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["$build/eco/src/models/fakeregfile_128x64.sv"]
-
-# ------------------------------------------------------------------------------
-# Benches
-# ------------------------------------------------------------------------------
-
-# Run rows of the testbench carries the row numbers past 16,384, which takes
-# 4.2 million clocks. That is about 20 s on the RTL but over 20 minutes a run
-# on the final netlist, so it stands as a second bench, which the coverage and
-# mutants checks run and the gate-level check does not.
-[[extra_bench]]
-top       = "pontoon_cie_tb"
-files     = ["$build/eco/src/models/fakeram_256x64.sv", "$build/eco/src/models/fakeregfile_128x64.sv",
-             "$build/eco/src/tb/cie_model_pkg.sv", "$build/eco/src/tb/cie_tb_pkg.sv",
-             "$build/eco/src/tb/pontoon_cie_tb.sv"]
-inc       = ["$build/eco/src/tb"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=rows +seed=13"]
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# The bumps stand on a 50 um grid from 25 um past the lower-left corner, VDD
-# and VSS in a checkerboard. Each feeds its own net's M9 strap at the point
-# nearest its centre. The points are those that flow/bump_sources.tcl finds
-# on the final DEF of the 231.768 x 154.440 um outline, and make check-bumps
-# holds them to the layout.
-[power]
-sources.VDD = [["M9", 24.350, 25.000], ["M9", 24.350, 125.000], ["M9", 74.350, 75.000],
-               ["M9", 124.350, 25.000], ["M9", 124.350, 125.000], ["M9", 174.350, 75.000],
-               ["M9", 224.350, 25.000], ["M9", 224.350, 125.000]]
-sources.VSS = [["M9", 25.650, 75.000], ["M9", 75.650, 25.000], ["M9", 75.650, 125.000],
-               ["M9", 125.650, 75.000], ["M9", 175.650, 25.000], ["M9", 175.650, 125.000],
-               ["M9", 225.650, 75.000]]
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axis_rec_tdata[128]", "s_axis_rec_tdata[129]", "s_axis_rec_tdata[130]",
-          "s_axis_rec_tdata[131]", "s_axis_rec_tdata[132]", "s_axis_rec_tdata[133]",
-          "s_axis_rec_tdata[134]", "s_axis_rec_tdata[135]", "s_axis_rec_tdata[136]"]
-reason = "record bits 136 to 128 are ignored by the interface; the result fields take their place"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
-reason = "registers are words, so the byte address bits select nothing"
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
-          "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
-          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
-reason = "the widest register field ends at bit 21, so the top byte lane writes nothing"
-
-[[allow]]
-what   = "constant_output"
-names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the register interface answers only OKAY and SLVERR"
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_tap.bist_request", "u_bist.done", "u_bist.fail", "u_bist.fail_mask"]
-reason = "the BIST request and its status cross between the TAP clock and the core through two-flop synchronizers; the status is stable while done is 1"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_core_rst.u_sync.sync_meta"]
-reason = "the core reset pin is asynchronous and enters its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["lite_rst_n"]
-to     = ["u_lite_rst.u_sync.sync_meta"]
-reason = "the register interface reset pin is asynchronous and enters its own synchronizer"
-
-# ------------------------------------------------------------------------------
-# Register matching
-# ------------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_call.scaled_sum*", "u_call.scaled_carry*", "u_gather.*", "u_xtalk.*", "u_phase.*"]
-reason    = "synthesis re-forms the carry-save rows that these units register between multiplier stages, so a row's sum and carry words differ bit by bit while their sum is the RTL's; the placed netlist is proved equal to the RTL by the project's equivalence check"
