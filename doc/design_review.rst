@@ -239,7 +239,7 @@ The no-call on a tie
 The changed specification of release 1.1 was read against the requirements
 by a reader who had only those two documents and worked concrete cases
 through it. The cases that held are listed in this table with the directed
-records of the patched testbench that cover them (the ``fullscale`` tile of
+records of the testbench that cover them (the ``fullscale`` tile of
 directed ties and the ``backpressure`` tile of narrow intensities).
 
 .. list-table::
@@ -456,7 +456,7 @@ that held are listed in this table.
      - Each grade's spare layout is an ECO on a start that the same ``make
        signoff`` rebuilds, release 1.1's ECO layout for the 1.0 GHz grade
        and release 1.2's layout for the 1.1 GHz grade, and each frozen
-       table reads that start (specification, section 14).
+       table reads that start (Pontoon-CIE release notes, section 5).
      - the frozen check of each spare configuration in the clean-checkout
        release run, in which ``make signoff`` rebuilds each start
    * - R17
@@ -470,7 +470,7 @@ that held are listed in this table.
        layout, in free sites with every start cell locked and only the tie
        nets routed. Logic, placement, clock trees, chains and pins stay,
        under a frozen table that names the spares as its exception
-       (specification, sections 14 and 14.2).
+       (Pontoon-CIE release notes, section 5).
      - each spare configuration's frozen check (placement, clock_tree,
        logic, pins), ``make check-spare-chains`` (the traced chain order
        equals the start's) and the sign-off of both grades
@@ -493,7 +493,7 @@ that held are listed in this table.
      - low
      - A used spare flip-flop is joined where its chain is cut between two
        neighbouring scanned registers of its own scan group, and the order
-       file records the changed inversion (specification, section 14.6).
+       file records the changed inversion (specification, section 15.4).
      - the method of a metal-only fix in the integration notes (section
        12.5), and the scan flush (``make check-scan``) of any fix that uses
        a spare flip-flop
@@ -551,9 +551,112 @@ that held are listed in this table.
      - The interface document states the outcome in its reset and
        concurrency tables (sections 4.3 and 6), and the reset runs take in
        both new bits in every one of those cases.
-     - the patched testbench's reset runs on the RTL and on both grades'
-       final netlists
+     - the reset runs of the testbench (verification plan, section 2.1) on
+       the RTL and on both grades' final netlists
 
 The reader found no fault in the handling of the tie cells, dont_touch and
 the spare flip-flops against the sign-off command's notes on spares, which
 ask for no entry of their own.
+
+The base-layer revision
+-----------------------
+
+The plan of release 2.0, a base-layer revision of both grades
+(specification, sections 13 to 15), was checked against the requirements
+and the released design. Each finding that held is listed in this table
+with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R24
+     - With the clusters placed before the stitching hook, the scan
+       stitcher takes every spare SDFH cell of a grade (122 in release
+       1.3), traces each clock pin to its tie-low cell, finds no group
+       clock and stops the flow of both grades at placement. Tying the
+       spare clocks to ``core_clk`` instead would stitch every spare into
+       the chains and move the group shares.
+     - high
+     - The stitcher and every script that reads the chains pass over
+       spare cells, which are named as spares, have every input tied and
+       every output open, and for a flip-flop the clock held low. A used
+       spare flip-flop joins a chain only by a local cut (specification,
+       sections 14.5 and 15.4).
+     - CI's flow of both grades through global placement with the spares
+       present, and the floorplan check's chain listing and group shares
+       on both final layouts
+   * - R25
+     - The grid's added half-pitch points are chosen from the register
+       places. Before global placement every register sits at the die
+       origin, no candidate point serves a register, and the block gets
+       only the 54 clusters of the grid, which in release 1.3's trials
+       left registers beside the keep-out and the macros beyond the 20 um
+       reach.
+     - high
+     - The clusters are inserted after global placement, from its register
+       places, and before detailed placement, and the reach rule is checked
+       on the final placement (specification, sections 14.2 and 14.3).
+     - the floorplan check's spare counts and worst reach on both final
+       layouts, quoted in the release 2.0 run record
+   * - R26
+     - Kept unit borders alone do not keep the other units' cells. Without
+       the earlier run's border times, a change that adds load on a
+       neighbour's outputs, as the two all-ones detects of release 1.4 do
+       on ``u_status``'s counter nets, builds that neighbour anew. A trial
+       that changes only the ID constant moves no port time and would pass
+       either way.
+     - medium
+     - Each grade's synthesis writes its operator and polarity record as a
+       build product, and a later fix's reference synthesis follows it.
+       The trial adds load on another unit's nets and compares the cells
+       of every other unit (specification, section 15.6). It found the
+       record not enough: following it, every unit but two small ones was
+       built from other cells, though every operator followed the record.
+       The item stays open.
+     - the synthesis trial's unit-by-unit table in the release 2.0 run
+       record (``make synth-trial``)
+   * - R27
+     - The abstract holds the die and the pins but no core box, so a frozen
+       start written from it fails the outline item. Once
+       ``views/pontoon_cie.lef`` is written again from a new layout, the
+       pin script, the start and the rebuilt check all read the new file,
+       so a moved pin passes all three.
+     - medium
+     - ``views/pontoon_cie.lef`` of release 1.4 stays as committed, both
+       grades take their pins from it, and each grade's new abstract must
+       equal it byte for byte under the rebuilt check. The timing models
+       are renewed (specification, section 8.4).
+     - sign-off's rebuilt check of both grades in the release 2.0 run,
+       with ``views/pontoon_cie.lef`` unchanged
+   * - R28
+     - Sign-off's bench sees only the ports. The bank enable rule acts at
+       the macros' enable pins inside the row buffer, and the assumption of
+       the skid register's proof (results at least two clocks apart) at the
+       result output's inputs. The bench can check neither, and its count
+       of control mutants caught stays at 18 of 20.
+     - low
+     - Both rules are stated (specification, sections 4.8 and 5) and
+       written as assertions in the RTL, which the mutants check leaves out
+       of the draw and which fail a run of the testbench. The mutants check
+       also leaves them out of the mutants' own runs, so mutant 100 still
+       survives there (verification plan, section 7.1). The skid register's
+       reachability at ``LANES`` = 2 is proved on the result output unit
+       under the asserted assumption, and a mutant that no run can reach
+       stays listed with its proof.
+     - the mutants check of the release 2.0 run; the RTL assertions on the
+       row buffer's bank enables and on the result output's two-clock
+       spacing at ``LANES`` = 2; the skid register proof (``make
+       proof-skid``) in the verification plan
+
+Release 2.0 lays both grades out afresh. The fixes of R11, R14, R16, R17
+and R21 therefore hold only for the layouts of releases 1.0.1 to 1.4.2,
+which are rebuilt from their commits. In release 2.0 ``scan_en`` is
+repaired for hold like every other path (specification, section 13.4),
+the pins are held by the fix of R27, and the spares by those of R24 and
+R25.

@@ -51,7 +51,8 @@ shift and capture modes every pin has a budget of 2 ns.
      - 1
      - lite_clk
      -
-     - register clock, 500 MHz, rising with every other ``clk`` edge
+     - register clock, half the core clock (500 or 550 MHz), rising with
+       every other ``clk`` edge
    * - ``lite_rst_n``
      - in
      - 1
@@ -256,9 +257,10 @@ The registers are given in this table.
    * - 0x000
      - ID
      - RO
-     - 0x0C1E0101
-     - block identifier and version; bits 7:0 are the metal revision, 1
-       since release 1.4 (0x0C1E0100 before)
+     - 0x0C1E0200
+     - block identifier and revision. Bits 31:16 identify the block
+       (0x0C1E), bits 15:8 hold the base revision (2) and bits 7:0 the metal
+       revision (0).
    * - 0x004
      - CONTROL
      - W1S
@@ -373,19 +375,20 @@ enable changes.
 
 Bit 3 (counter saturated) is set in every lite clock in which
 OVERWRITTEN_COUNT or OUTSIDE_COUNT holds 0xFFFF, as the lite domain reads
-the counter in that clock. A counter stops at 0xFFFF, so the records
-counted after that are lost to it; bit 3 tells software so. While a counter
-stays at 0xFFFF, a write of 1 to bit 3 leaves it set (the event wins, as
-for every status bit). Software clears the counter by a write to it and
-then bit 3 by a write of 1: a counter's write clears it one core clock
-after the write takes effect, before the write's response, so a clear of
-bit 3 written after that response takes effect. A read returns the
-registers as they stood before its edge, so on the lite edge on which a
-counter first reads 0xFFFF, ``irq`` rises while a read of IRQ_STATUS on that
-edge still returns bit 3 at 0. IRQ_ENABLE bit 3 enables
-bit 3 onto ``irq`` like bits 2:0. Both bits are 0 after a lite reset
-(section 4.3), and a core reset alone leaves them as they are, although it
-clears the counters.
+the counter in that clock. A counter stops at 0xFFFF, and bit 3 tells
+software that the records counted after that are lost to it. While a
+counter stays at 0xFFFF, a write of 1 to bit 3 leaves it set, because the
+event wins, as for every status bit. Software therefore clears the counter
+by a write to it and then bit 3 by a write of 1. A counter's write clears
+it one core clock after the write takes effect and before the write's
+response, so a clear of bit 3 written after that response takes effect.
+
+A read returns the registers as they stood before its edge. On the lite
+edge on which a counter first reads 0xFFFF, ``irq`` therefore rises while a
+read of IRQ_STATUS on that edge still returns bit 3 at 0. IRQ_ENABLE bit 3
+enables bit 3 onto ``irq`` like bits 2:0. Both bits are 0 after a lite
+reset (section 4.3), and a core reset alone leaves them as they are,
+although it clears the counters.
 
 4.3 Resets
 ----------
@@ -440,7 +443,7 @@ BYPASS.
    * - 0001
      - IDCODE
      - 32
-     - 0x10C1E001
+     - 0x20C1E001
    * - 1000
      - BIST_CTRL
      - 1
@@ -456,8 +459,10 @@ BYPASS.
      - 1
      - captures 0
 
-The BIST request resets to 0. The done and fail bits stay set until the
-next run starts or the core is reset.
+The version field of IDCODE (bits 31:28) holds the base revision of the ID
+register (section 4.1), so it reads 2. The BIST request resets to 0. The
+done and fail bits stay set until the next run starts or the core is
+reset.
 
 6 Concurrent requests
 =====================

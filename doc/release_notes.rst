@@ -393,12 +393,30 @@ renewed after the run.
 The integration notes now give the shipping layout's ``scan_en`` hold at FF
 (5.77 ps), and ``make metal-drc-cover`` lists the DRC draws by seed number.
 
-9 Layouts and sign-off targets
+9 Release 2.0
+=============
+
+Release 2.0 is a base-layer revision of both grades. The tie no-call of
+release 1.1 and the counter-saturation interrupt of release 1.4 are
+ordinary RTL, ID reads 0x0C1E0200 and the TAP IDCODE is 0x20C1E001. Both
+grades are laid out afresh from that RTL with release 1.4's outline, pins
+and pin order, so a top places either grade from the abstract of release
+1.4, ``views/pontoon_cie.lef``, which stays as committed. The spare clusters
+of release 1.3 are inserted by the flow after global placement and before
+detailed placement, and ``scan_en`` is repaired for hold like every other
+path. Each grade's synthesis writes its operator and polarity record for a
+later fix's reference. The patches, ECO scripts, configurations and timing
+models that served only the 1.x layouts have left the tree.
+
+10 Rebuilding earlier releases
 ==============================
 
-Every release's layout keeps its sign-off target and its committed timing
-models, which its configuration's rebuilt check reads. They are given in
-this table. ``make signoff`` runs only the release 1.4 targets, which releases 1.4.1 and 1.4.2 keep.
+Each earlier release is rebuilt from its commit, which the README's release
+table gives, in a checkout of its own with an empty build folder. The
+release's own sign-off targets and committed timing models are those of
+that commit, and are given in this table. Releases 1.4, 1.4.1 and 1.4.2 are
+rebuilt and signed off by ``make signoff`` at their commits, which runs the
+two release 1.4 targets.
 
 =======  ===========================  ==========================  ======================  ==================================  =============================
 Release  Layout                       Configuration               Target                  Committed models                    Built views
@@ -412,9 +430,11 @@ Release  Layout                       Configuration               Target        
 1.4      run 19, 1.1 GHz fix          ``pontoon_cie_1100_metal``  ``signoff-1100-metal``  ``views/pontoon_cie_1100/``         ``build/g1100/views_metal``
 =======  ===========================  ==========================  ======================  ==================================  =============================
 
-Each configuration is ``signoff/NAME.toml``. The 1.1 GHz views have the same
-file names as the 1.0 GHz ones, and every abstract equals
-``views/pontoon_cie.lef``. ``make check-views`` holds the abstract to the
-final DEF and the models' port arcs to flat timing of the final layout
-within 5 ps. The views themselves are described in the integration notes,
-section 9.
+Each configuration is ``signoff/NAME.toml`` at the release's commit. From
+release 2.0 on, ``make signoff`` runs ``signoff-1000`` and
+``signoff-1100`` under ``signoff/pontoon_cie.toml`` and
+``signoff/pontoon_cie_1100.toml``, with the models in ``views/`` and
+``views/pontoon_cie_1100/``. Every abstract equals ``views/pontoon_cie.lef``.
+``make check-views`` holds the abstract to the final DEF and the models'
+port arcs to flat timing of the final layout within 5 ps. The views
+themselves are described in the integration notes, section 9.

@@ -20,8 +20,8 @@ returns the updated record.
 The block is the top module ``pontoon_cie``, one flat ASAP7 block clocked at
 1.0 GHz. It holds eleven SRAM macros and full scan on four staggered shift
 clocks. A second speed grade, ``pontoon_cie_1100``, is the same RTL laid out
-again for a 1.1 GHz core clock with the same outline and pins (section 13).
-Both grades carry spare cells for metal-only fixes (section 14). The ports,
+for a 1.1 GHz core clock with the same outline and pins (section 13). Both
+grades carry spare cells for metal-only fixes (sections 14 and 15). The ports,
 registers and stream formats are given in the interface document
 (Pontoon-CIE interface, sections 2 to 5). This document gives the function,
 the micro-architecture and the physical plan.
@@ -112,6 +112,32 @@ buffer, and would be specified, verified and laid out as a derivative of
 its own. A row buffer with more slots does not by itself remove the need
 for the exact row, because the order rule still bounds a row only from
 below.
+
+1.3 Revision
+------------
+
+This document describes release 2.0, a revision of the base layers. The
+block reports its revision in the ID register and in the TAP's IDCODE
+(Pontoon-CIE interface, sections 4.1 and 5). Both grades read the values
+given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Register
+     - Value
+     - Revision fields
+   * - ID
+     - 0x0C1E0200
+     - bits 15:8 the base revision (2), bits 7:0 the metal revision (0)
+   * - IDCODE
+     - 0x20C1E001
+     - bits 31:28, the version field, the base revision (2)
+
+A revision of the base layers raises the base revision and sets the metal
+revision to 0. A fix in the metal and via masks alone (section 15) raises
+the metal revision only.
 
 2 Arithmetic
 ============
@@ -488,6 +514,43 @@ at the result register absorbs the result that is in flight, so no enable
 reaches thousands of flip-flops in one cycle. Results leave in record order,
 and the result of a tile's last record carries ``tlast``.
 
+Clusters issue at most once every 4/LANES clocks in which the lanes move
+(section 4.4), and every lane stage moves on the same registered stall. At
+LANES = 2 the result output therefore never takes a result in the clock
+after it has taken one, so results arrive at least two clocks apart and the
+skid register never loads. It serves LANES = 4, at which a result can come
+in every clock.
+
+4.9 Event counters and interrupt
+--------------------------------
+
+The core counts the records whose rows were overwritten (section 4.5) and
+the records registered outside the tile in two 16-bit counters, which stop
+at 0xFFFF, and the results sent in a 32-bit counter, which wraps. Software
+reads each counter and clears it by a write (Pontoon-CIE interface,
+section 4.1). The counters are core registers that the lite domain reads
+directly. The lite clock rises with every other core clock edge, so the
+paths from the counters into the lite registers have one core period
+(1,000 or 909 ps).
+
+A counter loses the events that come after it has stopped at 0xFFFF, so
+IRQ_STATUS bit 3 reports the saturation. In ``cie_lite_regs`` its event is
+
+.. code-block:: systemverilog
+
+   assign irq_events[3] = (&overwritten_count) | (&outside_count);
+
+Bit 3 is set in every lite clock in which either counter holds 0xFFFF, and
+is cleared by writing 1 under the W1C rules of bits 2:0. The saturation
+therefore wins over a clear in the same lite clock, and the bit stays set
+while a counter stays at 0xFFFF. IRQ_ENABLE bit 3 enables it onto ``irq``
+like bits 2:0. Both bits reset to 0 with the lite domain, and a core reset
+alone leaves them as they are, although it clears the counters. After a
+lite reset alone while a counter holds 0xFFFF, bit 3 is set again in the
+first lite clock after the reset. The outcomes that software sees, in
+reset and when requests meet, are given in the Pontoon-CIE interface,
+sections 4.2, 4.3 and 6.
+
 5 Memories
 ==========
 
@@ -517,6 +580,11 @@ the address.
      - slice k holds record bits 64k+63 to 64k of a 128-entry queue. Bits
        136 to 128 of the record are replaced in the queue by the tile's
        last-record flag (136) and the new-set mark (135).
+
+Outside the memory BIST, the two banks of a row slot are enabled only in a
+clock in which the pixel writer writes the slot, or in which a cluster that
+needs pixels is read from it with the stall low (section 4.8). Read data
+therefore waits at the bank outputs while the stall holds.
 
 The Liberty views of both macros are typical only, so every timing figure
 that depends on them is an estimate and carries the 10% macro derate.
@@ -626,7 +694,8 @@ given in this table.
        the commit request, and the interrupt status and enable. An
        AXI4-Lite transaction in progress is abandoned. If a
        taken commit is still loading, its remaining groups load the reset
-       values.
+       values. If a counter holds 0xFFFF, IRQ_STATUS bit 3 is set again in
+       the first lite clock after the reset (section 4.9).
    * - ``jtag_trst_n``
      - 1 ns, no clock needed
      - Resets the TAP to Test-Logic-Reset with IDCODE selected, and clears
@@ -642,14 +711,15 @@ H = 1024, M the identity, k1 = 1.0, k2 = k3 = 0, every T and Q zero.
 --------
 
 Every flip-flop is scanned except the test-control logic (the TAP, the
-shift ring and its gates) and the first stage of each synchronizer. The
-scanned flip-flops form four groups of 25% each within 2 points. A group is
-assigned by unit, and each clock gate stays with its registers. There are 16
-chains, four in each group, balanced within one flip-flop and stitched by
-location after the first global placement. ``scan_in[4g+k]`` and
-``scan_out[4g+k]`` belong to chain k of group g. No chain crosses a group or
-ends on a synchronizer's first stage. Paths between groups in shift mode are
-timed.
+shift ring and its gates), the first stage of each synchronizer and the
+spare flip-flops of section 14. The scanned flip-flops form four groups of
+25% each within 2 points. A group is assigned by unit, and each clock gate
+stays with its registers. There are 16 chains, four in each group, balanced
+within one flip-flop and stitched by location after the first global
+placement. The stitcher passes over spare cells (section 14.5).
+``scan_in[4g+k]`` and ``scan_out[4g+k]`` belong to chain k of group g. No
+chain crosses a group or ends on a synchronizer's first stage. Paths
+between groups in shift mode are timed.
 
 The scan groups by unit are given in this table.
 
@@ -712,7 +782,8 @@ being 4 modulo 8 so that the core's north edge lies on the macros' 48 nm pin
 grid, and W to a whole number of 0.216 um sites at 1.5 H or just above.
 
 The macros take 8 x 16.72 x 42.0 + 3 x 8.36 x 33.6 = 6460.6 um2. The outline
-was fixed at RTL freeze from the synthesis of the frozen RTL (run 11):
+was fixed at RTL freeze from the synthesis of the RTL as it then stood
+(run 11), as given in this table.
 
 .. list-table::
    :header-rows: 0
@@ -735,8 +806,8 @@ was fixed at RTL freeze from the synthesis of the frozen RTL (run 11):
    * - Starting utilization
      - 16817.7 / 31981.9 = 52.6%
 
-The layout flow takes this outline as fixed (``OUTLINE_UM``); it changes
-only with the RTL, for a reason given in the run table.
+The layout flow takes this outline as fixed (``OUTLINE_UM``). It changes
+only for a reason given in the run table, and release 2.0 keeps it.
 
 8.2 Keep-out
 ------------
@@ -786,6 +857,12 @@ and 0.98 W. On the north edge, ``clk`` and ``rst_n`` lie near 0.5 W, the
 AXI4-Lite pins, ``lite_clk``, ``lite_rst_n`` and ``irq`` between 0.52 W and
 0.80 W, and the scan and TAP pins between 0.80 W and 0.98 W. Bits of a bus
 are placed in order.
+
+Both grades take their pins from the block's committed abstract
+(``views/pontoon_cie.lef``), which holds the places and order that these
+rules gave. The committed file is never replaced, and the abstract written
+from each grade's final layout must equal it byte for byte, so that the
+chip can place either grade in the place of the other.
 
 8.5 Power grid
 --------------
@@ -959,15 +1036,14 @@ the verification plan (Pontoon-CIE verification plan).
 ===============
 
 The block has two speed grades. ``pontoon_cie`` runs the core at 1.0 GHz
-and is release 1.1. ``pontoon_cie_1100`` runs it at 1.1 GHz and is added in
-release 1.2. The top module is ``pontoon_cie`` in both. Both grades
-are release 1.1's RTL and testbench (the frozen RTL with the tie no-call of
-section 2.6), with the outline of section 8.1 and the pins and pin order of
-section 8.4, so that the chip can place either grade from one abstract. The
-1.1 GHz grade is a new layout of that RTL for a 909 ps core clock. A part
-with other RTL would be a derivative and not a speed grade. Every target of
-this document holds for both grades, except where this section gives
-another figure.
+and ``pontoon_cie_1100`` at 1.1 GHz, which release 1.2 added. The top module
+is ``pontoon_cie`` in both. Both grades are laid out from the same RTL,
+constraints and flow scripts, each for its own core period, with the outline
+of section 8.1 and the pins and pin order of section 8.4, so that the chip
+can place either grade from one abstract. The testbench and its runs are the
+same for both. A part with other RTL would be a derivative and not a speed
+grade. Every target of this document holds for both grades, except where
+this section gives another figure.
 
 13.1 Clocks
 -----------
@@ -1158,14 +1234,14 @@ record inputs by about 10 ps. Every other class meets. The TAP pins, and
 every class in the shift and capture modes, keep run 13's margins, because
 their clocks do not change. Run 13's table has no class of its own for
 ``irq``, so its margin is not estimated here. Hold does not depend on the
-period and is that of the new layout. These figures are estimates, because
-the 1.1 GHz grade is laid out again and its delays will differ from run
-13's.
+period and is that of the grade's own layout. These figures are estimates,
+because the 1.1 GHz grade has a layout of its own, whose delays differ from
+run 13's.
 
 13.4 Closing the gap
 --------------------
 
-The gap must be closed in the layout, since the RTL is release 1.1's. The
+The gap must be closed in the layout, since both grades share the RTL. The
 means are the following:
 
 - synthesis for the 909 ps clock, with the same aim as the 1.0 GHz grade
@@ -1181,15 +1257,12 @@ steering, but it is an RTL change and is not open to a speed grade. A miss
 that three well-founded attempts leave stays listed with its best figure
 and its cause.
 
-Scan is inserted and stitched again in the 1.1 GHz layout under the rules
-of section 7.1 (16 chains in four groups of a quarter each), so the grade
-has its own chain order. Its hold repair in capture mode leaves
-``scan_en`` free, so ``scan_en`` gets the flow's 15 ps hold margin, which
-the 1.0 GHz layout does not give it (5.77 ps at FF in its shipping layout,
-release 1.4.1 run; 5.0 ps in release 1.0.1's run).
-The multicycle on the
-four clock-unit paths of ``scan_en`` and its testbench assertion are the
-same in both grades.
+Scan is inserted and stitched in each grade's layout under the rules of
+section 7.1 (16 chains in four groups of a quarter each), so each grade has
+its own chain order. The hold repair in capture mode leaves ``scan_en``
+free in both grades, so its paths are repaired to the flow's 15 ps hold
+margin like every other path. The multicycle on the four clock-unit paths
+of ``scan_en`` and its testbench assertion are the same in both grades.
 
 13.5 Memories, power and static drop
 ------------------------------------
@@ -1245,16 +1318,13 @@ estimated, so every figure in this section is an estimate.
 ==============
 
 Both speed grades carry spare cells, so that a late logic fix can be made
-in the metal and via masks alone. They are added in release 1.3 as a
-placement ECO on each grade's signed-off routed layout, as make rebuilds
-it. The start of the 1.0 GHz grade is release 1.1's ECO layout and the
-start of the 1.1 GHz grade is release 1.2's layout (run 15). The logic, the
-place of every start cell, the clock trees, the scan chains and their order
-files, the ports, pins, pin order and outline stay as they are, so the chip
-keeps its test patterns and its abstract. The spares and their tie nets are
-the only additions. The two spare layouts are the shipping layouts of the
-grades. Run 16 adds the spares to the 1.0 GHz grade and run 17 to the
-1.1 GHz grade.
+in the metal and via masks alone (section 15). The flow inserts them in
+each grade's own layout after global placement and before detailed
+placement, because the grid of section 14.2 is completed from the
+registers' global places. They go in after the placement's repair, which
+therefore never sizes or buffers them, and every later stage (detailed
+placement, clock trees, routing and fill) works on a layout that already
+holds them. The spares add no logic, no clock sink and no scan flip-flop.
 
 14.1 Cluster
 ------------
@@ -1362,7 +1432,7 @@ A point is kept where a square of 6 x 6 um about it lies in the rows and
 clear of every zone, so that its cluster finds free sites next to it. The
 areas from which the count follows are given in this table, from the DEF of
 run 16. The DEF of run 17 gives the same figures, because the grades share
-the floorplan.
+the floorplan, and release 2.0 keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -1408,16 +1478,14 @@ than in open rows (section 14.3). The script therefore adds points at the
 half-pitch nodes next to a dropped point, which stand along the edges of
 the skipped zones, where the 6 x 6 um square fits. It adds first the point
 that brings the most registers within 18 um of a point, and stops when no
-register is left farther. It adds 7 points in each grade, so each grade has
-61 clusters and 1,281 spare and tie cells. That is 1.7% of the 76,676
-placed cells of the 1.0 GHz grade and 1.6% of the 79,194 of the 1.1 GHz
-grade. One of the added points differs between the grades, because their
-registers do.
+register is left farther. The registers are taken at their global places,
+since the points are chosen before detailed placement, so the added points
+can differ between the grades, whose registers stand in different places.
 
-Each cell of a cluster is placed in the free site nearest the cluster's
-point, with every start cell locked. Only the fill and decap cells under it
-are taken out, and the gaps left are filled again, so the tie cells sit
-next to the inputs they hold.
+The cells of a cluster are placed in the free sites nearest the cluster's
+point, so that its tie cells sit next to the inputs they hold. Detailed
+placement follows, so every distance of section 14.3 is measured on the
+final placement.
 
 14.3 Distance bound
 -------------------
@@ -1432,9 +1500,33 @@ most half the diagonal of a grid cell away, sqrt(20.873^2 + 19.035^2) / 2 =
 14.1 um. Next to a skipped zone the nearest grid point can lie beyond the
 zone, and the added points bring it back within 18 um.
 
-The worst distance is 17.88 um in run 16 (``u_recin.record_intensity[116]``)
-and 18.14 um in run 17 (``u_gather.cluster_fields[11]``). The cluster
-centres lie within 0.68 um (run 16) and 0.94 um (run 17) of their points.
+The floorplan check holds the rule on each grade's final layout. It also
+holds every cluster complete, the count of each kind, no spare in a zone
+of section 14.2, every spare input tied and every spare output open. Its
+figures for the two grades are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - Points added along the skipped zones
+     - (release 2.0 run)
+     - (release 2.0 run)
+   * - Clusters
+     - (release 2.0 run)
+     - (release 2.0 run)
+   * - Spare and tie cells, and their share of the placed cells
+     - (release 2.0 run)
+     - (release 2.0 run)
+   * - Worst distance from a register to a complete cluster's centre
+     - (release 2.0 run)
+     - (release 2.0 run)
+   * - Largest offset of a cluster's centre from its point
+     - (release 2.0 run)
+     - (release 2.0 run)
 
 14.4 Naming
 -----------
@@ -1477,296 +1569,188 @@ kind in the cluster from 1.
 
 The flip-flops' CLK, D, SE and SI pins are tied low, so they are neither
 sinks of a clock tree nor members of a scan chain. Their state is not
-defined, since their clock never pulses, and their output is open. Had
-sign-off's constraint check read a tied clock pin as an unclocked register,
-the clock pins would have joined the nearest leaf net of ``core_clk``
-instead, with D, SE and SI still tied, and the frozen clock tree would have
-named them. The check (``check_setup``, in the early sign-off run on the
-DEF of run 16) reported this line in each of the modes func, shift, capture
-and mbist:
+defined, since their clock never pulses, and their output is open.
+
+The scan stitcher and every script that reads the chains pass over spare
+cells. A cell counts as a spare when its name reads as one (section 14.4),
+every input is held by a tie cell and every output is open, and a
+flip-flop's clock must be held by a tie-low cell. A register that has lost
+its clock therefore cannot pass for a spare by its name alone. The
+floorplan check lists the chains of each final layout and holds the group
+shares of section 7.1 on the scanned flip-flops alone.
+
+Sign-off's constraint check does not read a tied clock pin as an unclocked
+register. Its early run on a layout with spares (the DEF of run 16)
+reported this line in each of the modes func, shift, capture and mbist:
 
 .. code-block:: text
 
    0 register clock pins have no clock
 
-The flip-flops therefore keep the tied clock. Sign-off's frozen check
-counts the 122 spare flip-flops of each grade as added to the clock tree and
-to the logic, and the frozen table's exception for the spares
-(``spare_*``) names them, with the reason that they are tied, drive nothing
-and join no clock tree or scan chain. The whole run of run 16 reported:
+15 Metal-only fixes
+===================
 
-.. code-block:: text
+A later logic fix can be made in the metal and via masks alone, on a
+grade's released layout as make rebuilds it, with the spares of section 14.
+Such a fix raises the metal revision of the ID register (section 1.3).
+Release 1.4 made the counter-saturation interrupt of section 4.9 this way.
+Its scripts stay in ``eco/`` for later fixes, each of which writes its own
+gate plan and the roles of the nets that it reuses. The scripts are given
+in this table.
 
-   PASS  frozen       8 of 8 items passed
-           note: clock_tree: frozen.except allows 122 changes
-           note: logic: frozen.except allows 122 changes
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-14.6 Metal-only fixes
----------------------
+   * - Script
+     - Step
+   * - ``eco/metal_logic.py``
+     - finds the nets that the fix reuses and checks the gate plan against
+       the RTL (section 15.2)
+   * - ``eco/metal_fix.tcl``
+     - joins the spares and routes the changed nets (sections 15.3 and
+       15.4)
+   * - ``eco/metal_paths.tcl``
+     - times every path through a used spare (section 15.5)
+   * - ``eco/metal_windows.tcl``
+     - lists the DRC windows that hold a changed wire (section 15.3)
+   * - ``eco/metal_exhaustive.py``
+     - compares one register's next state in two netlists on every
+       assignment of its inputs (section 15.6)
+
+15.1 Method
+-----------
 
 A fix joins spares by metal and vias alone. It takes the spares of the
-clusters nearest the logic that it changes, takes each used input off its
-tie net and joins it to the fix's net, and joins the used outputs. No cell
-is placed, moved, sized or removed, fill included, and every input that the
-fix does not use stays tied. The fix is signed off under a configuration of
-its own with the grade's limits and a frozen table against the spare
-layout that keeps base_layers (the same cells in the same places, fill
-included), with the ports, pins, pin order and outline.
+complete clusters nearest the logic that it changes, takes each used input
+off its tie net and joins it to the fix's net, and joins the used outputs.
+No cell is placed, moved, sized, swapped or removed, fill included, and
+every input that the fix does not use stays tied. The used spares keep
+dont_touch, and each used output takes a new net named ``metal_fix_NAME``.
 
-A spare flip-flop that a fix uses has its clock pin taken off the tie and
-joined to the nearest leaf net of its clock. If it must be scanned, the
-chain is cut between two neighbouring scanned registers of its own scan
-group, the group of the registers on that leaf net, and the flip-flop is
-joined there with short wires (SI from the output of the first register, SE
-from the scan enable net, and its output to the SI of the second). It is not
-joined at a chain's end, since the chains end at ``scan_out`` on the north
-edge, too far for x1 and x2 cells. SDFH has only the output QN, so the
-chain's inversion changes from that flip-flop on, and the order file
-records the flip-flop and the changed inversion. The chip's test patterns
-are then made from that file.
+The new logic is mapped by hand to the spare kinds of section 14.1, and
+the equivalence check proves the mapping. SDFH has only QN, so each new
+register holds its value inverted and its input is built for that. Where a
+gate needs fewer inputs than it has, both pins of a pair take the same net
+(an AOI22 with B1 and B2 joined gives NOR(A1 A2, B1)), so that the fix's
+function does not rest on a tie cell. Each gate takes the free spare of its
+kind nearest the pins that it joins, so one script serves both grades,
+whose clusters stand in different places.
 
-15 Release 1.4 fix
-==================
+15.2 Reused nets
+----------------
 
-Release 1.4 adds an interrupt for a saturated event counter and marks
-itself in the ID register. OVERWRITTEN_COUNT and OUTSIDE_COUNT stop at
-0xFFFF, so the records counted after that are lost to software, which now
-learns of it from IRQ_STATUS bit 3 (Pontoon-CIE interface, sections 4.2 and
-4.3). The chip is past its base-layer masks, so the change is made in both
-grades as a metal-only fix on each grade's spare layout of release 1.3 (section
-14), with the spares alone. The same RTL serves both grades. Every target
-of sections 10 and 13 stands, and the abstract, pins, pin order and outline
-stay those of ``views/pontoon_cie.lef``.
+Where the netlist already has a net with exactly a needed function, the
+fix reads that net and builds no gate for it. Such nets are found by
+function and not by name, in three steps:
 
-15.1 Function
--------------
-
-The RTL change is a patch in eco/ applied after release 1.1's, with a model
-patch and a testbench patch of its own. In ``cie_lite_regs`` the interrupt
-status and enable become 4-bit registers, with
-
-.. code-block:: systemverilog
-
-   assign irq_events[3] = (&overwritten_count) | (&outside_count);
-
-and ID reads 0x0C1E0101, whose low byte is the metal revision. Bit 3 is set
-in every lite clock in which a counter holds 0xFFFF and is cleared by
-writing 1 under the W1C rules of bits 2:0, so the saturation wins over a
-clear. IRQ_ENABLE bit 3 enables it onto ``irq``. Both reset to 0 with the
-lite domain, and a core reset alone leaves them as they are. The TAP IDCODE
-is not changed.
-
-The counters are core registers that the lite domain reads directly. The
-lite clock rises with every other core clock edge, so the paths from the
-counters into the new status register have one core period (1,000 or
-909 ps), as those into the read data already have.
-
-15.2 Gates
-----------
-
-The new logic is mapped by hand to the spare kinds of section 14.1, and the
-equivalence check proves the mapping. Where the netlist already has a net
-with exactly a needed function, the fix reads that net. The script
-``eco/metal_logic.py`` finds such nets in the layout's netlist in three
-steps:
-
-1. Every net is simulated on 4,096 random vectors, biased to the control
-   words and to full counters, and compared with the function that the RTL
-   gives for the role.
+1. Every net is simulated on 4,096 random vectors, biased to the fix's
+   control words and corner values, and compared with the function that
+   the RTL gives for the role.
 2. A matching net is kept only if its cone reads no register or port
    beyond those of the stimulus.
-3. A net whose cone reads at most 20 inputs is compared on every assignment
-   of them. Nets that read more, the write decodes of IRQ_STATUS and
-   IRQ_ENABLE with 30 inputs, rest on the vectors and on the equivalence
-   check.
+3. A net whose cone reads at most 20 inputs is compared on every
+   assignment of them. Wider nets rest on the vectors and on the
+   equivalence check.
 
-Step 3 matters. About 90 nets of each grade match the lite reset on the
-vectors, and most of them are the reset merged with a rare write condition.
-The script also checks its plan against the RTL's next-state functions on
-the vectors before the layout is touched. The nets that the fix reads are
-given in this table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 30
-
-   * - Signal
-     - Function
-     - Source
-   * - ``overwritten_low_n``, ``outside_low_n``
-     - NAND of a counter's bits 14:0
-     - the counters' incrementers, both grades
-   * - counter bit 15
-     - QN of ``u_status.*_count[15]``
-     - the registers
-   * - ``status_clear``
-     - write of IRQ_STATUS with lane 0 strobed
-     - the W1C decode of bits 2:0
-   * - ``enable_load``, ``enable_load_n``
-     - write of IRQ_ENABLE with lane 0 strobed
-     - the load of IRQ_ENABLE bits 2:0
-   * - ``write_bit3``, ``write_bit3_n``
-     - write data bit 3 (held or from the port)
-     - 1.0 GHz netlist; built from its mux in the 1.1 GHz grade
-   * - ``reset``
-     - synchronous lite reset
-     - the lite reset tree
-   * - ``read_load_n``
-     - NOR of the lite reset and the read address handshake
-     - the read data registers' load
-   * - ``read_control_n``
-     - read address outside words 0 to 7
-     - the read decode
-   * - ``read_id``
-     - read address at word 0
-     - the read decode
-   * - ``read_status_n``, ``read_enable_n``
-     - read address low bits not at word 3, not at word 4
-     - the read decode; built from the address bits where absent
-
-The incrementers of both counters hold the carry into bit 15, the AND of
-bits 14:0, in both grades. The fix therefore needs no 16-input detect of
-its own, and it takes 15 gates in the 1.0 GHz grade and 18 in the 1.1 GHz
-grade, where the write data bit 3 and the word-3 decode are built from
-their inputs. The plan of about 32 to 40 gates assumed both detects built
-from the 32 counter bits. No used input stays on a tie. Where a gate needs
-fewer inputs than it has, both pins of a pair take the same net (an AOI22
-with B1 and B2 joined gives NOR(A1 A2, B1)), so the fix's function does not
-rest on a tie cell. The gates of the 1.0 GHz grade are given in this table.
-SDFH has only QN, so each new register's D takes its next value and its QN
-gives the value inverted (``status_n``, ``enable_n``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 10 72
-
-   * - Gate
-     - Kind
-     - Inputs and function
-   * - ``saturated``
-     - oai22
-     - ``overwritten_low_n``, bit 15 QN, ``outside_low_n``, bit 15 QN:
-       a counter holds 0xFFFF
-   * - ``status_keep``
-     - aoi22
-     - ``status_clear`` and ``write_bit3``, ``status_n`` on both B pins:
-       the bit is set and not cleared
-   * - ``status_hold_n``
-     - nor2
-     - ``status_keep``, ``saturated``
-   * - ``status_next``
-     - nor2
-     - ``reset``, ``status_hold_n``: D of the status register
-   * - ``enable_mux``
-     - oai22
-     - ``enable_load``, ``enable_n``, ``enable_load_n``, ``write_bit3_n``:
-       the loaded or held enable
-   * - ``enable_mux_n``
-     - inv
-     - ``enable_mux``
-   * - ``enable_next``
-     - nor2
-     - ``reset``, ``enable_mux_n``: D of the enable register
-   * - ``irq_next_n``
-     - aoi22
-     - ``status_next`` and ``enable_next``, the old D net of ``u_regs.irq``
-       on both B pins
-   * - ``irq_next``
-     - inv
-     - D of ``u_regs.irq``
-   * - ``read_open``
-     - nor3
-     - ``read_load_n``, ``reset``, ``read_control_n``: a read is taken
-   * - ``read_bit3``
-     - oai22
-     - ``read_status_n``, ``status_n``, ``read_enable_n``, ``enable_n``:
-       bit 3 of the word read
-   * - ``read_data3_n``
-     - aoi22
-     - ``read_bit3`` and ``read_open``, the old D net of read data bit 3
-       on both B pins
-   * - ``read_data3``
-     - inv
-     - D of ``u_regs.s_axil_rdata[3]``
-   * - ``read_data0_n``
-     - aoi22
-     - ``read_id`` and ``read_open``, the old D net of read data bit 0 on
-       both B pins
-   * - ``read_data0``
-     - inv
-     - D of ``u_regs.s_axil_rdata[0]``
-
-The 1.1 GHz grade adds ``write_bit3_n`` (oai22 of the write-held flag, the
-held bit 3 and the port bit 3), ``write_bit3`` (inv) and ``read_status_n``
-(nand3 of the read address bits).
+Step 3 matters. In release 1.4 about 90 nets of each grade matched the lite
+reset on the vectors, and most of them were the reset merged with a rare
+write condition. The plan's next-state functions are also checked against
+the RTL's on the vectors before the layout is touched.
 
 15.3 Layout
 -----------
 
-The script ``eco/metal_fix.tcl`` takes the plan and the spare layout as
-make rebuilds it. Each gate takes the free spare of its kind, from a
-complete cluster, nearest the pins that it joins as far as they are placed,
-so that the same script serves both grades. Each used input comes off its
-tie net and joins its net, each used output takes a new net named
-``metal_fix_NAME``, and the used spares keep dont_touch. No cell is placed,
-moved, sized, swapped or removed, fill included.
-
 Every net whose pins change loses its wires and is routed again on M1 to
 M7. While the router runs, every other net with a wire inside the box of
 the changed nets' pins and 12 um around it is made special, with a copy of
-its wires as special wires, so that the router keeps it; the copies go
-afterwards and each held net's shapes are compared with the start's. The
+its wires as special wires, so that the router keeps it. The copies go
+afterwards, and each held net's shapes are compared with the start's. The
 script fails if a cell changes, an unchanged net's wires move, a changed
 net stays unrouted, or the router's own check finds more violations than
 at the start.
 
+Sign-off's DRC checks the layout in windows drawn at random. The draws are
+repeated until every window that holds a wire of a changed net has been
+checked, or the windows that no draw reached are listed.
+
 15.4 Scan
 ---------
 
-Both new registers are scanned in group 3, whose four chains are stitched
-as west-to-east slices of the lite registers and are balanced within one
-flip-flop. The script reads the chain lengths from the spare layout's order
-file and puts the first flip-flop into the shortest chain of the group and
-the second into another chain that keeps the group within one flip-flop.
-In both grades group 3 holds 793, 794, 794 and 794 flip-flops, so chain 12
-takes the status register. The enable register goes into chain 14 in the
-1.0 GHz grade and chain 13 in the 1.1 GHz grade, so the group holds 794,
-794, 795 and 794 or 794, 795, 794 and 794 flip-flops. Each flip-flop is cut in between two neighbours of its chain that
-share one lite leaf net, within 30 um of the fix, and is the spare
-flip-flop of a complete cluster inside the chain's slice (the x span of its
-flip-flops) nearest to both neighbours and to the fix. It takes that leaf
-net as its clock, the first neighbour's scan enable net, SI from the first
-neighbour's scan output and its QN to the second neighbour's SI. The chain
-listing of the fixed layout is the start's with the two flip-flops added,
-and the traced order file records the inversion that each adds from its
-place on, so the chip makes the patterns of the two changed chains again.
+A spare flip-flop that a fix uses has its clock pin taken off the tie and
+joined to a leaf net of its clock. If it must be scanned, its chain is
+chosen from the layout's order file so that its scan group stays balanced
+within one flip-flop. The chain is cut between two neighbouring registers
+of the chain that share that leaf net, and the flip-flop is joined there
+with short wires (SI from the scan output of the first register, SE from
+the first register's scan enable net, and QN to the SI of the second). The
+flip-flop is taken from a complete cluster within the x span of the chain's
+flip-flops, nearest to both neighbours and to the fix. It is never joined
+at a chain's end, since the chains end at ``scan_out`` on the north edge,
+too far for x1 and x2 cells.
+
+SDFH has only QN, so the chain's inversion changes from that flip-flop on.
+The order file records the flip-flop and the inversion that it adds, and
+the chip makes the patterns of the changed chains again from that file.
+The scan shift simulation runs through every chain of the fixed layout.
 
 15.5 Timing
 -----------
 
-Timing is met by the choice of spares, not by repair. Every path through a
-used spare meets setup at SS and hold at SS and FF in every mode. Hold at
-FF must be at least the grade's worst register hold at FF outside
-``scan_en``, 11.9 ps in the 1.0 GHz grade and 8.7 ps in the 1.1 GHz grade,
-and each new scan enable pin's hold must be no worse than that of the worst
-other pin on its scan enable net. ``make metal-timing`` reports the worst
-setup and hold path through each used spare in each mode at SS and FF from
-sign-off's parasitics and fails on a miss.
+Timing is met by the choice of spares and of drive (x1 or x2, with spare
+buffers in series where a hold needs them), not by repair. Every path
+through a used spare meets setup at SS and hold at SS and FF in every mode.
+Hold at FF must be at least the worst register hold at FF of the layout
+that the fix starts from, and each new scan enable pin's hold must be no
+worse than that of the worst other pin on its scan enable net.
+``eco/metal_paths.tcl`` reports the worst setup and hold path through each
+used spare in each mode at SS and FF from sign-off's parasitics, and fails
+on a miss.
 
-15.6 Sign-off
--------------
+15.6 Reference synthesis and sign-off
+-------------------------------------
 
-Each grade's fixed layout has its own configuration,
-``signoff/pontoon_cie_metal.toml`` and ``signoff/pontoon_cie_1100_metal.toml``,
-with the grade's limits and a frozen table against the grade's spare layout
-that keeps the ports, pins, pin order, outline, placement and base layers,
-and the clock tree but for the two used spare flip-flops. Its goals are no
-cell added, moved, resized or removed, and at most 150 nets rerouted. The
-equivalence check compares the fixed layout with the doubly patched RTL
-synthesized afresh, and pairs registers by name, so the netlist that it
-reads is a copy of that synthesis in which the two new registers carry the
-names of the spare flip-flops that hold them (``make metal-synth-named``,
-from the fix's register map). The RTL check pairs the RTL's names, so the
-two registers are listed for it as moved, and what they feed rests on its
-random runs.
+Each grade's synthesis writes a record beside its netlist (``choices.txt``)
+of how it built each operator and which polarity each register took. The
+record is a build product and leaves the netlist as it is. A fix's
+reference is the RTL with the fix, synthesized by the grade's script and
+settings, and it follows the record of the synthesis from which the grade's
+layout was built. Each operator that is the same and leads to the same
+registers and ports is built as the record tells, and a reference whose
+synthesis log does not count the operators that followed is not used.
+Without the record, a fresh synthesis of a slightly changed text builds
+some products from other gates than the layout holds, and the equivalence
+prover can stop at its limit on such a cone.
 
+The units are not synthesized behind kept borders for this, because a
+change that moves a neighbour's port times or loads would build that
+neighbour anew unless the earlier run's border times were carried too. The
+synthesis trial (``make synth-trial``) shows the method on release 2.0. A
+scratch copy of the RTL, with a second all-ones detect on a counter in
+``u_regs``, which adds load on ``u_status``'s outputs, is synthesized with
+the record, and the cells of every other unit are compared with those of
+release 2.0, unit by unit. Its table is given in the release 2.0 run
+record. Every operator followed the record, yet every unit but the clock
+unit and the lite reset synchronizer came out of other cells, so the
+record alone does not keep a neighbour's cells, and a later fix's
+reference may still differ from its layout in units that the fix does not
+touch. The equivalence check then proves those units by function.
+
+The fixed layout is signed off under a configuration of its own, with the
+grade's locked limits and a frozen table against the layout that the fix
+starts from. The table keeps the ports, pins, pin order, outline, placement
+and base layers (the same cells in the same places, fill included), and
+the clock tree with the used spare flip-flops as its named exception. Its
+goals are no cell added, moved, resized or removed, and a bound on the
+nets rerouted that the fix states. The abstract must still equal the
+committed one under the rebuilt check.
+
+The equivalence check compares the fixed layout with the fix's reference
+and pairs registers by name, so it reads a copy of the reference in which
+each new register carries the name of the spare flip-flop that holds it.
+The RTL check pairs the RTL's names, so it lists the new registers as
+moved. ``eco/metal_exhaustive.py`` compares the next state of one register
+of the two netlists on every assignment of the registers and ports that
+its cone reads, 26 at most, to diagnose a register that the equivalence
+check leaves undecided. The testbench, with the fix's tests added, runs on
+the RTL with the fix and on the fixed layout's final netlist.

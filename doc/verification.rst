@@ -134,12 +134,8 @@ and takes the four channels and the two directions in turn. It makes at most
 fewer than two records on a step. The search adds about 0.3 s to the run.
 
 A tie, in which the two largest channels of X(t-1) are equal, is a no-call
-(specification, section 2.6) from release 1.1 on. The release's RTL, model
-and testbench changes stand as patches in ``eco/`` (``rtl.patch``,
-``model.patch`` and ``bench.patch``), which ``make eco-rtl`` applies to a
-copy of the frozen sources, and the ECO's sign-off runs that copy. The tie
-records below are part of the patched testbench. Random fields seldom tie
-below saturation, so some records are built to tie. For a wanted X(t-1), the testbench computes
+(specification, section 2.6). Random fields seldom tie below saturation, so
+some records are built to tie. For a wanted X(t-1), the testbench computes
 S(t) with the model at the record's position and solves S(t-1) of each
 channel from the phasing rule of specification section 2.5. It takes the
 smallest S(t-1) whose k1 product reaches the target, which places the floor
@@ -410,19 +406,19 @@ bench and gate-level checks, which take the other twelve runs (section
 7.1). Sign-off allows twelve runs a bench, so the test-mode rounds extend
 ``tap``.
 
-2.1 Runs of the release 1.4 testbench
--------------------------------------
+2.1 Counter saturation
+----------------------
 
-The release 1.4 testbench is the frozen one with release 1.1's patches and
-two of its own (eco/), written from the Pontoon-CIE interface, sections 4.2,
-4.3 and 6. Its model takes ID 0x0C1E0101 and 4-bit IRQ_STATUS and
-IRQ_ENABLE, clears a status bit only by a write of 1 in byte lane 0, and
-models bit 3 on every lite edge: a lite reset clears it and a saturation
-wins over a clear. It keeps for each counter the window of core clock edges
-in which the counter may read 0xFFFF and in which it must, from the record
-acceptances and results and from the edges that the run measures. The
-bench checks ``irq`` on every lite clock. Sign-off allows twelve runs a
-bench, so the fix's tests extend five runs, given in this table.
+The tests of the counter-saturation interrupt are written from the
+Pontoon-CIE interface, sections 4.2, 4.3 and 6. The model holds IRQ_STATUS
+and IRQ_ENABLE as 4-bit registers and clears a status bit only by a write
+of 1 in byte lane 0. It models bit 3 on every lite edge, where a lite reset
+clears it and a saturation wins over a clear. For each counter it keeps the
+window of core clock edges in which the counter may read 0xFFFF and the
+window in which it must, from the record acceptances and results and from
+the edges that the run measures. The testbench checks ``irq`` on every lite
+clock. Sign-off allows twelve runs a bench, so these tests extend five
+runs, as given in this table.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +431,7 @@ bench, so the fix's tests extend five runs, given in this table.
      - 11,000
      - 4-bit IRQ_ENABLE in the random writes and in a read meeting a write,
        seven directed byte-strobe writes of IRQ_ENABLE read back with
-       ``irq``, the ID
+       ``irq``, the ID (0x0C1E0200)
    * - ``edges``
      - 408,000
      - OVERWRITTEN_COUNT reaches 0xFFFF on a planned lite edge, with clears
@@ -479,7 +475,7 @@ counted record in the counter read 8 core clocks after its acceptance on a
 lite edge and 9 between edges, and a core reset's clear 1 or 2 clocks after
 its window starts.
 
-The release 1.4 testbench takes the readings of the interface given in this
+For bit 3 the testbench takes the readings of the interface given in this
 table.
 
 .. list-table::
@@ -537,8 +533,8 @@ print the same values.
      - no record meets the condition
      -
 
-Each run of the patched testbench also prints ``TIES total N saturated N
-positive N not_positive N``.
+Each run also prints ``TIES total N saturated N positive N not_positive
+N``.
 It counts the results that match the model and whose two largest X(t-1)
 are equal, in all and by v1 (32,767, 1 to 32,766, and 0 or less). The counts
 of the sign-off runs are given in this table. The other runs have none.
@@ -617,7 +613,7 @@ The checks of one run are given in this table.
    * - Reset
      - pixel and record ``tready`` 1 after the core and lite resets
    * - IDCODE
-     - 0x10C1E001 read after ``jtag_trst_n`` with TCK stopped, with IR
+     - 0x20C1E001 read after ``jtag_trst_n`` with TCK stopped, with IR
        0001, after five TCK cycles with TMS high and after ``jtag_trst_n``
        in Shift-DR
    * - Instructions
@@ -704,7 +700,8 @@ covered on the RTL only, by the ``tap`` and ``bist`` runs.
 6 Running
 =========
 
-The make fragment ``tb/bench.mk`` gives the targets in this table. The
+The make fragments ``tb/bench.mk``, ``tests/survivors/survivors.mk`` and
+``tests/formal/formal.mk`` give the targets in this table. The
 simulator command and its options are set in ``tools/``.
 
 .. list-table::
@@ -720,9 +717,15 @@ simulator command and its options are set in ``tools/``.
    * - ``xprop``
      - the four-state check
    * - ``survivor-trace``
-     - every run in Verilator on the 1.0 GHz fixed layout's sources, with the
-       monitor of ``tests/survivors`` bound in (section 7.1), from
+     - every run in Verilator on the design's sources, with the monitor of
+       ``tests/survivors`` bound in (section 7.1), from
        ``tests/survivors/survivors.mk``
+   * - ``proof-skid``
+     - the skid register proof of section 7.1 at ``LANES`` = 2 and its
+       covers at 2 and 4, from ``tests/formal/formal.mk``, outside CI
+   * - ``proof-skid-bad``
+     - the same proof without its assumption and at depth 1, which must
+       fail and stay undecided
 
 A run passes when the simulator exits 0 and the last line the bench prints is
 ``BENCH PASS``. The memory and kit cell simulation models come from
@@ -732,9 +735,11 @@ A run passes when the simulator exits 0 and the last line the bench prints is
 ========
 
 The following are not checked: a lite reset while a taken commit is still
-loading, the order of a counter clear or an interrupt clear against an event
-in the same clock, the ``tuser`` framing rule, unaligned addresses, strobes on
-the write-1 registers, ``LANES`` = 4, and ``scan_out``.
+loading, the order of a counter clear against an event in the same clock,
+the order of a clear of IRQ_STATUS bits 2:0 against their events in the same
+clock, the ``tuser`` framing rule, unaligned addresses, the strobes of a
+write of 1 other than a clear of IRQ_STATUS bit 3, ``LANES`` = 4, and
+``scan_out``.
 
 Q is not visible at the ports, so the throttle condition Q >= 5 with
 L <= C-2 is checked exactly only in the held burst of ``burst``, where no
@@ -762,9 +767,10 @@ simulation on the netlist.
 -------------------------------
 
 A release counts the mutants of the twelve runs alone. Three mutants of
-sign-off's draw survive there, under the same numbers on the frozen sources
-and on both fixed layouts, and no run within the bench's limits can catch
-them. They are given in this table.
+sign-off's draw survive there, under the same numbers as in releases 1.4 to
+1.4.2 (mutants check of the release 2.0 sources, run with the second bench,
+which catches mutant 17 and leaves 99 and 100), and no run within the
+bench's limits can catch them. They are given in this table.
 
 .. list-table::
    :header-rows: 1
@@ -779,18 +785,21 @@ them. They are given in this table.
    * - 99
      - the skid register's valid bit never set (``send`` stuck at 1 in
        ``~send``)
-     - the skid register is never loaded at ``LANES`` = 2
+     - the skid register is never loaded at ``LANES`` = 2, which is
+       proved (``make proof-skid``)
    * - 100
      - the slot 1 banks enabled in every clock (``read_hit[1]`` stuck at 1
        in ``bank_ce``)
-     - an extra read returns the words that are already waiting
+     - an extra read returns the words that are already waiting, and the
+       assertion that catches it is not part of the mutant's runs
 
-The counts below come from ``make survivor-trace``, which runs the
-bench's thirteen runs in Verilator on the sources of the 1.0 GHz fixed
-layout with a monitor of the design's internal nets bound in
-(``tests/survivors``), and from the runs of the mutants check of that
-layout. The monitor is not part of the testbench, which never reads inside
-the design. Both grades run the same clocks.
+The counts for mutant 17 below come from ``make survivor-trace``, which
+runs the bench's thirteen runs in Verilator with a monitor of the design's
+internal nets bound in (``tests/survivors``), and from the runs of the
+mutants check, both on the sources of release 1.4's 1.0 GHz fixed layout.
+The pixel writer is the same in release 2.0. The monitor is not part of the
+testbench, which never reads inside the design. Both grades run the same
+clocks.
 
 The front row counts the rows completed since the core reset, and nothing
 else loads it. Bit 14 first rises when 16,384 rows of 256 beats have been
@@ -809,6 +818,11 @@ clocks a second on the synthesized netlist and 1,600 on the final one, so
 4.2 million clocks would take about 9 and 44 minutes from each of the four
 starts, or about 3.5 hours in all.
 
+The RTL states the two rules that these mutants break as assertions, which
+fail a run of the testbench. The mutants check reads the RTL without its
+assertions, so the mutants' own runs do not contain them, and both mutants
+still survive there. The count of control mutants caught stays at 18 of 20.
+
 The skid register loads when a result arrives with the stall low while the
 result register is full and ``m_axis_res_tready`` is low. With the stall
 low, ``tready`` was high in the clock before, so the result register was
@@ -816,11 +830,46 @@ then empty or sending its result. It is full now only if a result arrived in
 that clock as well. The issue stage takes a cluster at most once every
 4/LANES clocks in which the lanes move (specification, section 4.4), and
 every lane stage moves on the same registered stall (section 4.8), so at
-``LANES`` = 2 results arrive at least two moving clocks apart. The skid
-register is therefore never loaded, and the mutant, which only keeps its
-valid bit at 0, changes nothing. In the twelve runs ``tready`` fell with the
-result register full in 424 clocks (233 of them in ``backpressure``), no
-result arrived in any of them, and the skid register was never loaded.
+``LANES`` = 2 results arrive at least two moving clocks apart. The result
+output checks this at ``LANES`` = 2 with the assertion
+``results_two_clocks_apart``, which is disabled while its reset is not 0:
+
+.. code-block:: systemverilog
+
+   !($past(take) && call_valid)        // take = call_valid & ~stall
+
+``call_valid`` holds while the stall is high, so a result that waits under
+the stall counts in the clock after the last take. The assertion held in
+every run of the release 2.0 testbench, in Verilator and in the team's
+simulator. With the design's ``LANES`` set to 4 and the result output left
+at 2, it failed in 10 of the 12 runs of sign-off's bench check, first in
+``backpressure`` at 864 ns. Only ``workload`` and ``fullscale`` passed.
+
+``make proof-skid`` proves on the result output unit alone, at
+``LANES`` = 2, that the skid register is never loaded. The proof takes
+``results_two_clocks_apart`` as its assumption and starts in reset. Every
+other input is free, the reset included. It asserts that ``skid_load`` and
+``skid_valid`` are low in every clock out of reset, and the unit's own check
+that no result is taken while the skid register is full is proved with
+them. The two clock gates of the unit feed only the data registers, which
+none of these properties reads, so the proof leaves their outputs free. The
+proof is by k-induction (SymbiYosys, smtbmc with Yices) and closes at depth
+2, within the depth of 4 that it is given. Two cover tasks accompany it.
+Under the assumption, a result taken as ``tready`` falls, a full result
+register as ``tready`` falls and a result waiting under the stall are all
+reached, so the assumption leaves the traffic around the skid register
+possible. At ``LANES`` = 4, where the unit has no assumption, the skid
+register is loaded in the second clock out of reset. ``make proof-skid-bad``
+must see the proof fail twice. Without the assumption at ``LANES`` = 2 the
+skid register is loaded in the second clock out of reset (a result taken
+with ``tready`` high and a second one in the next clock as ``tready``
+falls),
+and with an induction depth of 1 the proof stays undecided. Each of the
+five tasks took under one second, and both targets together less than
+3 s. Mutant 99 only keeps the skid register's valid bit at 0, so at
+``LANES`` = 2 it equals the design, and it stays listed with the proof as
+its reason. With the mutant applied to a copy of the RTL, all thirteen runs
+pass and no assertion fails.
 
 The mutant reads the slot 1 banks in every clock in which they are neither
 read nor written, at the addresses of the last issued cluster. Read data
@@ -832,11 +881,17 @@ the read, which is also the clock that takes the read data. While the stall
 holds nothing issues, so the addresses still belong to the waiting cluster
 when its data is taken, and the extra read returns the same words. A cluster
 that needs no pixels takes whatever the banks hold, but its S(t) is missing
-(specification, section 2.6), so those words reach no port. A write to a
-waiting bank would change the design's own result as well. In the twelve
-runs slot 1 data was taken 266 times after such an extra read (175 in
-``backpressure``, the rest in the reset runs and ``bist``), always at the
-waiting cluster's addresses.
+(specification, section 2.6), so those words reach no port. The row buffer
+checks the bank enable rule of specification section 5 with the assertion
+``bank_enabled_on_request_only``. In every clock out of reset no bank pair
+may be enabled other than that of the slot being written and the top and
+bottom slots of a cluster that needs pixels and is read with the stall low.
+The assertion held in every run of the release 2.0 testbench. With the
+mutant applied to a copy of the RTL, all thirteen runs failed on it at the
+first clock edge in Verilator, and at 10 ns, once the reset had settled, in
+the team's simulator. With the simulator's error limit raised, ``workload``
+reported it in 4,820 of its 6,992 clocks and still ended in ``BENCH PASS``,
+so the ports alone do not show the mutant.
 
 At ``LANES`` = 4 a cluster can issue in every clock. The skid register is
 then needed, and a stall in the clock after a read exposes the extra read,
