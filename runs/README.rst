@@ -237,6 +237,46 @@ figure that the stage does not give.
      - 0
      - 0
      - 65,572 / 16,083
+   * - 20
+     - 1.0
+     - global placement
+     - 2
+     - +35.2
+     - 0
+     - +27.0
+     - -
+     - -
+     - 65,192 / 16,037
+   * - 20
+     - 1.0
+     - routed, flow's report
+     - 2
+     - +27.5
+     - 0
+     - +10.2
+     - -
+     - 0
+     - 65,192 / 16,037
+   * - 21
+     - 1.1
+     - global placement
+     - 2
+     - +25.7
+     - 0
+     - +30.4
+     - -
+     - -
+     - 65,973 / 16,138
+   * - 21
+     - 1.1
+     - routed, flow's report
+     - 2
+     - +14.9
+     - 0
+     - +9.4
+     - -
+     - 0
+     - 65,973 / 16,138
 
 The records are:
 
@@ -286,6 +326,11 @@ The records are:
 - ``release_1_4_1.rst``: release 1.4.1, hand-off documents and CI with the
   layouts unchanged; both fixed layouts rebuilt byte for byte and signed
   off again, with the same outcome as release 1.4.
+- ``release_1_4_2.rst``: release 1.4.2, each grade's fix reference
+  synthesized following the record of its layout's synthesis; layouts
+  unchanged.
+- ``run20.rst``: release 2.0's layouts of both grades from one RTL, with
+  the spares inserted by the flow (runs 20 and 21).
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
 not edited by hand. The rows named ``pontoon_cie`` are those of run 13's

@@ -11,6 +11,11 @@ phasing, and calls a base with a quality. It is one flat ASAP7 hard block of
 231.768 x 154.440 um with eleven SRAM macros and full scan on four staggered
 shift clocks, in two speed grades that share one abstract.
 
+This tree holds release 2.0, a base-layer revision of both grades from one
+RTL, whose release run is still to come (section 4). The shipping layouts
+and every figure below are those of release 1.4.2, which is rebuilt from its
+commit `3318684` (section 3).
+
 <img src="runs/run18_layout_1000.png" alt="Routed shipping layout of the 1.0 GHz grade" width="400">
 
 *The routed 1.0 GHz shipping layout of release 1.4 (run 18): standard cells
@@ -143,26 +148,27 @@ never committed.
 
 | Target | Result |
 |---|---|
-| `make final` | the 1.0 GHz frozen layout from the RTL, through the GDS |
+| `make final` | the 1.0 GHz layout from the RTL, spares included, through the GDS |
 | `make g1100-NAME` | any flow, check or view target NAME for the 1.1 GHz grade |
-| `make spare`, `make metal` | the spare layout and the fixed layout of the 1.0 GHz grade |
 | `make views`, `make check-views` | the hand-off views and their checks |
-| `make synth`, `make place`, `make timing`, `make margins`, `make equiv` | flow steps and checks, with the own checks of `scripts/checks.mk` |
+| `make synth`, `make place`, `make timing`, `make margins`, `make equiv`, `make check-spares` | flow steps and checks, with the own checks of `scripts/checks.mk` |
+| `make proof-skid`, `make synth-trial` | the skid register's proof and the synthesis record's trial, outside CI |
 | `make ci` | the test command |
-| `make signoff` | the sign-off of both shipping layouts from a clean checkout |
+| `make signoff` | the sign-off of both grades' layouts from a clean checkout |
 
 `make ci` is the project's test command, and `.ci/run` calls it. It runs
 sign-off's checks of the sources and the testbench, and the flow of both
-grades through global placement with the equivalence check and the early
-sign-off. It also runs the floorplan and flow checks, and shows each own
-check rejecting its bad input. It runs in four lanes side by side and
-prints each step's time. On a clean checkout of `a6cc426` it took 371 s on
-15 cores.
+grades through global placement, spares included, with the equivalence
+check and the early sign-off. It also runs the floorplan, spare and flow
+checks, and shows each own check rejecting its bad input. It runs in four
+lanes side by side and prints each step's time. On a clean checkout of
+`f06341e` it took 930 s on 15 cores, beside a sign-off run of 8 threads.
 
-`make signoff` rebuilds each grade's start, adds the spares, applies the fix
-and signs off the fixed layout with the whole sign-off command, the own
-checks and the views. It runs outside CI. The earlier layouts keep their own
-sign-off targets, which the release notes list.
+`make signoff` lays out each grade from the RTL and signs off its layout
+with the whole sign-off command, the own checks and the views
+(`signoff-1000`, `signoff-1100`). It runs outside CI. Earlier releases are
+rebuilt and signed off from their commits, which the release notes list
+with their targets.
 
 ## 6 Tools and documents
 
