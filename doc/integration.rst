@@ -18,25 +18,37 @@ given in the Pontoon-CIE block specification and the Pontoon-CIE interface.
 These notes give what the chip needs to place, power, clock, reset, time and
 test the block.
 
-Every figure names the run that gave it. Run 13 is the layout of release
-1.0, from the frozen RTL with hold repaired to 15 ps. The release run
-rebuilt it from a clean checkout byte for byte. Release 1.0.1 times
-``scan_en`` in capture mode (section 8.1) and keeps run 13's layout.
-Release 1.1 makes a tie of the two largest corrected intensities a no-call
-(specification, section 2.6) by a functional ECO on that layout: 22 cells
-next to the base call's rank and no-call registers, no cell moved, pins,
-outline, clock tree and scan chains unchanged. Its views are written from
-the ECO layout, and the figures of run 13 given here hold for it within
-the differences listed in its release record. Release 1.3 adds spare cells
-for metal-only fixes to both grades as a placement ECO (section 12).
-Release 1.4 joins IRQ_STATUS and IRQ_ENABLE bit 3 from those spares by
-metal alone (section 13), and its fixed layouts are the shipping layouts of
-both grades, with the placement, pins, clock trees and scan chains of the
-spare layouts. The hand-off
-views (GDS, LEF abstract, Liberty models, netlist, SPEF, SDC and the scan
-chain order file) are written by ``make views`` from the final layout. The
-SRAM macros have typical Liberty views only, so every figure that rests on
-them, or on the abstract and its timing models, is marked as an estimate.
+This document describes release 2.0, a revision of the base layers
+(specification, section 1.3). Both grades are laid out afresh from one RTL,
+in which the no-call on a tie of release 1.1 and the counter-saturation
+interrupt of release 1.4 are ordinary logic, with release 1.4's outline,
+pins and pin order. The flow inserts the spare cells for metal-only fixes
+after global placement and before detailed placement (section 12), and it
+repairs ``scan_en`` for hold like every other path. The layouts are run 20
+(1.0 GHz) and run 21 (1.1 GHz). The abstract written from each of them is
+byte for byte the committed ``views/pontoon_cie.lef`` of release 1.4, and
+the timing models in ``views/`` and ``views/pontoon_cie_1100/`` are written
+from them with sign-off's extraction. The hand-off views (GDS, LEF
+abstract, Liberty models, netlist, SPEF, SDC and the scan chain order file)
+are written by ``make views`` from the final layout. The SRAM macros have
+typical Liberty views only, so every figure that rests on them, or on the
+abstract and its timing models, is marked as an estimate.
+
+The release run, which signs off runs 20 and 21 as a whole, is still to
+come, so most figures of these notes are still those of earlier layouts.
+Every figure names the run that gave it, and a section whose figures all
+come from one earlier layout says so at its start. Those figures will be
+renewed from the release 2.0 run. The earlier layouts are these:
+
+- run 13, the 1.0 GHz layout of release 1.0, whose sign-off release 1.0.1
+  repeated with ``scan_en`` timed in capture mode
+- run 15, the 1.1 GHz layout of release 1.2
+- runs 16 and 17, the two grades with spare cells added (release 1.3)
+- runs 18 and 19, the two grades with release 1.4's metal fix, which the
+  release runs of 1.4, 1.4.1 and 1.4.2 rebuilt byte for byte
+
+Release 1.4.2 is the last release that was signed off. It is rebuilt from
+its commit (Pontoon-CIE release notes, section 10).
 
 The main figures of the block are given in this table.
 
@@ -89,12 +101,13 @@ edge (specification, section 8.3). The east edge has no pins.
 The keep-out is reserved for the chip's process monitor and thermal diode,
 which sit at the hottest logic. It is the rectangle from (144.828, 51.300)
 to (202.824, 103.140) um, 57.996 x 51.840 um or 3,006.5 um2 (8.4% of the
-outline), as the final DEF of run 13 holds it. It is W/4 by H/3 about the
-point (0.75 W, 0.5 H), widened to whole rows and sites (specification,
-section 8.2).
+outline), as the final DEF of run 13 and the abstract of release 2.0
+(section 9.2) hold it. It is W/4 by H/3 about the point (0.75 W, 0.5 H),
+widened to whole rows and sites (specification, section 8.2).
 
 The use of each layer over the keep-out is given in this table, as counted
-from the cells and wires of the final DEF of run 13.
+from the cells and wires of the final DEF of run 13. The wire figures will
+be renewed from the release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +130,8 @@ The block leaves them no path out of it. Every layer up to M9 around and
 over the window belongs to the block, and the abstract blocks M6 to M8 over
 the whole outline. How the monitor reaches its supply and the chip's signals
 has not been settled with the chip team. It needs either a channel that the
-block keeps free on M6 or M7, or feed-through wires of the block, and
-neither is in run 13.
+block keeps free on M6 or M7, or feed-through wires of the block. Neither is
+in run 13, and neither is in the floorplan and pins that release 2.0 keeps.
 
 3 Pins
 ======
@@ -131,11 +144,12 @@ west end of the north and south edges and at the south end of the west edge.
 The supply pins VDD and VSS are the M9 straps of the whole outline (section
 4).
 
-The pins of the final layout of run 13 are given in this table, one row for
-each bus or single pin, with its span along the edge, measured from the west
-or south corner of the die. The table is printed by
-``scripts/pin_table.tcl`` from the final DEF (``make pin-table``) and is not
-edited by hand.
+The pins are given in this table, one row for each bus or single pin, with
+its span along the edge, measured from the west or south corner of the die.
+They are the pins of release 1.4, which release 2.0 keeps in place and
+order, so the abstracts of runs 20 and 21 equal release 1.4's. The table was
+printed by ``scripts/pin_table.tcl`` from the final DEF of run 13 (``make
+pin-table``), whose pins release 1.4 kept, and is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -504,12 +518,13 @@ figures below were computed with ideal supplies there.
 4.2 Power figures
 -----------------
 
-The power figures are given in this table. The workload is the testbench's
-sustained run at one cluster per two clocks, at the typical corner, and the
-shift figure is a random-data shift through every chain at 800 MHz. Both
-include the memories at the specification's estimates (1.5 mW for each
-256x64 and 1.2 mW for each 128x64, all active), so every figure here is an
-estimate.
+The power and drop figures of sections 4.2 and 4.3 are those of run 13 and
+will be renewed from the release 2.0 run. The power figures are given in
+this table. The workload is the testbench's sustained run at one cluster per
+two clocks, at the typical corner, and the shift figure is a random-data
+shift through every chain at 800 MHz. Both include the memories at the
+specification's estimates (1.5 mW for each 256x64 and 1.2 mW for each
+128x64, all active), so every figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -535,13 +550,13 @@ current among the bumps was not measured.
 4.3 Static drop
 ---------------
 
-The block's own static drop, with ideal supplies at the feed points of
-section 4.1, is given in this table. The limit of the specification is 3% of
-the supply per rail at 1.25 times the larger power. Static drop is linear in
-power, so the workload's drop map scaled by 1.25 gives the design case
-(specification, section 8.6). The project's own check scales the drop of the
-shift, which spreads differently over the outline, to the same power
-instead, and its figures are given beside it.
+The block's own static drop of run 13, with ideal supplies at the feed
+points of section 4.1, is given in this table. The limit of the
+specification is 3% of the supply per rail at 1.25 times the larger power.
+Static drop is linear in power, so the workload's drop map scaled by 1.25
+gives the design case (specification, section 8.6). The project's own check
+scales the drop of the shift, which spreads differently over the outline, to
+the same power instead, and its figures are given beside it.
 
 .. list-table::
    :header-rows: 1
@@ -631,13 +646,13 @@ The latency of the block's registers from each clock port, which the chip's
 clock trees must balance, is given in this table. It was measured on the
 final layout of run 13 with the parasitics that the run 13 sign-off
 extracted, one session for each corner and mode (``make clock-latency``,
-``scripts/clock_latency.tcl``). The latency of a register is the arrival of
-the active edge at its clock pin, midway between the early and the late
-arrival of the 5% derates, less the edge's time at the port. The port is
-driven by a BUFx4 cell, as in every mode's constraints. For a shift group
-the latency counts from the ``test_clk`` edge that the group takes. The
-range gives the earliest and latest register, and the spread between them in
-parentheses.
+``scripts/clock_latency.tcl``), and will be measured again on runs 20 and 21
+in the release 2.0 run. The latency of a register is the arrival of the
+active edge at its clock pin, midway between the early and the late arrival
+of the 5% derates, less the edge's time at the port. The port is driven by a
+BUFx4 cell, as in every mode's constraints. For a shift group the latency
+counts from the ``test_clk`` edge that the group takes. The range gives the
+earliest and latest register, and the spread between them in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -777,15 +792,16 @@ to their order with the other controls:
 7.1 Budgets
 -----------
 
-Each interface has a budget, the part of the clock period that the chip uses
-outside the block, counted from the mean clock arrival at the block's
-registers (section 5.2). It applies to inputs and outputs alike, as the
-latest input arrival and as the output's required time before the next edge.
-The earliest input arrival and the outputs' hold requirement are 0 ns after
-the same mean arrival. In the shift and capture modes every pin has a budget
-of 2 ns, against the clock of the scan group that holds its registers in
-shift and against the capture clock in capture. The
-budgets are set in the mode constraints (``constraints/``) and are given
+The slack figures of this section are those of run 13 and will be renewed
+from the release 2.0 run. Each interface has a budget, the part of the clock
+period that the chip uses outside the block, counted from the mean clock
+arrival at the block's registers (section 5.2). It applies to inputs and
+outputs alike, as the latest input arrival and as the output's required time
+before the next edge. The earliest input arrival and the outputs' hold
+requirement are 0 ns after the same mean arrival. In the shift and capture
+modes every pin has a budget of 2 ns, against the clock of the scan group
+that holds its registers in shift and against the capture clock in capture.
+The budgets are set in the mode constraints (``constraints/``) and are given
 with the measured worst slack of run 13 in this table. Setup is read at SS
 and hold at the worse of SS and FF.
 
@@ -865,28 +881,31 @@ read).
 ---------------
 
 Every hold figure of the block includes 10 ps of clock uncertainty. The
-layout flow repairs hold 15 ps past that, and after routing the flow read
-12.0 ps at FF (run 13). Sign-off read 11.9 ps, in the func and mbist modes
-at FF (run 13), on every path but those of ``scan_en``. Timed in capture
-mode, ``scan_en`` keeps 5.77 ps at FF in the shipping 1.0 GHz layout
-(release 1.4's fixed layout, release 1.4.1 run), which the flow's hold
-repair did not raise, since the layout was released before ``scan_en`` was
-timed (section 8.1). Release 1.0.1's run read 5.0 ps on the same path of
-run 13's layout.
+layout flow repairs hold 15 ps past that. On run 13 the flow read 12.0 ps
+at FF after routing, and sign-off read 11.9 ps in the func and mbist modes
+at FF on every path but those of ``scan_en``, which that layout had left
+unrepaired because it was released before ``scan_en`` was timed in capture
+mode (section 8.1).
+
+In release 2.0 the flow repairs ``scan_en`` for hold like every other path.
+In release 1.4's 1.0 GHz layout it had kept 5.77 ps at FF (release 1.4.1
+run), which left the chip no allowance for skew on it. A scratch timing of
+its paths alone on the flow's placement parasitics gave +35.9 ps of hold at
+FF in run 20 and +50.2 ps in run 21. These are not sign-off figures. The
+sign-off figure on the routed layouts comes with the release 2.0 run.
 
 A top that times the block flat reads its hold 4 to 6 ps worse than the
 block's own sign-off. This is the allowance from which the flow's 15 ps
-margin was set, not a measurement of run 13, since the block has not been
-timed flat inside a chip here. The chip must keep the block's 10 ps hold
-uncertainty on ``clk``, ``lite_clk`` and ``test_clk``, time the block with
-it, and keep every input arriving no earlier than the block's mean clock
-arrival. On those terms the worst internal hold path keeps at least 5.9 ps
-in a flat top, and the smallest hold slack at a port, 13.8 ps at the
-AXI4-Lite inputs at FF (13.3 ps at the scan inputs in capture mode), is what
-the chip may spend on clock skew at the boundary, less the same 6 ps.
-``scan_en`` has 5.77 ps at FF in capture mode in the shipping layout
-(release 1.4.1 run), so the chip must drive it no earlier than the capture
-clock's mean arrival at the block's registers.
+margin was set, not a measurement, since the block has not been timed flat
+inside a chip here. The chip must keep the block's 10 ps hold uncertainty
+on ``clk``, ``lite_clk`` and ``test_clk``, time the block with it, and keep
+every input, ``scan_en`` included, arriving no earlier than the block's mean
+clock arrival. On those terms the worst internal hold path of run 13 keeps
+at least 5.9 ps in a flat top, and the smallest hold slack at a port of run
+13, 13.8 ps at the AXI4-Lite inputs at FF (13.3 ps at the scan inputs in
+capture mode), is what the chip may spend on clock skew at the boundary,
+less the same 6 ps. The corresponding figures of runs 20 and 21, ``scan_en``
+included, come with the release 2.0 run.
 
 8 Test access
 =============
@@ -899,8 +918,9 @@ the first stage of each synchronizer. The scan flip-flops form 16 chains in
 four groups of four. ``scan_in[4g+k]`` and ``scan_out[4g+k]`` are chain k of
 group g, and group g shifts on shift clock g (section 5.1). The chains of
 run 13 are given in this table, from the scan flush of the final layout
-(``make check-scan``). An inverting chain returns at ``scan_out`` the
-complement of what it was loaded with.
+(``make check-scan``). Runs 20 and 21 are stitched in their own layouts, and
+their chains will be given from the release 2.0 run. An inverting chain
+returns at ``scan_out`` the complement of what it was loaded with.
 
 .. list-table::
    :header-rows: 1
@@ -966,10 +986,14 @@ mode gives exactly those paths a multicycle to the next capture pulse (four
 test-clock periods for setup, three for hold), and the testbench asserts the
 rule in its test-mode runs.
 
-``scan_en`` reaches its 11,863 loads through a tree of 804 buffers and
-inverters, up to 25 deep, built by the flow's repair. Its arrival from the
-port and its slack in capture mode, with the run 13 parasitics, are given in
-this table (``make clock-latency``, release 1.0.1 run).
+``scan_en`` reaches every scan enable and test enable through a tree of
+buffers and inverters that the flow's repair builds, and in release 2.0 the
+flow repairs its hold as well (section 7.2). In run 13 the tree had 804
+buffers and inverters, up to 25 deep, for 11,863 loads, and its hold was
+not repaired. Its arrival from the port and its slack in capture mode on
+run 13, with the run 13 parasitics, are given in this table (``make
+clock-latency``, release 1.0.1 run). They will be renewed from the release
+2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -992,25 +1016,17 @@ this table (``make clock-latency``, release 1.0.1 run).
      - setup 2,071.2, hold 5.2
      - as at SS
 
-Release 1.0.1's sign-off read the same hold path at 28.2 ps (SS) and
-5.0 ps (FF). In the shipping layout, release 1.4's fixed layout, sign-off
-reads ``scan_en``'s worst hold in capture mode at 26.1 ps (SS) and 5.77 ps
-(FF), on the same endpoint, ``u_call.scaled_quality_entry[8][4]/SE``
-(release 1.4.1 run). The four gates of the clock unit (one NOR2 shared by the three enables and one
-AO21 for each) are the only loads of ``scan_en`` other than scan enables.
-The paths through them into the test clock gates have 1,474.4 ps of setup
-and 991.3 ps of hold slack at SS, and 2,188.3 and 509.6 ps at FF. Without
-the multicycle their setup would miss by 2,275.6 ps at SS and 1,561.7 ps at
-FF. The hold slack of 5.77 ps at FF in the shipping layout (release 1.4.1
-run; 5.0 ps in release 1.0.1's run) is the least of any path class in the
-block (``make margins``). It holds for a top that meets the budget's 0 ns
-minimum input delay at the mean arrival of the capture clock, and leaves no
-allowance for a top that drives ``scan_en`` earlier.
+The four gates of the clock unit (one NOR2 shared by the three enables and
+one AO21 for each) are the only loads of ``scan_en`` other than scan
+enables. In run 13 (release 1.0.1 run) the paths through them into the test
+clock gates had 1,474.4 ps of setup and 991.3 ps of hold slack at SS, and
+2,188.3 and 509.6 ps at FF. Without the multicycle their setup would miss by
+2,275.6 ps at SS and 1,561.7 ps at FF.
 ``test_mode`` is static and has no timing of its own.
 
-Loading the longest chain (794 flip-flops) takes 3,176 test-clock pulses,
-3.97 us at 800 MHz. Shift of random data draws 27.61 mW at the typical
-corner (run 13, section 4.2).
+In run 13, loading the longest chain (794 flip-flops) takes 3,176 test-clock
+pulses, 3.97 us at 800 MHz. Shift of random data draws 27.61 mW at the
+typical corner (run 13, section 4.2).
 
 8.2 Memory BIST
 ---------------
@@ -1032,7 +1048,7 @@ not listed selects BYPASS. The instructions are given in this table
    * - 0001
      - IDCODE
      - 32
-     - 0x10C1E001
+     - 0x20C1E001
    * - 1000
      - BIST_CTRL
      - 1
@@ -1084,7 +1100,8 @@ passed (run 13). The run without a fault read 0x0001, and each planted
 fault was reported by its own memory's bit alone (0x0007 to 0x1003). The
 memories were accessed for 2,815 core clocks, and done was seen at the TAP
 3,395 core clocks after the request, with ``jtag_tck`` at 20 ns. The
-simulation has no timing, so it shows the function alone. Setup and hold in
+simulation has no timing, so it shows the function alone. The release 2.0
+run repeats it on the final netlists of runs 20 and 21. Setup and hold in
 the mbist mode are signed off with the functional mode's constraints
 (section 7).
 
@@ -1098,12 +1115,16 @@ database, and their checks by ``make check-views``.
 ------------
 
 Pontoon-CIE is handed to the chip as a hard macro of 231.768 x 154.440 um.
-``make views`` writes its views from the final database into
-``build/views``, and ``make signoff`` does so after every sign-off run, from
-the spare layouts into ``build/flow/views_spare`` (1.0 GHz) and
-``build/g1100/views_spare`` (1.1 GHz). The abstract and the four timing
-models are also kept in ``views/``, where the sign-off command holds them to
-the built ones; ``make views-update`` renews them after a layout change.
+``make views`` writes the views of the 1.0 GHz grade from its final
+database into ``build/flow/views``, and ``make g1100-views`` those of the
+1.1 GHz grade into ``build/g1100/views``. ``make signoff`` writes each
+grade's views in that grade's sign-off run. The four timing models of each grade are also
+kept in ``views/`` and ``views/pontoon_cie_1100/``, where the sign-off
+command holds them to the built ones, and ``make views-update`` renews them
+after a layout change. Those committed now are written from runs 20 and 21.
+The abstract ``views/pontoon_cie.lef`` is release 1.4's and is not written
+again. Sign-off holds the abstract built from each grade's layout to it
+byte for byte.
 
 The views are given in this table. NAME stands for ``pontoon_cie``.
 
@@ -1174,11 +1195,14 @@ of the sign-off configuration lies on a pin of its own net.
 9.3 Timing models
 -----------------
 
-Each model is written in a session with one corner loaded, from the mode's
-constraints without the port driver and load, so that no driver's delay
-is counted into the arcs. The arcs are related to the clock ports, which
-are given in this table with the clock tree delay that each model states
-(earliest and latest register, rising input, ps).
+The figures of this section are those of the models of run 12 (clock tree
+delay) and run 13 (differences from flat timing), and will be renewed from
+the models of runs 20 and 21 in the release 2.0 run. Each model is written
+in a session with one corner loaded, from the mode's constraints without the
+port driver and load, so that no driver's delay is counted into the arcs.
+The arcs are related to the clock ports, which are given in this table with
+the clock tree delay that each model of run 12 stated (earliest and latest
+register, rising input, ps).
 
 .. list-table::
    :header-rows: 1
@@ -1298,8 +1322,9 @@ are given in this table.
 9.6 Reports
 -----------
 
-``make views`` also gathers the hand-off reports into
-``build/views/reports`` from the sign-off run and the project's own
+``make views`` also gathers the hand-off reports into the ``reports``
+folder of the grade's views (``build/flow/views/reports``,
+``build/g1100/views/reports``) from the sign-off run and the project's own
 checks. Interface slack and port register latency, and shift power by
 group, are not among them, so each is computed in a session of its own on
 the sign-off run's parasitics, one corner in each. A report that cannot be
@@ -1333,8 +1358,9 @@ below sign-off's by that register's spread: on run 13 the output
 176.4 ps.
 
 The static drop of the run 13 layout is given in this table, in percent of
-the 0.70 V supply at the typical corner. Drop is linear in power, so each
-case is also scaled to 1.25 times the larger power, the workload's.
+the 0.70 V supply at the typical corner. It will be renewed from the release
+2.0 run. Drop is linear in power, so each case is also scaled to 1.25 times
+the larger power, the workload's.
 
 .. list-table::
    :header-rows: 1
@@ -1389,28 +1415,31 @@ The following were not measured, or are not settled:
 - The split of the supply current among the bumps (section 4.2).
 - A path from the chip to the process monitor and thermal diode in the
   keep-out (section 2.2).
-- How early a top drives ``scan_en`` against the capture clock. Its hold
-  slack of 5.77 ps at FF in the shipping layout (section 8.1, release 1.4.1
-  run) holds only for the budget's minimum input delay of 0 ns at the
-  clock's mean arrival.
+- The sign-off of runs 20 and 21, which the release 2.0 run gives. Until
+  then the figures that name an earlier run stand in for those of runs 20
+  and 21, and the hold of ``scan_en`` is known only on placement
+  parasitics (section 7.2).
 
 11 Speed grades
 ===============
 
-The block is delivered in two speed grades, ``pontoon_cie`` at 1.0 GHz
-(release 1.1) and ``pontoon_cie_1100`` at 1.1 GHz (release 1.2), each with
-the spare cells of release 1.3 (section 12). Both are
-release 1.1's RTL, and the 1.1 GHz grade is that RTL laid out again for a
-909 ps core clock (specification, section 13). The chip places either grade
+The block is delivered in two speed grades, ``pontoon_cie`` at 1.0 GHz and
+``pontoon_cie_1100`` at 1.1 GHz, which release 1.2 added. In release 2.0
+both are laid out from the same RTL, each for its own core period
+(specification, section 13), run 20 at 1,000 ps and run 21 at 909 ps, and
+each carries its own spare cells (section 12). The chip places either grade
 from the same abstract and instantiates the same cell, ``pontoon_cie``, so
 the grade is chosen by the views that the chip reads. Both grades return the
-same IDCODE (0x10C1E001), so the grade cannot be read at the TAP.
+same ID (0x0C1E0200) and IDCODE (0x20C1E001), so the grade cannot be read in
+the registers or at the TAP.
 
 11.1 What differs
 -----------------
 
-The items in which the grades differ at the top are given in this table.
-The figures of the other sections are those of the 1.0 GHz grade.
+The items in which the grades differ at the top are given in this table. The
+figures of the other sections are those of the 1.0 GHz grade. The power,
+drop and SLVT figures are those of runs 13 and 15 and will be renewed from
+the release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -1436,8 +1465,8 @@ The figures of the other sections are those of the 1.0 GHz grade.
      - ``views/pontoon_cie_MODE_CORNER.lib``
      - ``views/pontoon_cie_1100/pontoon_cie_MODE_CORNER.lib``
    * - Layout, netlists, parasitics, mode constraints and scan chain order
-     - ``build/flow/views_spare``
-     - ``build/g1100/views_spare``
+     - ``build/flow/views``
+     - ``build/g1100/views``
    * - Workload power and the design case, TT
      - 52.98 and 66.23 mW (run 13)
      - 58.73 and 73.41 mW (run 15)
@@ -1516,21 +1545,23 @@ is ``func``, ``shift``, ``capture`` or ``mbist``.
    * - 1.0 GHz
      - 1000
      - ``constraints/MODE.sdc``
-     - ``build/flow/views_spare/pontoon_cie_MODE.sdc``
+     - ``build/flow/views/pontoon_cie_MODE.sdc``
    * - 1.1 GHz
      - 909
      - ``constraints/MODE.sdc``
-     - ``build/g1100/views_spare/pontoon_cie_MODE.sdc``
+     - ``build/g1100/views/pontoon_cie_MODE.sdc``
 
 11.4 Timing of the 1.1 GHz grade
 --------------------------------
 
-Scaled from run 13's margins, the 1.1 GHz grade was expected to miss setup
-by about 53 ps on register paths, 31 ps at the pixel inputs and 10 ps at the
-record inputs, and to meet on every other interface (specification,
-section 13.3). The layout of run 15 meets every class. Its margins by class
-in func mode at SS, from the sign-off run's parasitics (``make
-g1100-margins``), are given in this table, in ps.
+The figures of this section are those of run 15, the 1.1 GHz layout of
+release 1.2, and will be renewed from run 21 in the release 2.0 run. Scaled
+from run 13's margins, the 1.1 GHz grade was expected to miss setup by about
+53 ps on register paths, 31 ps at the pixel inputs and 10 ps at the record
+inputs, and to meet on every other interface (specification, section 13.3).
+The layout of run 15 meets every class. Its margins by class in func mode at
+SS, from the sign-off run's parasitics (``make g1100-margins``), are given
+in this table, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1566,9 +1597,10 @@ g1100-margins``), are given in this table, in ps.
 
 Sign-off reads +15.2 ps as the worst setup at SS and +8.7 ps as the worst
 hold at FF (``u_rowbuf.nb_top_odd[40]`` to
-``u_gather.operand_digits[0][3][18]``). ``scan_en`` has +15.3 ps of hold at
-FF in capture mode, against 4.97 ps in the 1.0 GHz grade. The chip keeps
-the rules of section 7.2 on hold for both grades.
+``u_gather.operand_digits[0][3][18]``). ``scan_en`` had +15.3 ps of hold at
+FF in capture mode on run 15 (release 1.2 run), and its figure on run 21 is
+given in section 7.2. The chip keeps the rules of section 7.2 on hold for
+both grades.
 
 The latency from each clock port to the grade's registers, measured as in
 section 5.2 (``make g1100-clock-latency``, on run 15 with its sign-off
@@ -1595,246 +1627,134 @@ balance it as in section 5.2.
      - 298.4 to 306.2 (287.5 to 320.5)
      - 169.0 to 176.0 (164.0 to 185.7)
 
-The skew of the core and lite registers with the 14 memory clock pins is
-26.3 ps at SS and 17.7 ps at FF, each shift group's is at most 23.0 ps, and
-the port registers lie within 9.2 ps of their clock's mean (``make
-g1100-check-skew``). The timing models' port arcs are within 0.71 ps of flat
-timing of the grade's layout.
+On run 15 the skew of the core and lite registers with the 14 memory clock
+pins is 26.3 ps at SS and 17.7 ps at FF, each shift group's is at most
+23.0 ps, and the port registers lie within 9.2 ps of their clock's mean
+(``make g1100-check-skew``). The timing models of run 15 had their port arcs
+within 0.71 ps of flat timing of that layout.
 
 12 Spare cells
 ==============
 
-Both shipping layouts carry spare cells for metal-only fixes, added in
-release 1.3 in free sites of each grade's signed-off layout (specification,
-section 14). Run 16 adds them to release 1.1's ECO layout of the 1.0 GHz
-grade and run 17 to release 1.2's layout of the 1.1 GHz grade. In both, no
-start cell moved or was removed, and the logic, the clock trees, the scan
-chains and their order files, the pins and the outline are those of the
-start. The chip's test patterns for each grade and the abstract
-``views/pontoon_cie.lef`` therefore stay as they are. The hand-off views of
-the spare layouts are written into ``build/flow/views_spare`` and
-``build/g1100/views_spare``.
+Both layouts of release 2.0 carry spare cells for metal-only fixes
+(specification, section 14). The flow inserts them in each grade's own
+layout after global placement and the placement's repair, and before
+detailed placement, so detailed placement, the clock trees, routing and
+fill work on a layout that already holds them. Run 20 (1.0 GHz) holds 61
+clusters of 1,281 cells, and run 21 (1.1 GHz) holds 62 clusters of 1,302
+cells. The spares add no logic, no clock sink and no scan flip-flop.
+Release 1.3 had added spares to the earlier layouts of both grades as a
+placement ECO (runs 16 and 17), and the figures of this section that name
+those runs come from that ECO.
 
 12.1 Spare map
 --------------
 
-The spare maps of the two grades show the whole die, cells only and north
-up, with the spares in green and the macros and the keep-out in black. They
-are drawn by ``make spare-pictures`` from the DEF of run 16 (1.0 GHz) and
-run 17 (1.1 GHz).
+The clusters stand on the grid points of the specification, section 14.2,
+of which both runs keep 54, and on points added along the zones that the
+grid skips, where a register lies beyond the grid's reach. The added points
+are chosen from each layout's own register places after global placement,
+so they can differ between the grades and from release 1.3's map. Run 20
+has 7 added points and run 21 has 8. The point of a cluster lies at
+x = 1.08 + 10.4367 CC and y = 1.08 + 9.5175 RR, in um, where CC and RR are
+the column and line indices of the cluster's name (section 12.3).
 
-.. image:: ../runs/release_1_3_spares_1000.png
-   :width: 600
+The clusters of each layout are listed with their points, on the grid or
+along a zone, in the flow's placement report ``3_spares.rpt`` of the grade.
+``make spare-pictures`` (``make g1100-spare-pictures`` for the 1.1 GHz
+grade) draws the map of each final layout, the whole die with cells only
+and the spares highlighted, into ``build/flow/spares/spare_map.png`` and
+``build/g1100/spares/spare_map.png``.
 
-.. image:: ../runs/release_1_3_spares_1100.png
-   :width: 600
+Every register lies within 18.05 um in run 20 and 19.13 um in run 21 of the
+centre of a complete cluster, against the bound of 20 um (specification,
+section 14.3). The floorplan check's spare rules hold the bound on each
+final layout (``make check-spares``).
 
-Each grade has 61 clusters. The 54 on the grid stand at the same points in
-both grades, and so do 6 of the 7 along the skipped zones. The points are
-given in this table by line, with the column indices CC of the cluster
-names (section 12.3). A point lies at x = 1.08 + 10.4367 CC and y = 1.08 +
-9.5175 RR, in um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 14 30 23 23
-
-   * - Line RR
-     - y (um)
-     - On the grid, CC
-     - Along the zones, 1.0 GHz
-     - Along the zones, 1.1 GHz
-   * - 01
-     - 10.598
-     - 15, 17, 19, 21
-     - none
-     - none
-   * - 03
-     - 29.633
-     - 15, 17, 19, 21
-     - none
-     - none
-   * - 04
-     - 39.150
-     - none
-     - 15, 17
-     - 15, 17, 18
-   * - 05
-     - 48.668
-     - 01 to 13 (odd), 21
-     - 20
-     - none
-   * - 07
-     - 67.703
-     - 01 to 13 (odd), 21
-     - 20
-     - 20
-   * - 09
-     - 86.738
-     - 01 to 13 (odd), 21
-     - none
-     - none
-   * - 11
-     - 105.773
-     - 01 to 13 (odd), 21
-     - 20
-     - 20
-   * - 12
-     - 115.290
-     - none
-     - 15, 17
-     - 15, 17
-   * - 13
-     - 124.808
-     - 09 to 21 (odd)
-     - none
-     - none
-   * - 15
-     - 143.843
-     - 09 to 21 (odd)
-     - none
-     - none
-
-The points along the zones stand next to the keep-out, south of it on line
-04, north of it on line 12 and east of it in column 20. Every register lies
-within 17.88 um (run 16) and 18.14 um (run 17) of the centre of a complete
-cluster, against the bound of 20 um (specification, section 14.3). Each
-cluster's cells lie within 4.8 um of its point. The spare script lists each
-cluster's point and centre in ``spare_report.txt`` of the grade's spare
-folder (``build/flow/spare``, ``build/g1100/spare``).
-
-12.2 Mix and count
-------------------
+12.2 Mix
+--------
 
 Every cluster holds the same 21 cells (specification, section 14.1). The
-cells of each grade by type, with their areas from the cell library's LEF
+cells of one cluster by type, with their areas from the cell library's LEF
 sizes, are given in this table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 14 14 16 16
+   :widths: 40 20 20
 
    * - Master
      - Per cluster
-     - 1.0 GHz (run 16)
-     - 1.1 GHz (run 17)
      - Area each (um2)
-     - Area per grade (um2)
    * - ``INVx1_ASAP7_75t_L``
      - 2
-     - 122
-     - 122
      - 0.04374
-     - 5.34
    * - ``BUFx2_ASAP7_75t_L``
      - 2
-     - 122
-     - 122
      - 0.07290
-     - 8.89
    * - ``NAND2x1_ASAP7_75t_L``
      - 2
-     - 122
-     - 122
      - 0.08748
-     - 10.67
    * - ``NOR2x1_ASAP7_75t_L``
      - 2
-     - 122
-     - 122
      - 0.08748
-     - 10.67
    * - ``XOR2x1_ASAP7_75t_L``
      - 2
-     - 122
-     - 122
      - 0.17496
-     - 21.35
    * - ``XNOR2x1_ASAP7_75t_L``
      - 2
-     - 122
-     - 122
      - 0.17496
-     - 21.35
    * - ``NAND3x1_ASAP7_75t_L``
      - 1
-     - 61
-     - 61
      - 0.16038
-     - 9.78
    * - ``NOR3x1_ASAP7_75t_L``
      - 1
-     - 61
-     - 61
      - 0.16038
-     - 9.78
    * - ``AOI22x1_ASAP7_75t_L``
      - 1
-     - 61
-     - 61
      - 0.14580
-     - 8.89
    * - ``OAI22x1_ASAP7_75t_L``
      - 1
-     - 61
-     - 61
      - 0.14580
-     - 8.89
    * - ``MAJx2_ASAP7_75t_L``
      - 1
-     - 61
-     - 61
      - 0.13122
-     - 8.00
    * - ``SDFHx1_ASAP7_75t_L``
      - 2
-     - 122
-     - 122
      - 0.36450
-     - 44.47
    * - ``TIELOx1_ASAP7_75t_L``
      - 1
-     - 61
-     - 61
      - 0.04374
-     - 2.67
    * - ``TIEHIx1_ASAP7_75t_L``
      - 1
-     - 61
-     - 61
      - 0.04374
-     - 2.67
    * - Total
      - 21
-     - 1,281
-     - 1,281
      - 2.843 per cluster
-     - 173.43
 
 12.3 Naming
 -----------
 
 Every spare cell and tie net is named after its cluster, and the cluster
 after its point on a lattice at half the grid pitch (specification, section
-14.4). ``spare_c20_r07_xor2_2`` is the second XOR2 of the cluster at column
-20 and line 7, and ``spare_c20_r07_tie_lo`` and ``spare_c20_r07_tie_hi`` are
-that cluster's tie nets, driven by ``spare_c20_r07_tielo`` and
-``spare_c20_r07_tiehi``. The names are the same in the DEF, the database and
-both netlists of the views. The fill and decap cells placed in the gaps
-beside the spares are named ``ECO_SPARE_FILLER_*``. A cluster's spares can
-thus be listed by name, for example ``get_cells spare_c20_r07_*`` in a
-timer.
+14.4). ``spare_c07_r07_xor2_2`` is the second XOR2 of the cluster at column
+7 and line 7, and ``spare_c07_r07_tie_lo`` and ``spare_c07_r07_tie_hi`` are
+that cluster's tie nets, driven by ``spare_c07_r07_tielo`` and
+``spare_c07_r07_tiehi``. The names are the same in the DEF, the database and
+both netlists of the views. A cluster's spares can thus be listed by name,
+for example ``get_cells spare_c07_r07_*`` in a timer.
 
 12.4 Capacity for the tie fix
 -----------------------------
 
-The sizing case of the mix is a fix of the size and place of release 1.1's
-tie fix, a 16-bit equality of ``u_call.rank_largest`` and
-``u_call.rank_second`` reduced into the input of ``u_call.scaled_no_call``.
-Release 1.1 made it with 16 XNOR2, 5 AND4 and one OR2 in new cells. The
-spares have no AND4, so from spares the equality takes 16 XOR-class cells,
-the reduction 8 gates of two and three inputs, and the join into the
-register's input 3 more. One way to map it is given in this table.
+The cluster counts of this section are those of runs 16 and 17 and will be
+renewed from the release 2.0 run. The sizing case of the mix is a fix of the
+size and place of release 1.1's tie fix, a 16-bit equality of
+``u_call.rank_largest`` and ``u_call.rank_second`` reduced into the input of
+``u_call.scaled_no_call``. Release 1.1 made it with 16 XNOR2, 5 AND4 and one
+OR2 in new cells. The spares have no AND4, so from spares the equality takes
+16 XOR-class cells, the reduction 8 gates of two and three inputs, and the
+join into the register's input 3 more. One way to map it is given in this
+table.
 
 .. list-table::
    :header-rows: 1
@@ -1901,314 +1821,139 @@ NOR, AOI22, OAI22 and majority cells of each cluster, flip-flops left out.
      - 117
      - 9.9 um
 
-The registers stand just east of the keep-out, where the added points of
-column 20 serve them. In each grade the four nearest clusters hold the 16
-XOR-class cells and every other spare of the fix, so the spares cover the
-tie fix in both grades. The 1.0 GHz grade keeps 12 and the 1.1 GHz grade 20
-more XOR-class cells within 30 um for a further change there. No such fix
-has been laid out or timed.
+In runs 16 and 17 the registers stand just east of the keep-out, where the
+added points of column 20 serve them. In each grade the four nearest
+clusters hold the 16 XOR-class cells and every other spare of the fix, so
+the spares cover the tie fix in both grades. The 1.0 GHz grade keeps 12 and
+the 1.1 GHz grade 20 more XOR-class cells within 30 um for a further change
+there. No such fix has been laid out or timed. In release 2.0 the tie
+no-call is ordinary logic, and the case stands for a fix of its size in the
+base call.
 
-12.5 Metal-only fix
--------------------
-
-A logic fix on a shipping layout is made as an ECO on the grade's spare
-layout, as make rebuilds it, and changes the metal and via masks alone. The
-RTL change stands as a patch, as release 1.1's did, and the patched RTL is
-synthesized afresh for the equivalence check. The fix goes as follows:
-
-1. The spares are taken from the clusters nearest the changed logic, by
-   name from the spare map (section 12.1). A combinational spare keeps its
-   dont_touch.
-2. Each used input is taken off its tie net and joined to the fix's net,
-   each used output is joined to its loads, and each pin that the fix
-   replaces is taken off its old net. Inputs that the fix does not use stay
-   tied. No cell is placed, moved, sized or removed, fill included.
-3. The wires of every touched net are destroyed, and the nets are routed
-   again incrementally (``global_route -start_incremental`` and
-   ``-end_incremental``, then ``detailed_route``).
-4. The fix is signed off under a configuration of its own with the grade's
-   limits and a frozen table against the spare layout that keeps
-   base_layers (the same cells in the same places, fill included), with
-   the ports, pins, pin order and outline, and the equivalence check
-   against the patched RTL.
-
-The router also moves the wires of some neighbouring nets, 130 in run 16 and
-124 in run 17 for the tie nets alone, so a fix changes the metal masks
-around its nets too.
-
-A spare flip-flop that a fix uses has its clock pin taken off the tie and
-joined to the nearest leaf net of its clock, and its D to the fix's logic.
-It has only the output QN, so the fix's logic takes its state inverted. If
-it must be scanned, its chain is cut between two neighbouring scanned
-registers of its own scan group, the group of the registers on that leaf
-net, and it is joined there with short wires: SI from the output of the
-first register, SE from the scan enable net, and QN to the SI of the
-second. A spare flip-flop is not joined at a chain's end, because the
-chains end at ``scan_out`` on the north edge, 150 to 250 um from the row
-buffer, too far for x1 and x2 cells. From the new flip-flop on, the chain
-shifts inverted, so the load and unload columns of the chain's later
-flip-flops and the chain's inversion change. The order file records the
-new flip-flop, its position and the changed columns (section 9.5), and the
-chip's test patterns for the grade are made again from it. The scan flush
-(``make check-scan``) then runs on the fixed layout.
-
-12.6 Effect on the layout
+12.5 Effect on the layout
 -------------------------
 
 The spares draw no dynamic power, since every input is tied and no clock
 reaches the flip-flops. They add no timing path. Every spare input is on a
 tie net, every output is open, and no net of the design gains a pin, so the
-abstract does not change and the timing changes only through the wires that
-the router moved. The timing models and views are written again from the
-spare layouts, and the abstract must equal ``views/pontoon_cie.lef``. The
-figures of each spare layout against its start are given in this table,
-from the spare script's report.
+spares do not enter the abstract or the timing models. Their share of the
+placed cells of runs 20 and 21 comes with the release 2.0 run
+(specification, section 14.3).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+The leakage of the spares was estimated for the 61 clusters of runs 16 and
+17, as many as run 20 holds, from the LVT Liberty views at TT (0.70 V,
+25 C), with each spare's leakage taken in its tied input state. It is
+1.50 uW with every flip-flop holding 0 and 1.54 uW with every flip-flop
+holding 1, about 0.1% of the 1.46 mW of leakage in run 13's workload power.
+At SS (0.63 V, 100 C) the views' state averages give 16.8 uW. These figures
+are estimates, as the views' leakage tables are.
 
-   * - Figure
-     - 1.0 GHz (run 16)
-     - 1.1 GHz (run 17)
-   * - Cells added
-     - 1,281 in 61 clusters
-     - 1,281 in 61 clusters
-   * - Start cells moved or removed
-     - 0
-     - 0
-   * - Fill and decap cells removed under the spares, added in the gaps
-     - 1,390, 1,348
-     - 1,439, 1,308
-   * - Decap area
-     - 9,785.3 to 9,602.9 um2
-     - 9,511.5 to 9,329.3 um2
-   * - Cell area, without fill, decap and taps
-     - 11,541.6 to 11,715.0 um2
-     - 11,794.4 to 11,967.8 um2
-   * - Utilization, cells and macros over the core less the keep-out
-     - 56.3% to 56.8%
-     - 57.1% to 57.6%
-   * - Nets routed, the tie nets
-     - 122
-     - 122
-   * - Other nets whose wires the router moved
-     - 130, 3 clock leaf nets among them
-     - 124, no clock net among them
-   * - Markers of the router's own check, before and after
-     - 4, 4
-     - 4, 4
-   * - Leakage of the spares, TT (estimate)
-     - 1.5 uW
-     - 1.5 uW
+13 Metal-only fixes
+===================
 
-The spares take 173.4 um2, the place of 182 um2 of decap cells, about 1.9%
-of the decap. Utilization is counted as in the specification, section 8.1,
-on the nominal keep-out of one twelfth of the outline.
-
-The leakage is estimated from the LVT Liberty views at TT (0.70 V, 25 C),
-with each spare's leakage taken in its tied input state: 1.50 uW with every
-flip-flop holding 0 and 1.54 uW with every flip-flop holding 1. That is about
-0.1% of the 1.46 mW of leakage in run 13's workload power. At SS (0.63 V,
-100 C) the views' state averages give 16.8 uW. These figures are estimates,
-as the views' leakage tables are.
-
-13 Release 1.4 fix
-==================
-
-Release 1.4 adds IRQ_STATUS and IRQ_ENABLE bit 3, set while an event counter
-holds 0xFFFF, and ID 0x0C1E0101 (Pontoon-CIE interface, sections 4.2 and
-4.3). It is made in both grades as a metal-only fix on each grade's spare
-layout of release 1.3, with the spares alone (specification, section 15).
-No cell is placed, moved, sized or removed, so the base layers, the
+A later logic fix to a layout of release 2.0 can be made in the metal and
+via masks alone, from the spares of section 12 (specification, section 15).
+It starts from the grade's final layout as make rebuilds it. No cell is
+placed, moved, sized or removed, fill included, so the base layers, the
 abstract ``views/pontoon_cie.lef``, the pins and the outline stay as they
-are. The fixed layouts are the shipping layouts of both grades, and their
-hand-off views are written into ``build/flow/views_metal`` and
-``build/g1100/views_metal``. The timing models in ``views/`` and
-``views/pontoon_cie_1100/`` are those of the fixed layouts, and those of the
-spare layouts are kept in ``views/spare/`` and
-``views/pontoon_cie_1100/spare/``.
+are. A fix raises the metal revision in the ID register and leaves the base
+revision, and with it IDCODE, as it is (Pontoon-CIE interface, sections 4.1
+and 5). No metal fix has been made on runs 20 and 21.
 
-13.1 Changed registers
-----------------------
-
-The registers that the fix adds or whose input it changes are given in this
-table. The two new registers are spare flip-flops and keep the spares'
-names, which differ between the grades.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Register
-     - 1.0 GHz grade
-     - 1.1 GHz grade
-   * - IRQ_STATUS bit 3 (new)
-     - ``spare_c15_r12_sdfh_2``
-     - ``spare_c15_r13_sdfh_2``
-   * - IRQ_ENABLE bit 3 (new)
-     - ``spare_c17_r13_sdfh_2``
-     - ``spare_c15_r13_sdfh_1``
-   * - ``irq``, read data bits 3 and 0
-     - ``u_regs.irq``, ``u_regs.s_axil_rdata[3]``, ``u_regs.s_axil_rdata[0]``
-     - the same
-
-Both new registers are clocked by lite leaf nets of the lite clock tree and
-reset synchronously with the lite domain. Their scan enable is that of
-their chain neighbours.
-
-13.2 Scan chains
-----------------
-
-Each new register is joined into a chain of scan group 3 between two
-neighbours on its own leaf net, so two chains of each grade change. The
-chain listing of each fixed layout (``scan_chains.txt`` in the fix's build
-folder) is the spare layout's with the two registers added, and the order
-file written by ``make views`` traces it, with the load and unload columns
-of every flip-flop. SDFH has only QN, so the chain shifts inverted from each
-new register on, and the chain's inversion flag flips. The chip makes the
-test patterns of the two changed chains of each grade again from the new
-order file. The changes are given in this table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 40 16 18
-
-   * - Grade
-     - Chain
-     - Joined between positions
-     - Length
-     - Inversion
-   * - 1.0 GHz
-     - 12
-     - 652 (``u_regs.s_axil_rdata[1]``) and 653 (``u_regs.s_axil_rdata[7]``)
-     - 793 to 794
-     - flips from 653 on
-   * - 1.0 GHz
-     - 14
-     - 259 (``u_regs.quality[10][15]``) and 260 (``u_regs.quality[10][13]``)
-     - 794 to 795
-     - flips from 260 on
-   * - 1.1 GHz
-     - 12
-     - 448 (``u_regs.quality[14][20]``) and 449 (``u_regs.quality[3][21]``)
-     - 793 to 794
-     - flips from 449 on
-   * - 1.1 GHz
-     - 13
-     - 218 (``u_regs.quality[12][16]``) and 219 (``u_regs.quality[14][19]``)
-     - 794 to 795
-     - flips from 219 on
-
-Group 3 stays within one flip-flop in both grades, and the group shares
-stay within their bound (the floorplan check's ``group3_chains`` and
-``group3_share`` rules on both fixed layouts).
-
-13.3 Masks
-----------
-
-The fix changes wires on M1 to M7 and vias V1 to V6. M8, M9, V7 and V8 and
-every base layer stay as they are. The nets that the router took again are
-given in this table, from the fix's report.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Figure
-     - 1.0 GHz
-     - 1.1 GHz
-   * - Spare gates used, spare flip-flops used
-     - 15, 2
-     - 18, 2
-   * - Nets rerouted, new nets among them
-     - 49, 17
-     - 54, 20
-   * - Other nets whose wires moved
-     - 0
-     - 0
-   * - Nets held as special wiring during the route
-     - 16,855
-     - 13,794
-   * - Markers of the router's own check, before and after
-     - 4, 4
-     - 4, 4
-
-13.4 Spares
+13.1 Method
 -----------
 
-The fix used spares of four clusters in each grade, the nearest to the
-counters and the interrupt registers, and the used spares keep
-dont_touch. The clusters used are given in this table, with their distance
-to the centre of the joined registers and the counters' top bits. A later
-fix near ``u_regs`` takes the spares left in these clusters and the
-complete clusters within 30 um of the fix: ``spare_c15_r15``,
-``spare_c13_r13``, ``spare_c17_r15`` and ``spare_c13_r11`` in the 1.0 GHz
-grade, ``spare_c13_r15``, ``spare_c13_r11``, ``spare_c17_r13`` and
-``spare_c17_r12`` in the 1.1 GHz grade.
+A fix is made as follows:
+
+1. The RTL change stands as a patch to a copy of the RTL, the memory models
+   and the testbench. The patched copy is synthesized by the grade's script
+   and settings, following the record (``choices.txt``) of the synthesis
+   that the layout was built from, and this synthesis is the fix's
+   reference.
+2. The new logic is mapped by hand to the spare kinds of section 12.2. The
+   spares are taken from the complete clusters nearest the changed logic,
+   by name from the layout's spare report (section 12.1), and every
+   combinational spare keeps its dont_touch.
+3. Each used input is taken off its tie net and joined to the fix's net,
+   each used output is joined to its loads, and each pin that the fix
+   replaces is taken off its old net. Inputs that the fix does not use stay
+   tied.
+4. The wires of every changed net are removed, and the nets are routed
+   again on M1 to M7. Every other net with a wire near the changed pins is
+   held as special wiring while the router runs, so that its wires do not
+   move.
+5. The fixed layout is signed off under a configuration of its own, with
+   the grade's limits and a frozen table against the start. The table
+   keeps the ports, pins, pin order, outline, placement and base layers
+   (the same cells in the same places, fill included), and the clock tree
+   with the used spare flip-flops as its named exception. The equivalence
+   check compares the fixed layout with the fix's reference.
+
+Timing is met by the choice of spares and drive, not by repair. Every path
+through a used spare must meet setup at SS and hold at SS and FF in every
+mode, with hold at FF at least the worst register hold at FF of the start
+(specification, section 15.5).
+
+A spare flip-flop that a fix uses has its clock pin taken off the tie and
+joined to a leaf net of its clock, and its D to the fix's logic. It has
+only the output QN, so the fix's logic takes its state inverted. If it must
+be scanned, its chain is chosen from the layout's order file so that its
+scan group stays balanced within one flip-flop. The chain is cut between two
+neighbouring registers that share the leaf net, and the flip-flop is joined
+there with short wires (SI from the first register's scan output, SE from
+its scan enable net, and QN to the SI of the second). It is never joined at
+a chain's end, because the chains end at ``scan_out`` on the north edge, too
+far for x1 and x2 cells. From the new flip-flop on, the chain shifts
+inverted, so the load and unload columns of the chain's later flip-flops and
+the chain's inversion change. The order file of the fixed layout records
+them (section 9.5), and the chip makes the test patterns of the changed
+chains again from it. The scan flush (``make check-scan``) then runs on the
+fixed layout.
+
+13.2 Targets
+------------
+
+A fix names its RTL, model and testbench patches in ``METAL_PATCHES`` and
+the script that writes its gate plan in ``METAL_PLAN_SCRIPT``. The targets
+of ``eco/metal.mk`` that make and check it are given in this table. Each
+serves the 1.1 GHz grade with ``g1100-`` before its name.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 22 46
+   :widths: 28 72
 
-   * - Grade
-     - Cluster
-     - Distance to the fix
-     - Spares used
-   * - 1.0 GHz
-     - ``spare_c15_r12``
-     - 4.7 um
-     - aoi22, 2 nor2, oai22, sdfh_2
-   * - 1.0 GHz
-     - ``spare_c15_r13``
-     - 6.2 um
-     - oai22, aoi22, inv_2, nor3
-   * - 1.0 GHz
-     - ``spare_c17_r12``
-     - 18.6 um
-     - aoi22, inv_1
-   * - 1.0 GHz
-     - ``spare_c17_r13``
-     - 19.4 um
-     - oai22, 2 inv, nor2_1, aoi22, sdfh_2
-   * - 1.1 GHz
-     - ``spare_c15_r13``
-     - 2.8 um
-     - oai22, 2 inv, aoi22, 2 nor2, nor3, sdfh_1, sdfh_2
-   * - 1.1 GHz
-     - ``spare_c15_r12``
-     - 12.4 um
-     - nand3, oai22, nor2_2, aoi22, inv_2
-   * - 1.1 GHz
-     - ``spare_c13_r13``
-     - 19.6 um
-     - oai22, aoi22, inv_1
-   * - 1.1 GHz
-     - ``spare_c15_r15``
-     - 16.7 um
-     - oai22, aoi22, inv_2
+   * - Target
+     - Step
+   * - ``metal-rtl``
+     - applies the fix's patches to a copy of the RTL, the memory models and
+       the testbench
+   * - ``metal-synth``
+     - synthesizes the patched copy by the grade's script and settings,
+       following the synthesis record of the layout
+   * - ``metal``
+     - writes the gate plan, joins the spares, routes the changed nets and
+       writes the fixed layout's GDS
+   * - ``check-metal-spares``
+     - the floorplan check with its spare rules, told which spares the fix
+       used
+   * - ``check-metal-chains``
+     - holds the fixed layout's chain listing to the start's with exactly
+       the used flip-flops added
+   * - ``metal-timing``
+     - setup and hold of every path through a used spare, in every mode at
+       SS and FF on sign-off's parasitics, with hold at FF held to the
+       grade's bar (``METAL_HOLD_BAR``)
+   * - ``metal-equiv``
+     - the equivalence check of the fixed layout against the patched RTL
+   * - ``metal-exhaustive``
+     - compares the next state of each register that sign-off's equivalence
+       check leaves undecided (``METAL_EXHAUSTIVE``) on every assignment of
+       its inputs
+   * - ``metal-windows``
+     - lists the DRC windows that hold a wire of a changed net
+   * - ``metal-drc-cover``
+     - lists which of those windows the DRC draws reached
 
-Every path through a used spare meets setup at SS and hold at SS and FF
-in every mode on the sign-off runs' extraction (``make metal-timing``). The
-worst setup through a used spare is +147.3 ps (1.0 GHz) and +137.4 ps
-(1.1 GHz) at SS in func mode, from a counter into the status register with
-one core period, and the worst hold at FF +19.5 and +21.8 ps, above the
-grades' 11.9 and 8.7 ps. The grades' figures are unchanged but for those
-given in ``runs/run18.rst``.
-
-The pictures ``runs/run18_fix_1000.png`` and ``runs/run18_fix_1100.png``
-(``make metal-pictures`` and ``make g1100-metal-pictures``) show the fix
-region of the layouts of run 18 (1.0 GHz) and run 19 (1.1 GHz). The used
-spares are drawn in red with an orange frame, and each cluster that holds
-them is labelled in white with the column and line of its name (c15_r12
-for ``spare_c15_r12``). The joined registers and the
-counters are drawn in blue and the other spares in dark green. No other
-cell and no wire is drawn. The window runs from x = 146 to 190 um and
-y = 108 to 150 um in the 1.0 GHz grade, and from x = 125 to 170 um and
-y = 104 to 150 um in the 1.1 GHz grade.
-
-.. image:: ../runs/run18_fix_1000.png
-   :width: 600
-
-.. image:: ../runs/run18_fix_1100.png
-   :width: 600
+The views of the fixed layout are written again, all but the abstract,
+which must still equal ``views/pontoon_cie.lef``. The chip takes the new
+GDS, netlists, parasitics, timing models and scan chain order file.
