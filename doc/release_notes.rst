@@ -371,7 +371,7 @@ grades (``runs/release_1_4_1.rst``).
 8 Release 1.4.2
 ===============
 
-Release 1.4.2 is commit ``19f031f``. It changes no layout, netlist, RTL or
+Release 1.4.2 was run at ``19f031f`` and again at ``3318684``. It changes no layout, netlist, RTL or
 testbench. Each synthesis now writes its record of how it built its
 operators and which polarity its registers took (``choices.txt``, beside the
 netlist, which stays byte for byte as before). Each grade's fix reference,
@@ -389,7 +389,9 @@ as in release 1.4.1, with every own check passing in both grades
 1.1 GHz grade gave SIGNOFF FAIL on the record item alone, because its fix
 reference's cell count moved from 65,561 to 67,218, beyond the record
 check's 2% band. Both ``synth_cells`` rows of ``runs/signoff.csv`` were
-renewed after the run.
+renewed after the run, and a second release run at ``3318684`` rebuilt
+every layout byte for byte again and gave SIGNOFF PASS on both grades, so
+release 1.4.2 is commit ``3318684``.
 The integration notes now give the shipping layout's ``scan_en`` hold at FF
 (5.77 ps), and ``make metal-drc-cover`` lists the DRC draws by seed number.
 

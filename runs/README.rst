@@ -333,11 +333,15 @@ The records are:
   the spares inserted by the flow (runs 20 and 21).
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
-not edited by hand. The rows named ``pontoon_cie`` are those of run 13's
-layout with the constraints of release 1.0.1, and the rows named
-``pontoon_cie_eco`` those of the ECO layout of release 1.1, and the rows
-named ``pontoon_cie_1100`` those of the 1.1 GHz grade's layout of run 15.
+not edited by hand. The rows named ``pontoon_cie`` and ``pontoon_cie_1100``
+are those of release 2.0's layouts, runs 20 and 21, written by ``signoff
+run CONFIG --only bench,size,placement,routing,power,slack,constrained,exceptions
+--record`` on the development tree; before release 2.0 they were those of
+run 13's layout with the constraints of release 1.0.1 and of the 1.1 GHz
+grade's layout of run 15. The rows named ``pontoon_cie_eco`` are those of
+the ECO layout of release 1.1, whose configuration stands at its commit.
 The rows named ``pontoon_cie_spare`` and ``pontoon_cie_1100_spare`` are
 those of the spare layouts of runs 16 and 17, and the rows named
 ``pontoon_cie_metal`` and ``pontoon_cie_1100_metal`` those of the fixed
-layouts of runs 18 and 19.
+layouts of runs 18 and 19, whose configurations stand at the commits of
+releases 1.4 to 1.4.2.

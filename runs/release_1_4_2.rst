@@ -34,7 +34,8 @@ from this run's builds with ``signoff run CONFIG --only size --record``
 (65,371 and 67,218), as the record check asks after a change that moves a
 figure. No other row changed. The 1.1 GHz grade is therefore not signed
 off by this run. A second release run on the commit with the renewed rows
-follows, and its outcome is added here.
+followed (section "Second run" below) and gave SIGNOFF PASS on both
+grades.
 
 What changed
 ============
@@ -262,6 +263,7 @@ Release 1.4.1's run and this run, from their reports and own checks:
 
    figure                         1.0 GHz 1.4.1  1.0 GHz 1.4.2  1.1 GHz 1.4.1  1.1 GHz 1.4.2
    sign-off verdict, --release    FAIL (equiv)   PASS           PASS           FAIL (record)
+   second run, --release          -              PASS           -              PASS
    equiv, registers proved        11,914         11,915         11,915         11,915
    fix reference, cells           65,179         65,371         65,561         67,218
    setup func SS                  +38.7 ps       +38.7 ps       +15.7 ps       +15.7 ps
@@ -269,6 +271,36 @@ Release 1.4.1's run and this run, from their reports and own checks:
    workload power, TT             52.99 mW       52.99 mW       58.73 mW       58.73 mW
    core and lite skew, SS         36.9 ps        36.9 ps        28.6 ps        28.6 ps
    mutants, all and control       29/30, 18/20   29/30, 18/20   29/30, 18/20   29/30, 18/20
+
+Second run
+==========
+
+The second run was made on commit ``3318684``, which holds this record's
+first part and the two renewed ``synth_cells`` rows and changes nothing
+else that a layout or a check reads. It ran as the first did, cloned into
+an empty folder with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` at 8 threads, 110 minutes in all while other
+work shared the machine, and ended with exit 0.
+
+Every start, spare and fixed layout, final netlist, layout synthesis,
+record and fix reference of the table above came out byte for byte as in
+the first run. The verdicts:
+
+.. code-block:: text
+
+   1.0 GHz   PASS  equiv        6 of 6 items passed, 326 s
+             PASS  mutants      2 of 2 items passed, 1910 s
+             PASS  record       18 of 18 items passed
+             SIGNOFF PASS pontoon_cie_metal: 31 passed; not applicable: antenna, levels, faults
+   1.1 GHz   PASS  equiv        6 of 6 items passed, 856 s
+             PASS  mutants      2 of 2 items passed, 2457 s
+             PASS  record       18 of 18 items passed
+             SIGNOFF PASS pontoon_cie_1100_metal: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed in both grades. The only failures in the log are the
+two chain listings with a line deleted, which ``check-metal-chains-bad``
+must see failing. Both grades of release 1.4.2 are therefore signed off,
+with ``--release`` and an empty pending list, at commit ``3318684``.
 
 Open
 ====

@@ -27,7 +27,7 @@ layout-picture`.*
 
 The targets are given in this table against the measured figures of the two
 shipping layouts, the fixed layouts of release 1.4. The figures are those of
-release 1.4.2's run at commit `19f031f` ([run record](runs/release_1_4_2.rst)),
+release 1.4.2's runs at commits `19f031f` and `3318684` ([run record](runs/release_1_4_2.rst)),
 which rebuilt release 1.4's layouts byte for byte and gave its figures.
 A figure marked ¹ is not in that run's excerpts. It is taken from the
 sign-off reports and own checks of runs 18 and 19
@@ -74,7 +74,7 @@ and pin order, so the top places either from `views/pontoon_cie.lef`.
 | Placed cells, 1,281 spares included | 77,957 | 80,475 |
 | Workload power, TT (estimate) | 52.99 mW | 58.73 mW |
 | Timing models | `views/` | `views/pontoon_cie_1100/` |
-| Release 1.4.2 verdict | SIGNOFF PASS | SIGNOFF FAIL, record item alone (section 4) |
+| Release 1.4.2 verdict | SIGNOFF PASS | SIGNOFF PASS |
 
 ## 3 Releases
 
@@ -91,7 +91,8 @@ changed, closed and left open.
 | 1.3 | `5f13bdb` | spare cells in both grades, as a placement ECO | PASS, both grades | [1.3](runs/release_1_3.rst) |
 | 1.4 | `025cbe1` | counter-saturation interrupt and ID 0x0C1E0101, metal only | PASS at 1.1 GHz, FAIL at 1.0 GHz | [1.4](runs/release_1_4.rst) |
 | 1.4.1 | `8a0f286` | hand-off documents, CI in four lanes, surviving mutants traced; layouts unchanged | PASS at 1.1 GHz, FAIL at 1.0 GHz | [1.4.1](runs/release_1_4_1.rst) |
-| 1.4.2 | `19f031f` | fix references synthesized following the layouts' synthesis records; layouts unchanged | PASS at 1.0 GHz, FAIL (record) at 1.1 GHz | [1.4.2](runs/release_1_4_2.rst) |
+| 1.4.2 | `3318684` | fix references synthesized following the layouts' synthesis records; layouts unchanged | PASS, both grades | [1.4.2](runs/release_1_4_2.rst) |
+| 2.0 | this tree | base-layer revision: both grades laid out from one RTL with the tie no-call and IRQ bit 3, spares inserted by the flow | release run to come | [runs 20, 21](runs/run20.rst) |
 
 ## 4 Closed and open
 
@@ -100,8 +101,8 @@ in the metal alone from the spares, and the project's equivalence check proves
 each fixed layout equal to the doubly patched RTL. Every path through a used
 spare meets setup at SS and hold at SS and FF in every mode. The scan flush
 passes through the changed chains, and every own check passes in both grades.
-The 1.0 GHz grade signs off with `--release` and an empty pending list
-(release 1.4.2). Sign-off's equivalence check proves every register of both
+Both grades sign off with `--release` and an empty pending list (release
+1.4.2, second run at `3318684`). Sign-off's equivalence check proves every register of both
 fixed layouts against the doubly patched RTL, synthesized following the
 record of the synthesis that each layout was built from. Releases 1.4 and
 1.4.1 left `u_issue.k2_low[3][17]` undecided at 1.0 GHz against a reference
@@ -109,10 +110,18 @@ that built that register's product anew.
 
 These items are open:
 
-- The 1.1 GHz grade's release 1.4.2 run failed the record check alone: the
-  fix reference's cell count moved from 65,561 to 67,218, beyond the check's
-  2% band. The two `synth_cells` rows of `runs/signoff.csv` are renewed, and
-  the grade awaits a release run on them.
+- Release 2.0 is not signed off. Its layouts (runs 20 and 21) pass
+  sign-off's slack, electrical and corner checks, and at 1.0 GHz the own
+  checks but the shift drop, in the development tree; its release run is
+  to come. The integration notes still give many figures of earlier
+  layouts, each with its run, to be renewed from that run.
+- The synthesis record does not keep a neighbour's cells: in `make
+  synth-trial` every operator followed the record, yet every unit but two
+  came out of other cells (specification, section 15.6).
+- Mutant 100 (slot 1 banks always enabled) is caught by the row buffer's
+  new assertion in every bench run, but sign-off's mutants check leaves
+  assertions out of the mutants' runs, so it still survives there; mutant
+  99 is proved unreachable at two lanes (verification plan, section 7.1).
 - DRC windows that hold a changed wire and that no draw reached in twelve
   draws a grade (release 1.4): (15 9) at 1.0 GHz, and (14 10), (15 8),
   (15 9), (16 9) and (16 10) at 1.1 GHz. The command's draw favours windows
