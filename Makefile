@@ -316,6 +316,24 @@ signoff:
 signoff-1000: $(LAYOUT_FILES)
 	$(call signoff_layout,$(SIGNOFF_CONFIG),$(RESULTS),$(SIGNOFF_OUT),$(SIGNOFF_EXTRACT))
 
+# Further DRC draws of the final layout (signoff run CONFIG --only drc --seed
+# N, seeds DRC_SEEDS, each in $(BUILD)/drc_seedN), and the die windows that
+# the whole run's own draw and these further draws reached, in the order of
+# the seeds' numbers
+DRC_SEEDS ?= 2 3 4 5 6
+
+.PHONY: drc-draws drc-cover
+drc-draws: $(LAYOUT_FILES)
+	for seed in $(DRC_SEEDS); do \
+	  signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only drc --seed $$seed -j $(THREADS) \
+	      --out $(BUILD)/drc_seed$$seed > $(BUILD)/drc_seed$$seed.log 2>&1; \
+	  tail -1 $(BUILD)/drc_seed$$seed.log; \
+	  grep -q "^PASS  drc" $(BUILD)/drc_seed$$seed.log || exit 1; \
+	done
+
+drc-cover:
+	$(PYTHON_EXE) scripts/drc_windows.py $(SIGNOFF_OUT)/drc $$(ls -d $(BUILD)/drc_seed*/drc 2>/dev/null | sort -V)
+
 # The bump feed points of the sign-off configuration must be those that the
 # final layout's M9 straps give, or the drop analysis reads a stale grid.
 BUMPS_CONFIG ?= $(SIGNOFF_CONFIG)
