@@ -11,70 +11,64 @@ phasing, and calls a base with a quality. It is one flat ASAP7 hard block of
 231.768 x 154.440 um with eleven SRAM macros and full scan on four staggered
 shift clocks, in two speed grades that share one abstract.
 
-This tree holds release 2.0, a base-layer revision of both grades from one
-RTL, whose release run is still to come (section 4). The shipping layouts
-and every figure below are those of release 1.4.2, which is rebuilt from its
-commit `3318684` (section 3).
+Release 2.0 is a base-layer revision of both grades, laid out afresh from
+one RTL that holds the tie no-call and the counter-saturation interrupt of
+releases 1.1 and 1.4. Its release run signed off both grades (section 4).
 
-<img src="runs/run18_layout_1000.png" alt="Routed shipping layout of the 1.0 GHz grade" width="400">
+<img src="runs/release_2_0_layout_1000.png" alt="Routed layout of the 1.0 GHz grade, release 2.0" width="400">
 
-*The routed 1.0 GHz shipping layout of release 1.4 (run 18): standard cells
-in green, the eleven SRAM macros in dark blue, the keep-out in dark red, and
-the port pins on the west, south and north edges; drawn by `make
-layout-picture`.*
+*The routed 1.0 GHz layout of release 2.0 (run 20): standard cells in green,
+spare clusters among them, the eleven SRAM macros in dark blue, the empty
+keep-out hatched, and the port pins on the west, south and north edges;
+drawn by `make layout-picture`.*
 
 ## 1 Targets
 
 The targets are given in this table against the measured figures of the two
-shipping layouts, the fixed layouts of release 1.4. The figures are those of
-release 1.4.2's runs at commits `19f031f` and `3318684` ([run record](runs/release_1_4_2.rst)),
-which rebuilt release 1.4's layouts byte for byte and gave its figures.
-A figure marked ¹ is not in that run's excerpts. It is taken from the
-sign-off reports and own checks of runs 18 and 19
-([run record](runs/run18.rst), [sign-off figures](runs/signoff.csv)), whose
-layouts that run rebuilt byte for byte. Power and drop rest on typical-only
-memory views, so they are estimates.
+layouts of release 2.0, runs 20 and 21, from release 2.0's run at commit
+`987a042` ([run record](runs/release_2_0.rst), [sign-off
+figures](runs/signoff.csv)). Power and drop rest on typical-only memory
+views, so they are estimates.
 
 | Target | Limit | 1.0 GHz | 1.1 GHz |
 |---|---|---|---|
-| Setup, func and mbist, SS 0.63 V 100 C | at least 0 ps | +38.7 ps | +15.7 ps |
-| Setup, shift and capture, SS | at least 0 ps | +263.6, +606.3 ps ¹ | +343.0, +639.6 ps ¹ |
-| Hold, every mode, SS and FF | at least 0 ps | +5.77 ps (`scan_en`, capture at FF) | +8.7 ps |
-| Hold at FF, every path but `scan_en` | at least 0 ps | +11.9 ps | +8.7 ps |
-| Static drop at the workload, worst rail | at most 2.4% (3% at 1.25 x) | 1.65% | 1.81% |
+| Setup, func and mbist, SS 0.63 V 100 C | at least 0 ps | +36.8 ps | +15.1 ps |
+| Setup, shift and capture, SS | at least 0 ps | +303.2, +646.0 ps | +317.3, +633.1 ps |
+| Hold, every mode, SS and FF | at least 0 ps | +9.9 ps (capture at FF) | +10.0 ps (func at FF) |
+| Hold of `scan_en`, capture at FF | at least 0 ps | +27.8 ps | +32.8 ps |
+| Static drop at the workload, worst rail | at most 2.4% (3% at 1.25 x) | 1.61% | 1.85% |
 | Static drop, shift scaled to 1.25 x, VDD | at most 3% | 1.41% | 1.59% |
-| SLVT share, unused spares apart | at most 28% | 3.7% | 5.6% |
-| Skew, core and lite with memory pins, SS | at most 80 ps | 36.9 ps | 28.6 ps |
-| Skew, worst shift group, SS | at most 80 ps | 21.1 ps ¹ | own check passed |
-| Port registers from their clock's mean | at most 25 ps | 9.8 ps | 9.2 ps |
+| SLVT share, unused spares apart | at most 28% | 4.8% | 4.5% |
+| Skew, core and lite with memory pins, SS | at most 80 ps | 30.3 ps | 27.8 ps |
+| Skew, worst shift group, SS | at most 80 ps | 39.3 ps | 23.0 ps |
+| Port registers from their clock's mean | at most 25 ps | 13.3 ps | 10.7 ps |
 | Throughput | at most 2.0 clocks per cluster | 2.0 | 2.0 |
-| Latency, record to result | at most 26 clocks | 25 at most ¹ | 25 at most ¹ |
+| Latency, record to result | at most 26 clocks | 25 at most | 25 at most |
 | Die area | 35,790 to 35,800 um2 | 35,794 um2 | 35,794 um2 |
-| Synthesized cells, fix reference | at most 100,000 | 65,371 | 67,218 |
-| Metal fix, cells added, moved, resized, removed | none | 0 | 0 |
-| Metal fix, nets rerouted | at most 150 | 49 | 54 |
+| Synthesized cells | at most 100,000 | 65,181 | 65,962 |
+| Spare clusters, worst register reach | complete, at most 20 um | 61, 18.05 um | 62, 19.13 um |
 | Scan groups, share of the chained flip-flops | 25% within 2 points | 25.2, 24.1, 23.8, 26.9% | 25.2, 24.1, 23.8, 26.9% |
-| Scan group 3 chains | within one flip-flop | 794, 794, 795, 794 | 794, 795, 794, 794 |
+| Scan group 3 chains | within one flip-flop | 794, 794, 794, 795 | 794, 794, 794, 795 |
 | Mutants in a release run, all and control | at least 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | Coverage, lines and branches | at least 90% | 99.3%, 96.6% | 99.3%, 96.6% |
-| Views, model arcs against flat timing | within 5 ps | 0.55 ps | 0.55 ps |
-| Equivalence with the doubly patched RTL, sign-off | proved | proved | proved |
-| Equivalence with the doubly patched RTL, own check | proved | proved | proved |
+| Views, model arcs against flat timing | within 5 ps | 0.69 ps | 0.69 ps |
+| Abstract against release 1.4's `views/pontoon_cie.lef` | byte for byte | equal | equal |
+| Equivalence with the RTL, sign-off | proved | proved | proved |
 
 ## 2 Speed grades
 
-The two grades are given in this table. Both have release 1.1's outline, pins
+The two grades are given in this table. Both have release 1.4's outline, pins
 and pin order, so the top places either from `views/pontoon_cie.lef`.
 
 | Figure | 1.0 GHz | 1.1 GHz |
 |---|---|---|
-| Top and sign-off configuration | `pontoon_cie`, `signoff/pontoon_cie_metal.toml` | `pontoon_cie_1100`, `signoff/pontoon_cie_1100_metal.toml` |
+| Top and sign-off configuration | `pontoon_cie`, `signoff/pontoon_cie.toml` | `pontoon_cie_1100`, `signoff/pontoon_cie_1100.toml` |
 | Core and lite clocks | 1,000 and 2,000 ps | 909 and 1,818 ps |
-| Shipping layout | run 18 | run 19 |
-| Placed cells, 1,281 spares included | 77,957 | 80,475 |
-| Workload power, TT (estimate) | 52.99 mW | 58.73 mW |
+| Layout | run 20 | run 21 |
+| Placed cells, spares included | 78,425 | 78,676 |
+| Workload power, TT (estimate) | 53.30 mW | 58.60 mW |
 | Timing models | `views/` | `views/pontoon_cie_1100/` |
-| Release 1.4.2 verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Release 2.0 verdict | SIGNOFF PASS | SIGNOFF PASS |
 
 ## 3 Releases
 
@@ -92,63 +86,43 @@ changed, closed and left open.
 | 1.4 | `025cbe1` | counter-saturation interrupt and ID 0x0C1E0101, metal only | PASS at 1.1 GHz, FAIL at 1.0 GHz | [1.4](runs/release_1_4.rst) |
 | 1.4.1 | `8a0f286` | hand-off documents, CI in four lanes, surviving mutants traced; layouts unchanged | PASS at 1.1 GHz, FAIL at 1.0 GHz | [1.4.1](runs/release_1_4_1.rst) |
 | 1.4.2 | `3318684` | fix references synthesized following the layouts' synthesis records; layouts unchanged | PASS, both grades | [1.4.2](runs/release_1_4_2.rst) |
-| 2.0 | this tree | base-layer revision: both grades laid out from one RTL with the tie no-call and IRQ bit 3, spares inserted by the flow | release run to come | [runs 20, 21](runs/run20.rst) |
+| 2.0 | `987a042` | base-layer revision: both grades laid out from one RTL with the tie no-call and IRQ bit 3, spares inserted by the flow | PASS, both grades | [2.0](runs/release_2_0.rst) |
 
 ## 4 Closed and open
 
-The counter-saturation fix of release 1.4 is closed in both grades. It is made
-in the metal alone from the spares, and the project's equivalence check proves
-each fixed layout equal to the doubly patched RTL. Every path through a used
-spare meets setup at SS and hold at SS and FF in every mode. The scan flush
-passes through the changed chains, and every own check passes in both grades.
-Both grades sign off with `--release` and an empty pending list (release
-1.4.2, second run at `3318684`). Sign-off's equivalence check proves every register of both
-fixed layouts against the doubly patched RTL, synthesized following the
-record of the synthesis that each layout was built from. Releases 1.4 and
-1.4.1 left `u_issue.k2_low[3][17]` undecided at 1.0 GHz against a reference
-that built that register's product anew.
+Release 2.0 is closed in both grades. Its release run from a clean checkout
+gave SIGNOFF PASS on both grades with `--release` and an empty pending list,
+and every own check passed (scan flush through every chain, TAP and memory
+BIST on both final netlists, skew, Vt, drop, shift drop, bump feeds,
+floorplan and spares, margins, views). Each grade's new abstract equals
+release 1.4's byte for byte. Sign-off's equivalence check proves every
+register of both layouts. `scan_en` is repaired like every other path and
+keeps 27.8 and 32.8 ps of hold at FF.
 
 These items are open:
 
-- Release 2.0 is not signed off. Its layouts (runs 20 and 21) pass
-  sign-off's slack, electrical and corner checks, and at 1.0 GHz the own
-  checks but the shift drop, in the development tree; its release run is
-  to come. The integration notes still give many figures of earlier
-  layouts, each with its run, to be renewed from that run.
-- The synthesis record does not keep a neighbour's cells: in `make
+- The synthesis record does not keep a neighbour's cells. In `make
   synth-trial` every operator followed the record, yet every unit but two
-  came out of other cells (specification, section 15.6).
-- Mutant 100 (slot 1 banks always enabled) is caught by the row buffer's
-  new assertion in every bench run, but sign-off's mutants check leaves
-  assertions out of the mutants' runs, so it still survives there; mutant
-  99 is proved unreachable at two lanes (verification plan, section 7.1).
-- DRC windows that hold a changed wire and that no draw reached in twelve
-  draws a grade (release 1.4): (15 9) at 1.0 GHz, and (14 10), (15 8),
-  (15 9), (16 9) and (16 10) at 1.1 GHz. The command's draw favours windows
-  that hold more wires, and those over the keep-out, where five of the six
-  lie, hold only M6 and M7 wires, so they are seldom drawn. The draws
-  covered 249 and 245 of the 384 windows.
-- The memories have typical timing views only, and their power is the
-  specification's estimate. Timing through the memories, the power and the
-  static drop are therefore estimates.
-- Three mutants of sign-off's draw survive a release run in both grades,
-  and no run within the bench's limits can catch them (verification plan,
-  section 7.1). Bit 14 of the pixel writer's row count first differs after
-  4,194,304 pixel beats, which only the second bench's `rows` run reaches.
-  The skid register's valid bit and the slot 1 bank enable change no port
-  at `LANES` = 2.
+  came out of other cells, so the trial's check fails and stays in as a
+  listed miss (specification, section 15.6).
+- Three mutants of sign-off's draw survive in both grades. Bit 14 of the
+  pixel writer's row count first differs after 4,194,304 pixel beats. The
+  skid register's valid bit is proved never set at two lanes (`make
+  proof-skid`). The slot 1 bank enable is caught by the row buffer's new
+  assertion in every bench run, but sign-off's mutants check builds each
+  mutant without the RTL's assertions (verification plan, section 7.1).
+- Four DRC draws a grade reached 182 and 187 of the die's 384 windows. The
+  rest were not checked by the deck.
+- The memories have typical timing views only, so timing, power and drop
+  through them are estimates.
+- The integration notes give many figures of earlier layouts, each with its
+  run, which are still to be renewed from release 2.0's run.
 - The requirements ask for one cluster per clock at four lanes. The design
-  accepts a record at most once every two clocks at either `LANES` setting,
-  because the record throttle that keeps the 26-clock latency bound must
-  know each accepted record's exact row before it accepts the next, so four
-  lanes give one cluster per two clocks (specification, section 1.2). No
-  run simulates four lanes.
-- `scan_en` keeps 5.77 ps of hold at FF in capture mode in the 1.0 GHz grade
-  (release 1.4.2's run), for a top that meets its budget's 0 ns minimum input delay
-  and changes it only while `test_clk` is stopped (integration notes,
-  section 8.1).
-- The rtl check leaves 523 of 37,252 compare points to random cycles (run
-  18). The scan flush and the netlist BIST run without cell delays.
+  accepts a record at most once every two clocks at either `LANES` setting
+  (specification, section 1.2). No run simulates four lanes.
+- The rtl check leaves 519 of 37,780 (1.0 GHz) and 519 of 37,252 (1.1 GHz)
+  compare points to random cycles, and the scan flush and the netlist BIST
+  run without cell delays.
 
 ## 5 Building
 
