@@ -891,8 +891,9 @@ In release 2.0 the flow repairs ``scan_en`` for hold like every other path.
 In release 1.4's 1.0 GHz layout it had kept 5.77 ps at FF (release 1.4.1
 run), which left the chip no allowance for skew on it. A scratch timing of
 its paths alone on the flow's placement parasitics gave +35.9 ps of hold at
-FF in run 20 and +50.2 ps in run 21. These are not sign-off figures. The
-sign-off figure on the routed layouts comes with the release 2.0 run.
+FF in run 20 and +50.2 ps in run 21. On the routed layouts with sign-off's
+extraction, ``make margins`` read 27.8 ps (run 20) and 32.8 ps (run 21) at
+FF in capture mode (release 2.0 run).
 
 A top that times the block flat reads its hold 4 to 6 ps worse than the
 block's own sign-off. This is the allowance from which the flow's 15 ps
@@ -1415,10 +1416,9 @@ The following were not measured, or are not settled:
 - The split of the supply current among the bumps (section 4.2).
 - A path from the chip to the process monitor and thermal diode in the
   keep-out (section 2.2).
-- The sign-off of runs 20 and 21, which the release 2.0 run gives. Until
-  then the figures that name an earlier run stand in for those of runs 20
-  and 21, and the hold of ``scan_en`` is known only on placement
-  parasitics (section 7.2).
+- The figures of runs 20 and 21 that release 2.0's run gave (its run
+  record) are not yet carried into these notes. The figures that name an
+  earlier run stand in for them until then.
 
 11 Speed grades
 ===============
@@ -1837,8 +1837,8 @@ The spares draw no dynamic power, since every input is tied and no clock
 reaches the flip-flops. They add no timing path. Every spare input is on a
 tie net, every output is open, and no net of the design gains a pin, so the
 spares do not enter the abstract or the timing models. Their share of the
-placed cells of runs 20 and 21 comes with the release 2.0 run
-(specification, section 14.3).
+placed cells is 1.6% in run 20 and 1.7% in run 21 (specification, section
+14.3).
 
 The leakage of the spares was estimated for the 61 clusters of runs 16 and
 17, as many as run 20 holds, from the LVT Liberty views at TT (0.70 V,

@@ -410,6 +410,13 @@ path. Each grade's synthesis writes its operator and polarity record for a
 later fix's reference. The patches, ECO scripts, configurations and timing
 models that served only the 1.x layouts have left the tree.
 
+``make signoff SIGNOFF_FLAGS=--release`` at ``987a042`` laid out both grades
+byte for byte as runs 20 and 21 and gave SIGNOFF PASS on both, with every
+own check passing, in 92 minutes (``runs/release_2_0.rst``). Each new
+abstract equals release 1.4's, and ``scan_en`` keeps 27.8 and 32.8 ps of
+hold at FF. The synthesis record's trial fails its own check, and mutants
+17, 99 and 100 survive as before.
+
 10 Rebuilding earlier releases
 ==============================
 

@@ -331,6 +331,8 @@ The records are:
   unchanged.
 - ``run20.rst``: release 2.0's layouts of both grades from one RTL, with
   the spares inserted by the flow (runs 20 and 21).
+- ``release_2_0.rst``: release 2.0, both grades laid out from one RTL and
+  signed off from a clean checkout.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
 not edited by hand. The rows named ``pontoon_cie`` and ``pontoon_cie_1100``
