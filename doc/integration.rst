@@ -772,7 +772,9 @@ stopped. The resets are given in this table (specification, section 6.3).
 
 A domain counts as in reset from the third rising clock edge after its pin
 falls until the third rising edge after the pin rises. The first transfer
-can happen in the fourth clock after the pin rises. No port accepts a
+can happen in the fourth clock after the pin rises, and every ready of that
+domain is high in that clock unless another rule holds it low. No port
+accepts a
 transfer and no output is valid while its domain is in reset.
 
 The resets are independent, and the block defines the effect of each one

@@ -235,13 +235,15 @@ tile's last record carries ``tlast``.
 4.1 Access
 ----------
 
-The registers are 32 bits wide at word addresses. Byte strobes are honoured
-for read-write registers. Unused bits read as 0 and ignore writes. A read
-or write of an address that is not in the map is answered with SLVERR. The
-interface takes one write and one read at a time. The write address and
-data may arrive in either order, and the response follows one lite clock
-after both have been accepted. A read's data follows one lite clock after
-its address.
+The registers are 32 bits wide at word addresses, and address bits 1:0
+are ignored. Byte strobes are honoured for read-write registers. Unused
+bits read as 0 and ignore writes. A read or write of an address that is
+not in the map is answered with SLVERR. A write to ID or STATUS is
+answered with OKAY and changes nothing. The interface takes one write and
+one read at a time. The write address and data may arrive in either
+order. The write response is valid from the lite edge that accepts the
+later of address and data, and read data from the edge that accepts the
+address.
 
 The registers are given in this table.
 
@@ -265,8 +267,10 @@ The registers are given in this table.
      - CONTROL
      - W1S
      - 0
-     - bit 0 COMMIT: writing 1 requests a commit of the shadow set; reads
-       1 while the request is pending and not yet taken
+     - bit 0 COMMIT: writing 1 with byte lane 0 strobed requests a commit
+       of the shadow set; reads 1 while the request is pending and not yet
+       taken. A COMMIT written while the core is in reset (STATUS bit 3) is
+       dropped.
    * - 0x008
      - STATUS
      - RO
@@ -289,17 +293,20 @@ The registers are given in this table.
      - OVERWRITTEN_COUNT
      - RO, write clears
      - 0
-     - bits 15:0 records whose rows were overwritten, saturating
+     - bits 15:0 records whose rows were overwritten, saturating. Any write
+       clears it, whatever its data and strobes.
    * - 0x018
      - OUTSIDE_COUNT
      - RO, write clears
      - 0
-     - bits 15:0 records registered outside the tile, saturating
+     - bits 15:0 records registered outside the tile, saturating. Any write
+       clears it, whatever its data and strobes.
    * - 0x01C
      - RESULT_COUNT
      - RO, write clears
      - 0
-     - bits 31:0 results sent, wrapping
+     - bits 31:0 results sent, wrapping. Any write
+       clears it, whatever its data and strobes.
    * - 0x100
      - AFFINE_A
      - RW, shadow
@@ -447,7 +454,8 @@ BYPASS.
    * - 1000
      - BIST_CTRL
      - 1
-     - bit 0 BIST request. A 0 to 1 change starts one BIST run.
+     - bit 0 BIST request. Captures the request. A 0 to 1 change starts
+       one BIST run.
    * - 1001
      - BIST_STATUS
      - 13

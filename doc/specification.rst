@@ -434,8 +434,10 @@ record at all since reset, L and T are -1.
 the core is neither in reset nor under BIST. A row is 256 beats. A beat
 with ``tlast`` that is not the 256th of its row, or a 256th beat without
 ``tlast``, sets the framing error status and the row is ended on the 256th
-beat all the same. ``tuser`` is recorded only for the framing check: it must
-be high on the first beat of the first row of each tile.
+beat all the same. ``tuser`` must be high on the first beat of the first
+row of each tile. A beat with ``tuser`` that is not the first of its row
+also sets the framing error status. A missing ``tuser``, or ``tuser`` on
+the first beat of another row, is not detected.
 
 4.4 Issue
 ---------
@@ -469,7 +471,8 @@ stalls for good. Outside it, records may be reported as overwritten.
 -----------
 
 A record whose rows are complete when it is accepted, with
-``m_axis_res_tready`` high, has its result's ``tvalid`` at most 26 clocks
+``m_axis_res_tready`` high from the clock edge before the acceptance until
+the result's ``tvalid``, has its result's ``tvalid`` at most 26 clocks
 after the clock edge that accepted it. The bound applies to records inside
 the tile. A record outside the tile needs no rows but keeps its place in
 the queue. The budget at LANES = 2 is given in
@@ -668,7 +671,8 @@ flip-flops, so it acts with ``jtag_tck`` stopped.
 The block counts as in reset from the third rising clock edge after the
 pin falls until the third rising edge after it rises. The first transfer
 after a reset can therefore happen in the fourth clock after the pin
-rises. No port accepts a transfer and no output is valid while its domain
+rises, and every ready of that domain is high in that clock unless another
+rule holds it low. No port accepts a transfer and no output is valid while its domain
 is in reset. The minimum lengths and the effect of each reset alone are
 given in this table.
 
