@@ -2,10 +2,10 @@
 # pins_release.tcl    Pins of the released abstract
 # ==============================================================================
 
-# The 1.1 GHz grade keeps release 1.1's pins, so that the top places either
-# grade from one abstract. Every signal pin is fixed where the committed
-# abstract has it, on its layer and with its size; the pin placer then
-# leaves them.
+# Both grades take the pins of release 1.4's abstract, so that the top
+# places either grade from one abstract. Every signal pin is fixed where
+# the committed abstract has it, on its layer and with its size; the pin
+# placer then leaves them.
 set abstract views/pontoon_cie.lef
 set stream   [open $abstract]
 set text     [read $stream]

@@ -217,7 +217,7 @@ module pontoon_cie #(
   );
 
   // ---------------------------------------------------------------------------
-  // Record input, queue, registration and issue (group 1)
+  // Record input (group 0), queue, registration and issue (group 1)
   // ---------------------------------------------------------------------------
 
   logic         issued;
@@ -381,7 +381,7 @@ module pontoon_cie #(
   );
 
   // ---------------------------------------------------------------------------
-  // Gather and crosstalk (group 2)
+  // Gather (group 0) and crosstalk (group 2)
   // ---------------------------------------------------------------------------
 
   logic                raw_valid;
@@ -468,7 +468,7 @@ module pontoon_cie #(
   );
 
   // ---------------------------------------------------------------------------
-  // Phasing, base call and result output (group 3)
+  // Phasing and result output (group 2), base call (group 3)
   // ---------------------------------------------------------------------------
 
   logic         phased_valid;
@@ -544,7 +544,7 @@ module pontoon_cie #(
   );
 
   // ---------------------------------------------------------------------------
-  // Registers and status (group 3 and lite)
+  // Registers (lite) and core status (group 1)
   // ---------------------------------------------------------------------------
 
   logic [15:0] overwritten_count;
