@@ -167,5 +167,8 @@ reason = "the register interface reset pin is asynchronous and enters its own sy
 # ------------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["u_call.*", "u_gather.*", "u_xtalk.*", "u_phase.*"]
+registers = ["u_call.scaled_sum*", "u_call.scaled_carry*",
+             "u_gather.product_sum*", "u_gather.product_carry*", "u_gather.sum_sum*", "u_gather.sum_carry*",
+             "u_xtalk.product_sum*", "u_xtalk.product_carry*", "u_xtalk.sum_sum*", "u_xtalk.sum_carry*",
+             "u_phase.term_sum*", "u_phase.term_carry*"]
 reason    = "synthesis re-forms the carry-save rows that these units register between multiplier stages, so a row's sum and carry words differ bit by bit while their sum is the RTL's; the placed netlist is proved equal to the RTL by the project's equivalence check"
