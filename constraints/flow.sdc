@@ -90,6 +90,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {core_clk 
 set_false_path -hold -from [get_clocks tck] -to [get_clocks {core_clk shift_clk2}]
 set_false_path -hold -from [get_clocks {core_clk shift_clk2}] -to [get_clocks tck]
 
+# The BIST status reaches its TCK synchronizer as 13 separate bits, and done
+# changes at least one core clock apart from every fail bit. Each bit's path
+# is held to half a core period, which leaves the other half for the core and
+# TCK clock skew, so no Capture-DR takes done ahead of a fail bit.
+set_max_delay $status_bound -ignore_clock_latency \
+    -from [get_cells {u_bist.done* u_bist.fail*}] -to [get_cells u_tap.u_status_sync.sync_meta*]
+
 # ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------

@@ -21,5 +21,8 @@ if {![string is double -strict $core_period] || $core_period <= 0} {
 # core clock edge.
 set lite_period [expr {2 * $core_period}]
 
-# Every crossing bound of every mode (set_max_delay) is one core period.
+# Every crossing bound of every mode (set_max_delay) is one core period. The
+# BIST status bits are held to half of one in the modes where the BIST runs
+# (func.sdc, flow.sdc).
 set crossing_bound $core_period
+set status_bound   [expr {$core_period / 2.0}]

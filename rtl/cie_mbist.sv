@@ -137,25 +137,35 @@ module cie_mbist (
   // Result
   // ---------------------------------------------------------------------------
 
-  // done rises one clock after the fail bits, so a reader that sees done also
-  // sees their final values
+  // The status crosses to TCK bit by bit, so done never changes on the edge
+  // of a fail bit. A reset or a start clears done at once and the fail bits
+  // one clock later, and done rises one clock after the fail bits are taken.
+  logic status_clear;
+
+  always_ff @(posedge clk) begin
+    status_clear <= rst | start;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      running   <= 1'b0;
-      done      <= 1'b0;
-      fail      <= 1'b0;
-      fail_mask <= '0;
+      running <= 1'b0;
+      done    <= 1'b0;
     end else if (start) begin
-      running   <= 1'b1;
-      done      <= 1'b0;
+      running <= 1'b1;
+      done    <= 1'b0;
+    end else if (state == STATE_FINISH) begin
+      running <= 1'b0;
+      done    <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_clear) begin
       fail      <= 1'b0;
       fail_mask <= '0;
     end else if (state == STATE_CAPTURE) begin
       fail      <= |bist_fail;
       fail_mask <= bist_fail;
-    end else if (state == STATE_FINISH) begin
-      running <= 1'b0;
-      done    <= 1'b1;
     end
   end
 

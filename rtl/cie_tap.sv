@@ -189,8 +189,9 @@ module cie_tap (
     bist_start   <= request_core & ~request_last;
   end
 
-  // done rises a clock after the fail bits settle, so every bit is final by
-  // the time done arrives here
+  // done changes at least one core clock apart from every fail bit, and the
+  // constraints hold each bit's path to half a core period, so a capture
+  // that sees done at 1 also sees the final fail bits
   cie_sync #(
     .WIDTH (13)
   ) u_status_sync (
