@@ -1079,7 +1079,9 @@ It is made as follows:
 
 While the BIST runs, both input streams' ``tready`` are low and the
 memories' contents are lost. The done and fail bits stay set until the next
-run starts or the core is reset. The results are given in this table.
+run starts or the core is reset. Either clears done at once and the fail
+bits one core clock later, so bits 12:1 are meaningful only while done is
+1. The results are given in this table.
 
 .. list-table::
    :header-rows: 1
@@ -1463,6 +1465,9 @@ the release 2.0 run.
        synchronizers, ``scan_out`` in func mode)
      - 1,000 ps
      - 909 ps
+   * - BIST status bits to their ``tck`` synchronizer, func and mbist
+     - 500 ps
+     - 454.5 ps
    * - Timing models
      - ``views/pontoon_cie_MODE_CORNER.lib``
      - ``views/pontoon_cie_1100/pontoon_cie_MODE_CORNER.lib``

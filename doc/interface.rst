@@ -470,7 +470,8 @@ BYPASS.
 The version field of IDCODE (bits 31:28) holds the base revision of the ID
 register (section 4.1), so it reads 2. The BIST request resets to 0. The
 done and fail bits stay set until the next run starts or the core is
-reset.
+reset. Either clears done at once and the fail bits one core clock later,
+so bits 12:1 are meaningful only while done is 1.
 
 6 Concurrent requests
 =====================

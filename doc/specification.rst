@@ -1161,7 +1161,11 @@ Every crossing bound (``set_max_delay``) is one core period in every mode,
 1,000 ps in the 1.0 GHz grade and 909 ps in the 1.1 GHz grade. The bounds
 cover the crossings between ``tck`` and the other clocks, the paths from
 ``rst_n`` and ``lite_rst_n`` to their synchronizers, and ``scan_out`` in
-the func and mbist modes.
+the func and mbist modes. The 13 BIST status bits are held to half a core
+period (500 and 454.5 ps) on their paths to the ``tck`` synchronizer in
+the func and mbist modes and in the flow. ``done`` changes at least one
+core clock apart from every fail bit, so a capture that sees ``done`` at 1
+also sees the final fail bits.
 
 13.3 Expected margins
 ---------------------

@@ -148,7 +148,7 @@ reason = "the register interface answers only OKAY and SLVERR"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tap.bist_request", "u_bist.done", "u_bist.fail", "u_bist.fail_mask"]
-reason = "the BIST request and its status cross between the TAP clock and the core through two-flop synchronizers; the status is stable while done is 1"
+reason = "the BIST request and its status cross between the TAP clock and the core through two-flop synchronizers; done changes at least one core clock apart from every fail bit, and each status bit's path to its synchronizer is held to half a core period, so a capture that sees done at 1 also sees the final fail bits"
 
 [[crossing]]
 scheme = "reset"
