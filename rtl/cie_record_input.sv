@@ -16,6 +16,10 @@ module cie_record_input (
   input  logic [11:0]  shadow_height,
   input  logic         commit_pending,
   output logic         commit_take,
+  output logic signed [17:0] entry_c,
+  output logic signed [17:0] entry_d,
+  output logic signed [19:0] entry_ty,
+  output logic [11:0]  entry_height,
   input  logic [15:0]  rows_complete,
   input  logic         issued,
   output logic [15:0]  pace_limit,
@@ -46,10 +50,6 @@ module cie_record_input (
   logic         new_set;
   logic         first_record;
 
-  logic signed [17:0] entry_c;
-  logic signed [17:0] entry_d;
-  logic signed [19:0] entry_ty;
-  logic [11:0]        entry_height;
   logic [11:0]        base_height;
   logic [15:0]        tile_base;
 
@@ -180,8 +180,10 @@ module cie_record_input (
   // ---------------------------------------------------------------------------
 
   // The copy loads one clock after the take. A shadow write can still land on
-  // the take edge itself, and the lock holds the set from then on, so every
-  // group of the tile loads the same values.
+  // the take edge itself, and the lock holds the set from then on. The
+  // registration stage takes c, d, ty and H from this copy rather than from
+  // the shadow set, so that a lite reset before it loads cannot give the
+  // tile's rows two sets.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_c      <= 18'sd0;

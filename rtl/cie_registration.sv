@@ -8,11 +8,11 @@ module cie_registration (
   input  logic         scan_en,
   input  logic [17:0]  shadow_a,
   input  logic [17:0]  shadow_b,
-  input  logic [17:0]  shadow_c,
-  input  logic [17:0]  shadow_d,
   input  logic [17:0]  shadow_tx,
-  input  logic [19:0]  shadow_ty,
-  input  logic [11:0]  shadow_height,
+  input  logic [17:0]  entry_c,
+  input  logic [17:0]  entry_d,
+  input  logic [19:0]  entry_ty,
+  input  logic [11:0]  entry_height,
   input  logic         record_valid,
   input  logic [191:0] record_data,
   input  logic         record_set_load,
@@ -136,7 +136,10 @@ module cie_registration (
 
   // The set loads as the marked record enters the queue's read register, one
   // edge before it reaches the first stage and on the edge where the record
-  // before it leaves. The shadow set is locked from the commit take on.
+  // before it leaves. The shadow set is locked from the commit take on. The
+  // terms of the rows (c, d, ty and H) come from the record input's entry
+  // copy, which loaded one clock after the take, so that a lite reset in
+  // between gives the record input and this stage the same rows and bases.
   cie_clock_gate u_set_gate (
     .clk         (clk),
     .enable      (rst | record_set_load),
@@ -156,11 +159,11 @@ module cie_registration (
     end else begin
       active_a      <= shadow_a;
       active_b      <= shadow_b;
-      active_c      <= shadow_c;
-      active_d      <= shadow_d;
+      active_c      <= entry_c;
+      active_d      <= entry_d;
       active_tx     <= shadow_tx;
-      active_ty     <= shadow_ty;
-      active_height <= shadow_height;
+      active_ty     <= entry_ty;
+      active_height <= entry_height;
     end
   end
 

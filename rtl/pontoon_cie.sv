@@ -221,6 +221,10 @@ module pontoon_cie #(
   // ---------------------------------------------------------------------------
 
   logic         issued;
+  logic [17:0]  entry_c;
+  logic [17:0]  entry_d;
+  logic [19:0]  entry_ty;
+  logic [11:0]  entry_height;
   logic         queue_write;
   logic [191:0] queue_data;
   logic         record_valid;
@@ -270,6 +274,10 @@ module pontoon_cie #(
     .shadow_height     (shadow_height),
     .commit_pending    (commit_pending),
     .commit_take       (commit_take),
+    .entry_c           (entry_c),
+    .entry_d           (entry_d),
+    .entry_ty          (entry_ty),
+    .entry_height      (entry_height),
     .rows_complete     (rows_complete),
     .issued            (issued),
     .pace_limit        (pace_limit),
@@ -305,11 +313,11 @@ module pontoon_cie #(
     .scan_en                   (scan_en),
     .shadow_a                  (shadow_a),
     .shadow_b                  (shadow_b),
-    .shadow_c                  (shadow_c),
-    .shadow_d                  (shadow_d),
     .shadow_tx                 (shadow_tx),
-    .shadow_ty                 (shadow_ty),
-    .shadow_height             (shadow_height),
+    .entry_c                   (entry_c),
+    .entry_d                   (entry_d),
+    .entry_ty                  (entry_ty),
+    .entry_height              (entry_height),
     .record_valid              (record_valid),
     .record_data               (record_data),
     .record_set_load           (record_set_load),
