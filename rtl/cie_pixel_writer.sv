@@ -15,6 +15,8 @@ module cie_pixel_writer #(
   output logic         s_axis_pix_tready,
   input  logic [15:0]  pace_limit,
   input  logic [15:0]  guard_limit,
+  output logic [15:0]  rows_ended,
+  output logic         row_ending,
   output logic [15:0]  rows_complete,
   output logic         row_started,
   output logic         write_enable,
@@ -38,6 +40,7 @@ module cie_pixel_writer #(
   logic         guard_next;
   logic         start_allowed;
   logic         ready_next;
+  logic         end_armed;
 
   logic         beat_valid;
   logic [127:0] beat_data;
@@ -51,7 +54,7 @@ module cie_pixel_writer #(
   // ---------------------------------------------------------------------------
 
   assign accept      = s_axis_pix_tvalid & s_axis_pix_tready;
-  assign row_end     = accept & (column == 8'd255);
+  assign row_end     = s_axis_pix_tvalid & end_armed;
   assign column_next = accept ? column + 8'd1 : column;
 
   always_ff @(posedge clk) begin
@@ -66,9 +69,14 @@ module cie_pixel_writer #(
     end
   end
 
-  // A row counts as complete one clock after its last beat is taken, when
-  // that beat moves to the write register. Its bank write follows one clock
-  // later still, and a cluster that sees the new count reads two clocks after.
+  // The record throttle counts a row from the edge that takes its last beat.
+  assign rows_ended = front_row;
+  assign row_ending = row_end;
+
+  // For the issue stage a row counts as complete one clock after its last
+  // beat is taken, when that beat moves to the write register. Its bank write
+  // follows one clock later still, and a cluster that sees the new count
+  // reads two clocks after.
   always_ff @(posedge clk) begin
     if (rst) begin
       rows_complete <= 16'd0;
@@ -95,11 +103,15 @@ module cie_pixel_writer #(
   assign start_allowed = row_end ? (pace_next & guard_next) : (pace_same & guard_same);
   assign ready_next    = ~bist_running & ((column_next != 8'd0) | start_allowed);
 
+  // end_armed is the ready of a row's last beat, so that the row end, which
+  // the record throttle also takes, is one gate from tvalid.
   always_ff @(posedge clk) begin
     if (rst) begin
       s_axis_pix_tready <= 1'b0;
+      end_armed         <= 1'b0;
     end else begin
       s_axis_pix_tready <= ready_next;
+      end_armed         <= ready_next & (column_next == 8'd255);
     end
   end
 

@@ -20,7 +20,8 @@ module cie_record_input (
   output logic signed [17:0] entry_d,
   output logic signed [19:0] entry_ty,
   output logic [11:0]  entry_height,
-  input  logic [15:0]  rows_complete,
+  input  logic [15:0]  rows_ended,
+  input  logic         row_ending,
   input  logic         issued,
   output logic [15:0]  pace_limit,
   output logic         queue_write,
@@ -100,24 +101,17 @@ module cie_record_input (
 
   logic [2:0]         stored_class;
   logic               stored_parity;
+  logic [15:0]        rows_after;
   logic               live_shift;
   logic               stored_shift;
-  logic               live_ready;
-  logic               live_within;
-  logic               stored_ready;
-  logic               stored_within;
-  logic               last_ready;
-  logic               last_within;
-  logic               settled_ready;
-  logic               settled_within;
   logic               live_counts;
   logic [7:0]         waiting;
   logic [7:0]         waiting_next;
   logic               queue_full;
   logic               some_waiting;
   logic               backlog_full;
-  logic               hold_settled;
-  logic               hold_live;
+  logic               hold_stay;
+  logic               hold_move;
   logic               hold;
   logic               row_unknown;
 
@@ -252,7 +246,7 @@ module cie_record_input (
   assign position   = 40'(product_cx) + 40'(product_dy) + 40'($signed({coef_ty, 16'd0}));
 
   // Rows ahead of the base still to be completed, as a signed distance
-  assign ahead = 17'($signed(rows_complete - 16'd1 - tile_base));
+  assign ahead = 17'($signed(rows_ended - 16'd1 - tile_base));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -264,7 +258,7 @@ module cie_record_input (
 
   always_ff @(posedge clk) begin
     sample_last         <= record_last;
-    sample_parity       <= rows_complete[0];
+    sample_parity       <= rows_ended[0];
     sample_row          <= 17'(position >>> 23);
     sample_exact        <= position[22:16] == 7'd0;
     sample_ahead[0]     <= 18'(ahead);
@@ -286,9 +280,8 @@ module cie_record_input (
   // ---------------------------------------------------------------------------
 
   // Each test is T against a limit, rewritten as the row offset R = T >>> 7
-  // against a row. Class bit j is set when the row is at most
-  // rows_complete - 2 + j, so bit 0 means ready and bit 1 within the
-  // completed rows.
+  // against a row. Class bit j is set when the row is at most C - 2 + j, so
+  // bit 0 means ready and bit 1 within the completed rows.
   //   T < -128             R < -1
   //   T < 0                R < 0
   //   T < 128 h + 1        R < h, or R = h and T is a multiple of 128
@@ -325,48 +318,54 @@ module cie_record_input (
   // ---------------------------------------------------------------------------
 
   // L covers records accepted three clocks ago and earlier. The records of the
-  // last two clocks are counted from their classes, shifted by one row when
-  // rows_complete has moved since their limits were formed.
+  // last two clocks are counted from their classes, shifted by one row when C
+  // has moved since their limits were formed.
   always_ff @(posedge clk) begin
     stored_class  <= live_class;
     stored_parity <= sample_parity;
   end
 
-  assign live_shift    = rows_complete[0] ^ sample_parity;
-  assign stored_shift  = rows_complete[0] ^ stored_parity;
-  assign live_ready    = live_shift ? live_class[1] : live_class[0];
-  assign live_within   = live_shift ? live_class[2] : live_class[1];
-  assign stored_ready  = stored_shift ? stored_class[1] : stored_class[0];
-  assign stored_within = stored_shift ? stored_class[2] : stored_class[1];
-
-  assign last_ready  = precedes(last_row, rows_complete - 16'd1);
-  assign last_within = precedes(last_row, rows_complete);
-
-  assign settled_ready  = last_ready & (~accepted_2 | stored_ready);
-  assign settled_within = last_within & (~accepted_2 | stored_within);
-  assign live_counts    = accepted | accepted_1;
-
   assign waiting_next = waiting - {7'd0, issued};
   assign queue_full   = waiting_next[7];
   assign some_waiting = waiting_next != 8'd0;
   assign backlog_full = waiting_next >= BACKLOG_LIMIT;
+  assign live_counts  = accepted | accepted_1;
 
   // The record stream is held while Q >= 5 and L <= C-2, or while Q >= 1 and
   // L = C-1. The live classes come last, so the hold is formed for each of
   // them and chosen at the end. A live record that is ready is also within
   // the completed rows, so three cases cover them.
-  assign hold_settled = (backlog_full & settled_ready) | (some_waiting & settled_within & ~settled_ready);
-  assign hold_live    = some_waiting & settled_within;
-
-  always_comb begin
-    if (!live_counts || live_ready) begin
-      hold = hold_settled;
+  function automatic logic throttle(input logic [2:0] live, input logic [2:0] stored, input logic live_moved,
+                                    input logic stored_moved, input logic last_ready, input logic last_within,
+                                    input logic live_taken, input logic stored_taken, input logic backlog,
+                                    input logic some);
+    logic live_ready;
+    logic live_within;
+    logic settled_ready;
+    logic settled_within;
+    live_ready     = live_moved ? live[1] : live[0];
+    live_within    = live_moved ? live[2] : live[1];
+    settled_ready  = last_ready & (~stored_taken | (stored_moved ? stored[1] : stored[0]));
+    settled_within = last_within & (~stored_taken | (stored_moved ? stored[2] : stored[1]));
+    if (!live_taken || live_ready) begin
+      return (backlog & settled_ready) | (some & settled_within & ~settled_ready);
     end else if (live_within) begin
-      hold = hold_live;
-    end else begin
-      hold = 1'b0;
+      return some & settled_within;
     end
-  end
+    return 1'b0;
+  endfunction
+
+  // The registered ready must hold the stream from the clock after a row's
+  // last beat, so the hold is formed for C as it stands and for C one higher,
+  // and the writer's row end, which comes late in the clock, picks one.
+  assign rows_after   = rows_ended + 16'd1;
+  assign live_shift   = rows_ended[0] ^ sample_parity;
+  assign stored_shift = rows_ended[0] ^ stored_parity;
+  assign hold_stay    = throttle(live_class, stored_class, live_shift, stored_shift, precedes(last_row, rows_ended - 16'd1),
+                                 precedes(last_row, rows_ended), live_counts, accepted_2, backlog_full, some_waiting);
+  assign hold_move    = throttle(live_class, stored_class, 1'b1, 1'b1, precedes(last_row, rows_ended),
+                                 precedes(last_row, rows_after), live_counts, accepted_2, backlog_full, some_waiting);
+  assign hold         = row_ending ? hold_move : hold_stay;
 
   // A record taken without an early sample has no class yet, so the next
   // handshake waits one more clock. So does a record whose early sample used

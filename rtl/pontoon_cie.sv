@@ -142,6 +142,8 @@ module pontoon_cie #(
 
   logic [15:0]  pace_limit;
   logic [15:0]  guard_limit;
+  logic [15:0]  rows_ended;
+  logic         row_ending;
   logic [15:0]  rows_complete;
   logic         row_started;
   logic         write_enable;
@@ -175,6 +177,8 @@ module pontoon_cie #(
     .s_axis_pix_tready (s_axis_pix_tready),
     .pace_limit        (pace_limit),
     .guard_limit       (guard_limit),
+    .rows_ended        (rows_ended),
+    .row_ending        (row_ending),
     .rows_complete     (rows_complete),
     .row_started       (row_started),
     .write_enable      (write_enable),
@@ -278,7 +282,8 @@ module pontoon_cie #(
     .entry_d           (entry_d),
     .entry_ty          (entry_ty),
     .entry_height      (entry_height),
-    .rows_complete     (rows_complete),
+    .rows_ended        (rows_ended),
+    .row_ending        (row_ending),
     .issued            (issued),
     .pace_limit        (pace_limit),
     .queue_write       (queue_write),
