@@ -5,6 +5,8 @@
 module cie_lite_regs (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic [11:0]  s_axil_awaddr,
   input  logic         s_axil_awvalid,
@@ -144,6 +146,9 @@ module cie_lite_regs (
   logic        bvalid_next;
   logic        aw_held_next;
   logic        w_held_next;
+  logic        aw_clear;
+  logic        w_clear;
+  logic        b_clear;
 
   assign aw_fire = s_axil_awvalid & s_axil_awready;
   assign w_fire  = s_axil_wvalid & s_axil_wready;
@@ -170,6 +175,27 @@ module cie_lite_regs (
   assign w_held_next  = (w_held | w_fire) & ~write_go;
   assign bvalid_next  = write_go | (s_axil_bvalid & ~s_axil_bready);
 
+  cie_reset_stage u_aw_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .clear       (aw_clear)
+  );
+
+  cie_reset_stage u_w_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .clear       (w_clear)
+  );
+
+  cie_reset_stage u_b_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .clear       (b_clear)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       aw_held        <= 1'b0;
@@ -181,9 +207,9 @@ module cie_lite_regs (
     end else begin
       aw_held        <= aw_held_next;
       w_held         <= w_held_next;
-      s_axil_awready <= ~aw_held_next & ~bvalid_next;
-      s_axil_wready  <= ~w_held_next & ~bvalid_next;
-      s_axil_bvalid  <= bvalid_next;
+      s_axil_awready <= ~aw_held_next & ~bvalid_next & ~aw_clear;
+      s_axil_wready  <= ~w_held_next & ~bvalid_next & ~w_clear;
+      s_axil_bvalid  <= bvalid_next & ~b_clear;
       if (write_go) begin
         write_slverr <= write_error;
       end
@@ -385,6 +411,8 @@ module cie_lite_regs (
   logic [9:0]  read_word;
   logic [31:0] read_value;
   logic        read_mapped;
+  logic        ar_clear;
+  logic        r_clear;
 
   assign ar_fire   = s_axil_arvalid & s_axil_arready;
   assign read_word = s_axil_araddr[11:2];
@@ -431,6 +459,20 @@ module cie_lite_regs (
 
   assign s_axil_rresp = {read_slverr, 1'b0};
 
+  cie_reset_stage u_ar_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .clear       (ar_clear)
+  );
+
+  cie_reset_stage u_r_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .clear       (r_clear)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s_axil_arready <= 1'b0;
@@ -439,14 +481,16 @@ module cie_lite_regs (
       s_axil_rdata   <= '0;
     end else if (ar_fire) begin
       s_axil_arready <= 1'b0;
-      s_axil_rvalid  <= 1'b1;
+      s_axil_rvalid  <= ~r_clear;
       read_slverr    <= ~read_mapped;
       s_axil_rdata   <= read_mapped ? read_value : 32'd0;
     end else if (s_axil_rvalid && s_axil_rready) begin
-      s_axil_arready <= 1'b1;
+      s_axil_arready <= ~ar_clear;
       s_axil_rvalid  <= 1'b0;
     end else if (!s_axil_rvalid) begin
-      s_axil_arready <= 1'b1;
+      s_axil_arready <= ~ar_clear;
+    end else if (r_clear) begin
+      s_axil_rvalid  <= 1'b0;
     end
   end
 

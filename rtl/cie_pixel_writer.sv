@@ -7,6 +7,8 @@ module cie_pixel_writer #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         bist_running,
   input  logic [127:0] s_axis_pix_tdata,
   input  logic         s_axis_pix_tvalid,
@@ -41,6 +43,7 @@ module cie_pixel_writer #(
   logic         start_allowed;
   logic         ready_next;
   logic         end_armed;
+  logic         ready_clear;
 
   logic         beat_valid;
   logic [127:0] beat_data;
@@ -103,10 +106,17 @@ module cie_pixel_writer #(
   assign start_allowed = row_end ? (pace_next & guard_next) : (pace_same & guard_same);
   assign ready_next    = ~bist_running & ((column_next != 8'd0) | start_allowed);
 
+  cie_reset_stage u_ready_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .clear       (ready_clear)
+  );
+
   // end_armed is the ready of a row's last beat, so that the row end, which
   // the record throttle also takes, is one gate from tvalid.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || ready_clear) begin
       s_axis_pix_tready <= 1'b0;
       end_armed         <= 1'b0;
     end else begin

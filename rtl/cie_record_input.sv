@@ -5,6 +5,8 @@
 module cie_record_input (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         bist_running,
   input  logic [191:0] s_axis_rec_tdata,
   input  logic         s_axis_rec_tvalid,
@@ -40,6 +42,7 @@ module cie_record_input (
   logic         handshake;
   logic         take_now;
   logic         ready_next;
+  logic         ready_clear;
 
   logic [54:0]  record_info;
   logic [127:0] record_intensity;
@@ -377,12 +380,19 @@ module cie_record_input (
 
   assign ready_next = ~bist_running & ~handshake & ~row_unknown & ~queue_full & ~hold;
 
+  cie_reset_stage u_ready_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .clear       (ready_clear)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s_axis_rec_tready <= 1'b0;
       waiting           <= 8'd0;
     end else begin
-      s_axis_rec_tready <= ready_next;
+      s_axis_rec_tready <= ready_next & ~ready_clear;
       waiting           <= waiting_next + {7'd0, handshake};
     end
   end

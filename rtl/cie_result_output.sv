@@ -7,6 +7,8 @@ module cie_result_output #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         scan_en,
 
   input  logic         call_valid,
@@ -24,6 +26,7 @@ module cie_result_output #(
 
   logic         take;
   logic         send;
+  logic         valid_clear;
   logic         output_load;
   logic         output_clk;
 
@@ -58,8 +61,15 @@ module cie_result_output #(
 
   assign output_load = (~m_axis_res_tvalid | send) & (skid_valid | take);
 
+  cie_reset_stage u_valid_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .clear       (valid_clear)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || valid_clear) begin
       m_axis_res_tvalid <= 1'b0;
     end else if (~m_axis_res_tvalid | send) begin
       m_axis_res_tvalid <= skid_valid | take;

@@ -7,6 +7,7 @@ rtl/cie_clock_gate.sv
 rtl/cie_clock_mux.sv
 rtl/cie_sync.sv
 rtl/cie_reset_sync.sv
+rtl/cie_reset_stage.sv
 rtl/cie_bank_ram.sv
 rtl/cie_queue_ram.sv
 

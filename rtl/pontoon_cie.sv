@@ -169,6 +169,8 @@ module pontoon_cie #(
   ) u_pix (
     .clk               (core_clk_group[0]),
     .rst               (core_rst),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .bist_running      (bist_running),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
     .s_axis_pix_tvalid (s_axis_pix_tvalid),
@@ -267,6 +269,8 @@ module pontoon_cie #(
   cie_record_input u_recin (
     .clk               (core_clk_group[0]),
     .rst               (core_rst),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .bist_running      (bist_running),
     .s_axis_rec_tdata  (s_axis_rec_tdata),
     .s_axis_rec_tvalid (s_axis_rec_tvalid),
@@ -544,6 +548,8 @@ module pontoon_cie #(
   ) u_out (
     .clk               (core_clk_group[2]),
     .rst               (core_rst),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .call_valid        (call_valid),
     .call_data         (call_data),
@@ -573,6 +579,8 @@ module pontoon_cie #(
   cie_lite_regs u_regs (
     .clk               (lite_clk_group),
     .rst               (lite_rst),
+    .rst_n             (lite_rst_n),
+    .test_mode         (test_mode),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
