@@ -13,6 +13,10 @@ module cie_issue #(
   input  logic [63:0]  shadow_k2,
   input  logic [15:0]  rows_complete,
   input  logic         row_started,
+  input  logic [15:0]  rows_ended,
+  input  logic         row_idle,
+  input  logic         row_closing,
+  input  logic         writer_ready,
   input  logic         cluster_valid,
   output logic         cluster_take,
   input  logic         cluster_outside,
@@ -57,6 +61,11 @@ module cie_issue #(
   // ---------------------------------------------------------------------------
 
   logic               overwritten;
+  logic [15:0]        replacing_row;
+  logic               start_near;
+  logic               start_close;
+  logic               guard_open;
+  logic               replace_wait;
   logic               rows_ready;
   logic [1:0]         slot_wait;
   logic               issue;
@@ -129,7 +138,22 @@ module cie_issue #(
   assign overwritten = ~cluster_outside & (precedes(cluster_top + 16'd4, rows_complete) | ((cluster_top + 16'd4 == rows_complete) & row_started));
   assign rows_ready  = precedes(cluster_bottom, rows_complete);
 
-  assign issue        = cluster_valid & ~stall & (slot_wait == 2'd0) & (cluster_outside | rows_ready);
+  // A cluster whose top slot the writer fills next must be read, and its data
+  // taken from the bank outputs under any stall, before the writer starts that
+  // row. The guard holds the row three clocks after it sees the cluster, and T
+  // at once for a cluster in record order, so a cluster outside the order
+  // waits while the writer may still start the row before then. It then
+  // reads, or finds the row started and is handled as overwritten. The limit
+  // held for the next clock is compared term by term, to keep the minimum
+  // off the issue path.
+  assign replacing_row = cluster_top + 16'd4;
+  assign start_near    = row_idle & (replacing_row == rows_ended);
+  assign start_close   = row_closing & (replacing_row == rows_ended + 16'd1);
+  assign guard_open    = ~precedes(guard_limit, replacing_row)
+                         | (~precedes(limit_first_held, replacing_row) & ~precedes(limit_second_held, replacing_row));
+  assign replace_wait  = ~cluster_outside & ~overwritten & ((start_near & (writer_ready | guard_open)) | (start_close & guard_open));
+
+  assign issue        = cluster_valid & ~stall & (slot_wait == 2'd0) & (cluster_outside | rows_ready) & ~replace_wait;
   assign reads        = ~cluster_outside & ~overwritten;
   assign cluster_take = issue;
 
@@ -378,6 +402,11 @@ module cie_issue #(
   // guard must then have kept its rows.
   overwritten_only_out_of_order : assert property (
     @(posedge clk) disable iff (rst !== 1'b0) !(issue && overwritten) || precedes(cluster_top + 16'd1, largest_top)
+  );
+
+  // Such a cluster is also the only one that waits for the writer.
+  replace_wait_only_out_of_order : assert property (
+    @(posedge clk) disable iff (rst !== 1'b0) !(cluster_valid && replace_wait) || precedes(cluster_top + 16'd1, largest_top)
   );
 
 endmodule

@@ -19,6 +19,8 @@ module cie_pixel_writer #(
   input  logic [15:0]  guard_limit,
   output logic [15:0]  rows_ended,
   output logic         row_ending,
+  output logic         row_idle,
+  output logic         row_closing,
   output logic [15:0]  rows_complete,
   output logic         row_started,
   output logic         write_enable,
@@ -75,6 +77,10 @@ module cie_pixel_writer #(
   // The record throttle counts a row from the edge that takes its last beat.
   assign rows_ended = front_row;
   assign row_ending = row_end;
+
+  // Row start state for the issue stage
+  assign row_idle    = column == 8'd0;
+  assign row_closing = column[7:1] == 7'h7F;
 
   // For the issue stage a row counts as complete one clock after its last
   // beat is taken, when that beat moves to the write register. Its bank write

@@ -144,6 +144,8 @@ module pontoon_cie #(
   logic [15:0]  guard_limit;
   logic [15:0]  rows_ended;
   logic         row_ending;
+  logic         row_idle;
+  logic         row_closing;
   logic [15:0]  rows_complete;
   logic         row_started;
   logic         write_enable;
@@ -181,6 +183,8 @@ module pontoon_cie #(
     .guard_limit       (guard_limit),
     .rows_ended        (rows_ended),
     .row_ending        (row_ending),
+    .row_idle          (row_idle),
+    .row_closing       (row_closing),
     .rows_complete     (rows_complete),
     .row_started       (row_started),
     .write_enable      (write_enable),
@@ -360,6 +364,10 @@ module pontoon_cie #(
     .shadow_k2                 (shadow_k2),
     .rows_complete             (rows_complete),
     .row_started               (row_started),
+    .rows_ended                (rows_ended),
+    .row_idle                  (row_idle),
+    .row_closing               (row_closing),
+    .writer_ready              (s_axis_pix_tready),
     .cluster_valid             (cluster_valid),
     .cluster_take              (cluster_take),
     .cluster_outside           (cluster_outside),
