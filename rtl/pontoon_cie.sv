@@ -142,6 +142,10 @@ module pontoon_cie #(
 
   logic [15:0]  pace_limit;
   logic [15:0]  guard_limit;
+  logic [15:0]  rows_ended;
+  logic         row_ending;
+  logic         row_idle;
+  logic         row_closing;
   logic [15:0]  rows_complete;
   logic         row_started;
   logic         write_enable;
@@ -167,6 +171,8 @@ module pontoon_cie #(
   ) u_pix (
     .clk               (core_clk_group[0]),
     .rst               (core_rst),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .bist_running      (bist_running),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
     .s_axis_pix_tvalid (s_axis_pix_tvalid),
@@ -175,6 +181,10 @@ module pontoon_cie #(
     .s_axis_pix_tready (s_axis_pix_tready),
     .pace_limit        (pace_limit),
     .guard_limit       (guard_limit),
+    .rows_ended        (rows_ended),
+    .row_ending        (row_ending),
+    .row_idle          (row_idle),
+    .row_closing       (row_closing),
     .rows_complete     (rows_complete),
     .row_started       (row_started),
     .write_enable      (write_enable),
@@ -221,6 +231,10 @@ module pontoon_cie #(
   // ---------------------------------------------------------------------------
 
   logic         issued;
+  logic [17:0]  entry_c;
+  logic [17:0]  entry_d;
+  logic [19:0]  entry_ty;
+  logic [11:0]  entry_height;
   logic         queue_write;
   logic [191:0] queue_data;
   logic         record_valid;
@@ -259,6 +273,8 @@ module pontoon_cie #(
   cie_record_input u_recin (
     .clk               (core_clk_group[0]),
     .rst               (core_rst),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .bist_running      (bist_running),
     .s_axis_rec_tdata  (s_axis_rec_tdata),
     .s_axis_rec_tvalid (s_axis_rec_tvalid),
@@ -270,7 +286,12 @@ module pontoon_cie #(
     .shadow_height     (shadow_height),
     .commit_pending    (commit_pending),
     .commit_take       (commit_take),
-    .rows_complete     (rows_complete),
+    .entry_c           (entry_c),
+    .entry_d           (entry_d),
+    .entry_ty          (entry_ty),
+    .entry_height      (entry_height),
+    .rows_ended        (rows_ended),
+    .row_ending        (row_ending),
     .issued            (issued),
     .pace_limit        (pace_limit),
     .queue_write       (queue_write),
@@ -305,11 +326,11 @@ module pontoon_cie #(
     .scan_en                   (scan_en),
     .shadow_a                  (shadow_a),
     .shadow_b                  (shadow_b),
-    .shadow_c                  (shadow_c),
-    .shadow_d                  (shadow_d),
     .shadow_tx                 (shadow_tx),
-    .shadow_ty                 (shadow_ty),
-    .shadow_height             (shadow_height),
+    .entry_c                   (entry_c),
+    .entry_d                   (entry_d),
+    .entry_ty                  (entry_ty),
+    .entry_height              (entry_height),
     .record_valid              (record_valid),
     .record_data               (record_data),
     .record_set_load           (record_set_load),
@@ -343,6 +364,10 @@ module pontoon_cie #(
     .shadow_k2                 (shadow_k2),
     .rows_complete             (rows_complete),
     .row_started               (row_started),
+    .rows_ended                (rows_ended),
+    .row_idle                  (row_idle),
+    .row_closing               (row_closing),
+    .writer_ready              (s_axis_pix_tready),
     .cluster_valid             (cluster_valid),
     .cluster_take              (cluster_take),
     .cluster_outside           (cluster_outside),
@@ -531,6 +556,8 @@ module pontoon_cie #(
   ) u_out (
     .clk               (core_clk_group[2]),
     .rst               (core_rst),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .scan_en           (scan_en),
     .call_valid        (call_valid),
     .call_data         (call_data),
@@ -560,6 +587,8 @@ module pontoon_cie #(
   cie_lite_regs u_regs (
     .clk               (lite_clk_group),
     .rst               (lite_rst),
+    .rst_n             (lite_rst_n),
+    .test_mode         (test_mode),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
