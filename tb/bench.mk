@@ -18,7 +18,8 @@ XPROP_LIST       := $(BENCH_BUILD)/xprop.f
 
 # Runs as name:seed or name:seed:plusarg
 BENCH_RUNS       := workload:1 backpressure:2 reset_core:3 reset_lite:4 reset_both:5 edges:6 \
-                    tiles:7 lag:8 burst:9 fullscale:10 tap:11 bist:12:+mem_fault=u_bank_s2_p1 rows:13
+                    tiles:7 lag:8 burst:9 fullscale:10 tap:11 bist:12:+mem_fault=u_bank_s2_p1 rows:13 \
+                    reset_edges:14 commit_reset:15 row_throttle:16 overwrite:17
 
 VERILATOR        ?= verilator
 BENCH_JOBS       ?= 2
