@@ -13,7 +13,8 @@ The testbench ``pontoon_cie_tb`` drives ``pontoon_cie`` through its ports
 alone and checks every result against a reference model written from the
 Pontoon-CIE block specification and the Pontoon-CIE interface. It holds the
 design once, as ``dut``, with its default ``LANES``. It uses no DPI, writes no
-file and never looks inside the design. Each run ends with ``BENCH PASS`` as
+file and reads the design at its ports only, apart from the monitor of the
+memory BIST result bits (section 1.8). Each run ends with ``BENCH PASS`` as
 its last line, or prints ``BENCH FAIL`` and raises ``$error``. A watchdog ends
 a run that hangs with ``BENCH FAIL``.
 
@@ -48,6 +49,8 @@ The testbench is made of the parts given in this table.
        rounding steps, checkpoints, memory test
    * - ``tb/cie_tb_runs_*.svh``
      - the runs
+   * - ``tb/cie_bist_order.sv``
+     - monitor of the memory BIST result bits, bound into ``cie_mbist``
    * - ``tests/xprop/cie_xprop_tb.sv``
      - four-state check of the control outputs after reset
 
@@ -180,16 +183,19 @@ The checks made on every clock or event are given in this table.
        when the record was accepted in the first clock of its ``tvalid``;
        high when no throttle condition can hold (no record outstanding, or L
        at least C, or fewer than five outstanding and L below C-1, with the
-       queue not full); low when a record waits for row L+1 with rows up to
-       L complete
+       queue not full); low from the clock after a row's last beat on while
+       Q >= 5 and L <= C-2, or Q >= 1 and L = C-1 (section 1.8)
    * - ``s_axis_pix_tready``
      - high inside a row; a row F starts only with F at most L+2 and at most
        N+3; a row that may start by the model's lower bounds must start
        within 8 clocks
    * - Reset windows
-     - no handshake and no valid output from the third edge after the pin
-       falls to the third edge after it rises; both stream readies high on
-       the fourth edge after the core pin rises
+     - on every edge from the third after the pin falls to the third after
+       it rises, pixel and record ``tready`` low and no pixel, record,
+       AXI4-Lite write address, write data or read address handshake; no
+       result, ``bvalid`` or ``rvalid`` from the fourth edge after the pin
+       falls; both stream readies high on the fourth edge after the core pin
+       rises
    * - Memory BIST
      - pixel and record ``tready`` low from 6 to 2000 core clocks after the
        start request; STATUS bit 2 set while it runs; BIST_STATUS equal to
@@ -208,16 +214,24 @@ The checks made on every clock or event are given in this table.
      - never unknown after reset
    * - Latency
      - at most 26 clocks from the accepting edge to the result's ``tvalid``
-       for records whose rows were complete 3 clocks before acceptance, with
-       ``m_axis_res_tready`` high from the edge before acceptance on
+       for records whose bottom row's last beat was taken before the
+       accepting edge, with ``m_axis_res_tready`` high from the edge before
+       acceptance until the result's ``tvalid``
+   * - Memory BIST result
+     - fail and fail_mask change only on a core edge with done 0 before and
+       after it, and done rises at least one core clock after their last
+       change (section 1.8)
+   * - Progress
+     - in ``commit_reset``, a transfer on some stream at least every 3,000
+       core clocks while traffic is left
 
 L, C, N and Q are those of specification section 4. The bench tracks C from
-the pixel beats it delivered and L and the issue rows from the records it
-delivered, and uses them only as bounds: a rule that needs an exact value is
-checked only while no record or row has moved for 4 clocks. The record driver
-notes the edge on which it raised ``tvalid`` for each record, so the extra
-clock after a record accepted in its first clock is known exactly and is
-required, not merely allowed.
+the pixel beats taken at the port and L and the issue rows from the records
+taken. The high rule of the record ready and the pixel start rule use L and
+C as they stood four edges before, as bounds. The record driver notes the
+edge on which it raised ``tvalid`` for each record, so the extra clock after
+a record accepted in its first clock is known exactly and is required, not
+merely allowed.
 
 1.6 Readings of the specification
 ---------------------------------
@@ -247,9 +261,15 @@ given in this table.
      - From the edge before acceptance on, because the stall is registered
        once and a stall on that edge holds the records ahead of the new
        one.
-   * - A handshake on the third edge after a reset pin falls
-     - Allowed and lost, because the ready was registered on the second edge.
-       From the fourth edge on, none is allowed.
+   * - Which outputs must be idle on the third edge after a reset pin
+       falls?
+     - The input readies. The result ``tvalid``, ``bvalid``, ``rvalid`` and
+       ``irq``, which the block registered on the second edge, are checked
+       from the fourth edge on.
+   * - When does a row count as complete for the latency bound?
+     - From the edge after the one that takes its last beat. A record
+       accepted on that same edge was admitted by a ready that the block
+       registered before the row completed.
    * - Which records L counts as inside
      - Those inside in y. The entry affine copy holds no x coefficients.
    * - When a read or write response is due
@@ -292,6 +312,41 @@ rounds change ``scan_en`` 1.25 ns after the last pulse and restart
 ``test_clk`` 5 ns later. ``make bench-scan-en-bad`` runs ``tap`` with the
 restart 0.625 ns after the change (``+scan_en_stop_ns=0.625``), and must
 fail on the assertion.
+
+1.8 Reset windows, throttle and BIST order
+------------------------------------------
+
+Every edge of a reset window is held to the rules of section 1.5, the third
+after the pin falls included. A pixel, record or AXI4-Lite address or data
+handshake on such an edge fails the run. The transfer counts as handed
+over, so its source goes on with the next one and does not offer the lost
+one again. In ``reset_edges`` the pixel and record sources are not reset
+with the block. They keep their beat or record on the bus through the
+window and withdraw it when the window ends. The AXI4-Lite master of that
+run is not reset with the lite domain either. It keeps every request that
+the block has not taken, holds ``bready`` and ``rready`` high, and loses
+only the transactions that the block had taken in part or in full.
+
+The throttle of specification section 4.2 is checked from the clock after
+a row's last beat, with C counted from the beats taken. L holds every
+record from the second clock after its acceptance, or from the third after
+a record accepted in the first clock of its ``tvalid`` or sampled with
+other coefficients. Q is counted from below. A record cannot have issued
+before the edge after its acceptance, before the edge after its bottom row
+completed when it is inside the tile, on the edge of the record ahead of
+it, or on an edge that follows one with ``m_axis_res_tready`` low.
+``s_axis_rec_tready`` must be low when L = C-1 and that count is at least
+1, and when L <= C-2 and it is at least 5.
+
+``make bench`` and ``make bench-verilator`` bind ``tb/cie_bist_order.sv``
+into the memory BIST controller, where it samples done, fail and fail_mask
+between rising edges of the controller's clock. The TAP captures
+BIST_STATUS through synchronizers of its own for each bit, so a capture
+that sees done at 1 must find the fail bits settled (Pontoon-CIE interface,
+section 5). The monitor fails the run when fail or fail_mask changes on an
+edge with done at 1 before or after it, or when done rises on the edge of
+their last change. The bench of sign-off's configuration does not hold the
+monitor, because it reads the ports alone.
 
 2 Runs
 ======
@@ -381,18 +436,56 @@ review.
      - ``latency_clocks``
    * - ``bist``
      - memory test started during traffic with ``+mem_fault=u_bank_s2_p1``,
-       ``jtag_trst_n`` during the run, the failing memory's bit, core reset,
+       ``jtag_trst_n`` during the run, the failing memory's bit, a second
+       run started after the failing one, core reset right after it,
        traffic
-     - specification section 7.2
+     - specification section 7.2, interface section 5
      - ``latency_clocks``
    * - ``rows``
      - five tiles of 3,279 rows at the full pixel rate, with records in the
        first four rows of each and on rows 16,380 to 16,394
      - row numbers past 16,384 (specification section 4.1)
      -
+   * - ``reset_edges``
+     - back-to-back AXI4-Lite writes with address and data together, then
+       back-to-back reads, from a master that the lite reset does not reach,
+       ``lite_rst_n`` low for 8 lite clocks from twelve phases; a record held
+       by the throttle (Q >= 1, L = C-1) with ``rst_n`` falling 0 to 3 clocks
+       after the last beat of the row it waits for; row 3's first beat held
+       while the writer waits for L, with ``rst_n`` falling 6 to 12 clocks
+       after the record that lets it start; both sources in full flow
+       through a reset in mid-row
+     - specification section 6.3
+     -
+   * - ``commit_reset``
+     - five rounds: tile 0 of 4 rows on an identity set, then a commit of a
+       5-row set (a = 1 - 55/65536, tx = -364/128) taken by a record that
+       waits behind tile 0 with results held, ``lite_rst_n`` of 4 lite
+       clocks falling 2 to 10 clocks after the take, then tiles of 20, 200,
+       200 and 200 records; every record answered, no stall; the values of
+       the tiles from the commit's on are not compared
+     - specification sections 3.2 and 6.3
+     -
+   * - ``row_throttle``
+     - twelve 3-row tiles on an identity set, 60 records on row 2 of each,
+       30 taken while the row is written and 30 let go back to back from 1
+       to 12 beats before its last beat
+     - specification sections 4.2 and 4.7
+     - ``latency_clocks``
+   * - ``overwrite``
+     - c = 769/65536 (a record at x = 65,535 six rows below one at x = 0),
+       24 tiles of 16 rows, in each a record R1 on row r+2 waiting for row
+       r+3 followed by R2 on row r at x = 0 for r = 2 to 4, the pixel source
+       pausing 0 to 7 clocks before row r+4, result ``tready`` low in 30% of
+       the clocks; R2 must match the model's intensities or be reported
+       overwritten
+     - specification sections 4.5 and 4.6
+     -
 
 The sign-off runs use the seeds 1 to 12 in the order of the table, and
-``bist`` adds ``+mem_fault=u_bank_s2_p1``. The memory models then hold bit 5
+``bist`` adds ``+mem_fault=u_bank_s2_p1``. ``make bench`` and ``make
+bench-verilator`` also run ``rows`` and the last four runs of the table, with
+the seeds 13 to 17, which sign-off's bench list does not hold. The memory models then hold bit 5
 of every word of the named instance at 0. The ``bist`` run expects exactly
 that memory to fail and clears bit 5 of every pixel and queue word, so that
 traffic after the test is unaffected. It fails without ``+mem_fault``,
@@ -510,8 +603,8 @@ row, where records have no row below them but the throttle's condition
 L = C-1 still holds and lets one record in at a time. A window that reached
 into those records read 2.134.
 
-The figures of the sign-off runs are given in this table. Both simulators
-print the same values.
+The figures of the runs on the RTL of this tree are given in this table.
+Both simulators print the same values.
 
 .. list-table::
    :header-rows: 1
@@ -523,13 +616,18 @@ print the same values.
    * - ``workload``
      - 23
      - 2.000
-   * - ``edges``, ``tiles``, ``lag``, ``fullscale``, ``tap``, ``bist``
+   * - ``reset_core``, ``reset_lite``, ``reset_both``, ``edges``, ``tiles``,
+       ``lag``, ``fullscale``, ``tap``
      - 23
      -
-   * - ``burst``
+   * - ``burst``, ``bist``
      - 25
      -
-   * - ``backpressure``, ``reset_core``, ``reset_lite``, ``reset_both``
+   * - ``row_throttle``
+     - 89
+     -
+   * - ``backpressure``, ``rows``, ``reset_edges``, ``commit_reset``,
+       ``overwrite``
      - no record meets the condition
      -
 
@@ -537,7 +635,7 @@ Each run also prints ``TIES total N saturated N positive N not_positive
 N``.
 It counts the results that match the model and whose two largest X(t-1)
 are equal, in all and by v1 (32,767, 1 to 32,766, and 0 or less). The counts
-of the sign-off runs are given in this table. The other runs have none.
+of the runs are given in this table. The other runs have none.
 
 .. list-table::
    :header-rows: 1
@@ -563,15 +661,36 @@ of the sign-off runs are given in this table. The other runs have none.
      - 0
      - 1
      - 0
+   * - ``reset_core``
+     - 21
+     - 0
+     - 21
+     - 0
+   * - ``reset_lite``
+     - 15
+     - 0
+     - 15
+     - 0
+   * - ``reset_both``
+     - 11
+     - 0
+     - 11
+     - 0
+   * - ``edges``
+     - 4
+     - 0
+     - 4
+     - 0
 
 In ``fullscale`` 147 of the ties, all saturated, come from the random
 tiles, and 30 from the directed tile. The narrow tile of ``backpressure``
 holds all of its ties.
 
 The records taken in ``burst`` just after the results are released wait
-behind four others, which gives 25. With 10% of result clocks held low,
-``bist`` reached 26, the bound itself, in 29 of 180 other seeds and never
-more.
+behind four others, which gives 25. In ``row_throttle`` a record is taken on
+the first or second edge after its row completes while the 30 records
+before it still wait to issue, and its result comes 79 to 89 clocks later
+(section 7).
 
 4 Four-state check
 ==================
@@ -734,17 +853,22 @@ A run passes when the simulator exits 0 and the last line the bench prints is
 7 Limits
 ========
 
-The following are not checked: a lite reset while a taken commit is still
-loading, the order of a counter clear against an event in the same clock,
+The following are not checked: the coefficients that tiles take after a
+lite reset while their commit loads (``commit_reset`` checks only that every
+record is answered and the streams move), the result ``tvalid``, ``bvalid``,
+``rvalid`` and ``irq`` on the third edge after a reset pin falls (section
+1.6), the order of a counter clear against an event in the same clock,
 the order of a clear of IRQ_STATUS bits 2:0 against their events in the same
 clock, the ``tuser`` framing rule, unaligned addresses, the strobes of a
 write of 1 other than a clear of IRQ_STATUS bit 3, ``LANES`` = 4, and
 ``scan_out``.
 
-Q is not visible at the ports, so the throttle condition Q >= 5 with
-L <= C-2 is checked exactly only in the held burst of ``burst``, where no
-record issues and Q equals the records outstanding. Elsewhere the count of
-outstanding records is only an upper bound of Q. A limit of four or of eight
+Q is not visible at the ports. The rule that the record ready is low takes
+the lower bound of section 1.8, and the rule that it is high takes the count
+of outstanding records, an upper bound. The limit of the condition
+Q >= 5 with L <= C-2 is checked exactly only in the held burst of
+``burst``, where no record issues and Q equals the records outstanding. A
+limit of four or of eight
 fails that run (tready low with four outstanding, or eight accepted and a
 latency of 31).
 
@@ -897,3 +1021,53 @@ At ``LANES`` = 4 a cluster can issue in every clock. The skid register is
 then needed, and a stall in the clock after a read exposes the extra read,
 so both control mutants would be reachable, but no run simulates four
 lanes.
+
+7.2 Misses of the RTL of this tree
+----------------------------------
+
+The RTL of this tree misses the rules of this table, in both simulators.
+The runs that show a miss stay in the bench and fail until the RTL is
+mended. ``workload``, ``burst`` and ``fullscale`` pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Rule
+     - Runs that fail on it
+     - First message of ``reset_edges`` or of the run named
+   * - Throttle from the clock after a row's last beat (specification
+       section 4.2)
+     - ``backpressure``, ``reset_core``, ``reset_lite``, ``reset_both``,
+       ``edges``, ``tiles``, ``lag``, ``tap``, ``rows``, ``row_throttle``
+     - ``row_throttle``: record tready high on edge 1561, 2 clocks after
+       row 5 completed, with Q at least 30, L 5 and C 6
+   * - Latency of a record whose rows are complete (specification
+       section 4.7)
+     - ``row_throttle``
+     - latency of result 91 is 79 clocks, accepted at edge 1561
+   * - No input ready or transfer on the third edge of a reset window
+       (specification section 6.3)
+     - ``reset_core``, ``reset_both``, ``edges``, ``tap``, ``bist``,
+       ``reset_edges``
+     - core in reset on edge 1742 (window from edge 1742) but pixel tready
+       1 record tready 1; record 1 taken on edge 2532; pixel beat 0 of row 3
+       taken on edge 7356; AXI4-Lite write address write data taken on lite
+       edge 15; AXI4-Lite read address taken on lite edge 46
+   * - Every record answered after a lite reset during a commit
+       (specification sections 3.2 and 6.3)
+     - ``commit_reset``, in all five rounds
+     - no transfer on any stream for 3000 clocks: 472 records unsent, 128
+       results outstanding, pixel row 15 of 24, pixel tvalid 1 tready 0,
+       record tvalid 1 tready 0
+   * - No record read after its slot was written (specification sections
+       4.5 and 4.6)
+     - ``overwrite``
+     - the row buffer's assertion ``no_read_during_write`` at 26,744 ns,
+       which stops the run in Verilator; in the team's simulator the run
+       goes on and the result of record 405, R2 of tile 20, carries S
+       0278_1643_0504_051e against the model's 0541_1073_09b8_017f
+   * - Order of the BIST result bits (interface section 5)
+     - ``bist``
+     - BIST fail bits changed from 0x820 to 0x000 with done 1 before the
+       edge and 0 after it, at the second run's start and at the core reset
