@@ -11,14 +11,15 @@ BENCH_TOP        := pontoon_cie_tb
 BENCH_PERIOD_NS  := 1.0
 BENCH_CELLS       = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 BENCH_MODELS     := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
-BENCH_SOURCES    := tb/cie_model_pkg.sv tb/cie_tb_pkg.sv tb/pontoon_cie_tb.sv
+BENCH_SOURCES    := tb/cie_model_pkg.sv tb/cie_tb_pkg.sv tb/pontoon_cie_tb.sv tb/cie_bist_order.sv
 BENCH_INCLUDES   := $(wildcard tb/*.svh)
 BENCH_LIST       := $(BENCH_BUILD)/bench.f
 XPROP_LIST       := $(BENCH_BUILD)/xprop.f
 
 # Runs as name:seed or name:seed:plusarg
 BENCH_RUNS       := workload:1 backpressure:2 reset_core:3 reset_lite:4 reset_both:5 edges:6 \
-                    tiles:7 lag:8 burst:9 fullscale:10 tap:11 bist:12:+mem_fault=u_bank_s2_p1 rows:13
+                    tiles:7 lag:8 burst:9 fullscale:10 tap:11 bist:12:+mem_fault=u_bank_s2_p1 rows:13 \
+                    reset_edges:14 commit_reset:15 row_throttle:16 overwrite:17
 
 VERILATOR        ?= verilator
 BENCH_JOBS       ?= 2
