@@ -51,6 +51,8 @@ module cie_record_input (
   logic         accepted;
   logic         accepted_1;
   logic         accepted_2;
+  logic         resample;
+  logic         resampled;
   logic         new_set;
   logic         first_record;
 
@@ -68,6 +70,10 @@ module cie_record_input (
   logic [11:0]        coef_height;
   logic [15:0]        record_x;
   logic [18:0]        record_y;
+  logic               record_end;
+  logic [15:0]        taken_x;
+  logic [18:0]        taken_y;
+  logic               taken_last;
   logic signed [16:0] ahead;
 
   // Products and limits of the record sampled one clock before
@@ -153,14 +159,16 @@ module cie_record_input (
       accepted     <= 1'b0;
       accepted_1   <= 1'b0;
       accepted_2   <= 1'b0;
+      resampled    <= 1'b0;
       new_set      <= 1'b0;
       commit_take  <= 1'b0;
       first_record <= 1'b1;
     end else begin
       record_seen <= s_axis_rec_tvalid;
       accepted    <= handshake;
-      accepted_1  <= accepted;
+      accepted_1  <= (accepted & ~resample) | resampled;
       accepted_2  <= accepted_1;
+      resampled   <= resample;
       commit_take <= take_now;
       if (handshake) begin
         new_set      <= take_now;
@@ -200,7 +208,7 @@ module cie_record_input (
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_base <= 16'd0;
-    end else if (accepted && record_last) begin
+    end else if ((accepted && !resample && record_last) || (resampled && taken_last)) begin
       tile_base <= tile_base + {4'd0, base_height};
     end
   end
@@ -223,8 +231,7 @@ module cie_record_input (
   end
 
   // Local copy of the shadow set. The register interface sits across the
-  // die, so the copy takes the wire and the multipliers start here. A sample
-  // taken with a copy one clock old is caught by the same stale test.
+  // die, so the copy takes the wire and the multipliers start here.
   always_ff @(posedge clk) begin
     near_c      <= shadow_c;
     near_d      <= shadow_d;
@@ -232,12 +239,29 @@ module cie_record_input (
     near_height <= shadow_height;
   end
 
+  // A record counts into L and the throttle from its sample of the clock
+  // after the handshake. For a tile's first record that sample uses this
+  // copy as it stood before the take edge, while the entry copy also takes a
+  // shadow write or lite reset clear on that edge. The record is then
+  // sampled again from a copy of its position, with the entry copy's values,
+  // and counts one clock later. The next handshake waits for it. A copy is
+  // kept because holding the input register would put the hold on the
+  // enable that the record stream's tvalid drives.
+  assign resample = commit_take & ({near_c, near_d, near_ty, near_height} != {shadow_c, shadow_d, shadow_ty, shadow_height});
+
+  always_ff @(posedge clk) begin
+    taken_x    <= record_info[34:19];
+    taken_y    <= record_info[18:0];
+    taken_last <= record_last;
+  end
+
   assign coef_c      = use_shadow[0] ? near_c : entry_c;
   assign coef_d      = use_shadow[1] ? near_d : entry_d;
   assign coef_ty     = use_shadow[2] ? near_ty : entry_ty;
   assign coef_height = use_shadow[3] ? near_height : entry_height;
-  assign record_x    = record_info[34:19];
-  assign record_y    = record_info[18:0];
+  assign record_x    = resampled ? taken_x : record_info[34:19];
+  assign record_y    = resampled ? taken_y : record_info[18:0];
+  assign record_end  = resampled ? taken_last : record_last;
 
   // The row tests compare T = floor((c x + d y) / 2^16) + ty with multiples
   // of 128, so the sample keeps the row offset floor(T / 128) and whether T
@@ -260,7 +284,7 @@ module cie_record_input (
   end
 
   always_ff @(posedge clk) begin
-    sample_last         <= record_last;
+    sample_last         <= record_end;
     sample_parity       <= rows_ended[0];
     sample_row          <= 17'(position >>> 23);
     sample_exact        <= position[22:16] == 7'd0;
@@ -376,7 +400,7 @@ module cie_record_input (
   // on the take edge or the commit state changed in the clock before.
   assign tile_set     = commit_take ? {shadow_c, shadow_d, shadow_ty, shadow_height} : {entry_c, entry_d, entry_ty, entry_height};
   assign sample_stale = {sample_c, sample_d, sample_ty, sample_height} != tile_set;
-  assign row_unknown  = accepted & (~sample_valid | sample_stale);
+  assign row_unknown  = (accepted & (~sample_valid | sample_stale | resample)) | resampled;
 
   assign ready_next = ~bist_running & ~handshake & ~row_unknown & ~queue_full & ~hold;
 
