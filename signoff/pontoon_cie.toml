@@ -151,6 +151,14 @@ from   = ["u_tap.bist_request", "u_bist.done", "u_bist.fail", "u_bist.fail_mask"
 reason = "the BIST request and its status cross between the TAP clock and the core through two-flop synchronizers; done changes at least one core clock apart from every fail bit, and each status bit's path to its synchronizer is held to half a core period, so a capture that sees done at 1 also sees the final fail bits"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "lite_rst_n"]
+to     = ["u_pix.u_ready_stage.sync_meta", "u_recin.u_ready_stage.sync_meta", "u_out.u_valid_stage.sync_meta",
+          "u_regs.u_aw_stage.sync_meta", "u_regs.u_w_stage.sync_meta", "u_regs.u_b_stage.sync_meta",
+          "u_regs.u_ar_stage.sync_meta", "u_regs.u_r_stage.sync_meta"]
+reason = "each stream's and AXI4-Lite channel's ready or valid registers take their reset pin through a first stage of their own, so that they are low from the third edge after the pin falls; the stage's only load is those registers' clear, which they resolve a full clock later as a synchronizer's second stage does, but the clear meets the registers' next-state logic in front of them, which the synchroniser scheme does not allow, so the structure is not checked here; in test mode test_mode holds the stage off"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_rst.u_sync.sync_meta"]
