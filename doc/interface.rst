@@ -423,7 +423,12 @@ reset.
        takes its reset values and a transaction in progress is abandoned.
        The counters keep their values. If a counter holds 0xFFFF, bit 3 is
        set again in the first lite clock after the reset, so the first read
-       of IRQ_STATUS returns 0x8, and IRQ_ENABLE reads 0.
+       of IRQ_STATUS returns 0x8, and IRQ_ENABLE reads 0. If a taken
+       commit is still loading, the tile keeps the c, d, ty and H taken at
+       the commit and its later groups load reset values (specification,
+       section 6.3). STATUS bit 1 stays 1 until the last group has loaded,
+       and IRQ_STATUS bit 0 is then set only if the lock was still held in
+       the first lite clock after the reset.
    * - ``rst_n`` and ``lite_rst_n`` together
      - Every register takes its reset value. The counters are 0, so bit 3
        stays 0 after the resets.

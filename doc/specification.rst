@@ -309,7 +309,7 @@ copies held by the stages that use them. The groups are given in this table.
      - c, d, ty, H
      - record acceptance, one clock after the handshake (section 4.2)
    * - Affine set
-     - a, b, c, d, tx, ty, H
+     - a, b, tx, and c, d, ty, H from the entry affine copy
      - registration
    * - Partial sum
      - k1, k2
@@ -332,7 +332,9 @@ decision whether a tile uses the committed set is taken once, when the
 tile's first record is accepted. If a commit is pending at that moment, the
 record is marked as starting a new set, the commit is taken, and the
 shadow set locks. The mark travels with the cluster, and each group loads
-from the shadow set when the marked cluster reaches it. The lock is
+from the shadow set when the marked cluster reaches it. Registration takes
+c, d, ty and H from the entry affine copy, so that a tile has one row
+mapping and one height in every stage. The lock is
 released when the quality group has loaded, and the commit-done interrupt
 status is set. A tile whose first record is accepted with no commit pending
 keeps the sets of the tile before it. No cluster ever mixes two sets.
@@ -381,10 +383,14 @@ acceptance, so records are accepted at most once every two clocks. It is
 low for one clock more when the record was accepted in the first clock of
 its ``tvalid``, because its row was not sampled yet, and when the early
 sample of a tile's first record used other coefficients than the tile's
-set (a shadow write on the edge that takes the commit or in the clock
-before it, or a commit that became pending or was dropped in the clock
-before the handshake). It is
-also low while any of the following holds:
+set (a shadow write in the clock before the edge that takes the commit, or
+a commit that became pending or was dropped in the clock before the
+handshake). When the shadow set changes on the edge that takes the commit
+(a shadow write, or a lite reset that clears it), the change belongs to
+the new tile, and its first record is sampled again from the entry affine
+copy before it counts into L. ``s_axis_rec_tready`` is then low for two
+clocks more. It is also low while any of the following holds, where C
+counts a row as completed from the edge that takes its last beat:
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +453,12 @@ A cluster issues when the lanes can take it (one cluster every 4/LANES
 clocks, and no output stall) and either it is outside, or its bottom row is
 complete (bottom < C). At issue the block reads its four pixels, forms the
 weights, and adds k1 S(t-1) - k2 X(t-2).
+
+A cluster whose top row lies in the slot that the writer fills next waits
+while the writer can still start that row, which happens only outside the
+order rule of section 4.6. Within three clocks the guard stops the writer,
+and the cluster then reads its rows, or is handled as overwritten if the
+row has started (section 4.5).
 
 4.5 Overwritten rows
 --------------------
@@ -666,14 +678,17 @@ two-flop synchronizers in their own domains and then act synchronously,
 because the kit's scan flip-flops have no asynchronous reset. In test mode
 the synchronizer outputs are held inactive, so that scan controls every
 flip-flop. ``jtag_trst_n`` resets the TAP asynchronously on non-scan
-flip-flops, so it acts with ``jtag_tck`` stopped.
+flip-flops, so it acts with ``jtag_tck`` stopped. The ready and valid
+registers of the streams and of the AXI4-Lite channels take their pin
+through a first stage of their own beside the synchronizer, so that they
+are low from the third edge after the pin falls.
 
 The block counts as in reset from the third rising clock edge after the
 pin falls until the third rising edge after it rises. The first transfer
 after a reset can therefore happen in the fourth clock after the pin
 rises, and every ready of that domain is high in that clock unless another
-rule holds it low. No port accepts a transfer and no output is valid while its domain
-is in reset. The minimum lengths and the effect of each reset alone are
+rule holds it low. No port accepts a transfer and no output is valid while
+its domain is in reset. The minimum lengths and the effect of each reset alone are
 given in this table.
 
 .. list-table::
@@ -696,10 +711,17 @@ given in this table.
      - 4 lite clocks
      - Clears the register interface, the shadow set (to its reset values),
        the commit request, and the interrupt status and enable. An
-       AXI4-Lite transaction in progress is abandoned. If a
-       taken commit is still loading, its remaining groups load the reset
-       values. If a counter holds 0xFFFF, IRQ_STATUS bit 3 is set again in
-       the first lite clock after the reset (section 4.9).
+       AXI4-Lite transaction in progress is abandoned. If a taken commit
+       is still loading, the tile keeps the c, d, ty and H that the entry
+       affine copy took in every stage, and its remaining groups load the
+       reset values of the other coefficients. A reset that clears the
+       shadow set on the edge that takes the commit gives the tile the
+       reset values of the whole set. The lock is held by the core, so
+       STATUS bit 1 stays 1 until the quality group has loaded, and
+       IRQ_STATUS bit 0 is set at the release only if the lock is still
+       held in the first lite clock after the reset. If a counter holds
+       0xFFFF, IRQ_STATUS bit 3 is set again in the first lite clock after
+       the reset (section 4.9).
    * - ``jtag_trst_n``
      - 1 ns, no clock needed
      - Resets the TAP to Test-Logic-Reset with IDCODE selected, and clears
@@ -959,6 +981,12 @@ The RTL has one module a file. The units, their instance names in
      - cie_reset_sync
      - 3
      - reset synchronizers with the test-mode hold
+   * - u_pix.u_ready_stage, u_recin.u_ready_stage, u_out.u_valid_stage,
+       u_regs.u_aw_stage, u_w_stage, u_b_stage, u_ar_stage, u_r_stage
+     - cie_reset_stage
+     - none
+     - first reset stage of each handshake register, with the test-mode
+       hold
    * - u_pix
      - cie_pixel_writer
      - 0
