@@ -482,11 +482,10 @@ review.
      - specification sections 4.5 and 4.6
      -
 
-The sign-off runs use the seeds 1 to 12 in the order of the table, and
-``bist`` adds ``+mem_fault=u_bank_s2_p1``. ``make bench`` and ``make
-bench-verilator`` also run ``rows`` and the last four runs of the table, with
-the seeds 13 to 17, which sign-off's bench list does not hold. The memory models then hold bit 5
-of every word of the named instance at 0. The ``bist`` run expects exactly
+The runs use the seeds 1 to 17 in the order of the table, and ``bist``
+adds ``+mem_fault=u_bank_s2_p1``. Sign-off's bench list holds every run but
+``rows``, which only ``make bench`` and ``make bench-verilator`` run. The
+memory models then hold bit 5 of every word of the named instance at 0. The ``bist`` run expects exactly
 that memory to fail and clears bit 5 of every pixel and queue word, so that
 traffic after the test is unaffected. It fails without ``+mem_fault``,
 because ``tap`` already covers the passing test.
