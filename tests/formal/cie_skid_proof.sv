@@ -7,6 +7,7 @@ module cie_skid_proof #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
   input  logic         scan_en,
   input  logic         call_valid,
   input  logic [191:0] call_data,
@@ -26,6 +27,8 @@ module cie_skid_proof #(
   ) dut (
     .clk               (clk),
     .rst               (rst),
+    .rst_n             (rst_n),
+    .test_mode         (1'b0),
     .scan_en           (scan_en),
     .call_valid        (call_valid),
     .call_data         (call_data),
@@ -50,6 +53,20 @@ module cie_skid_proof #(
   always_comb begin
     if (!started) begin
       assume (rst);
+    end
+  end
+
+  // The valid register's own reset stage leads the synchronized reset by
+  // one clock, as the two synchronizers of the top give it
+  logic stage_last;
+
+  always_ff @(posedge clk) begin
+    stage_last <= dut.u_valid_stage.clear;
+  end
+
+  always_comb begin
+    if (started) begin
+      assume (rst == stage_last);
     end
   end
 
