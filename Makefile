@@ -383,12 +383,13 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Four lanes run side by side, each step after the other within its lane:
 # the sign-off checks of the sources, those of the 1.1 GHz configuration on
-# fewer threads with the bad cases of the simulation checks, the 1.0 GHz
+# fewer threads with every run of the testbench in the simulator and the
+# bad cases of the simulation checks, the 1.0 GHz
 # grade's flow with its checks, and the 1.1 GHz grade's flow with its
 # checks. Every step prints its time, and make prints a lane's output as one
 # block when the lane ends.
 CI_SIM_STEPS     := signoff-ci
-CI_CONFIG_STEPS  := signoff-ci-1100 bench-scan-en-bad
+CI_CONFIG_STEPS  := signoff-ci-1100 bench bench-scan-en-bad
 CI_FLOW_STEPS    := synth place check-flow check-floorplan equiv early ci-checks check-spares-bad \
                     check-metal-spares-bad check-floorplan-bad check-flow-bad
 CI_GRADE_STEPS   := g1100-synth g1100-place g1100-check-floorplan g1100-check-spares-bad g1100-early g1100-equiv

@@ -93,11 +93,7 @@
       "+test=burst +seed=9",
       "+test=fullscale +seed=10",
       "+test=tap +seed=11",
-      "+test=bist +seed=12 +mem_fault=u_bank_s2_p1",
-      "+test=reset_edges +seed=14",
-      "+test=commit_reset +seed=15",
-      "+test=row_throttle +seed=16",
-      "+test=overwrite +seed=17"
+      "+test=bist +seed=12 +mem_fault=u_bank_s2_p1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -483,9 +483,10 @@ review.
      -
 
 The runs use the seeds 1 to 17 in the order of the table, and ``bist``
-adds ``+mem_fault=u_bank_s2_p1``. Sign-off's bench list holds every run but
-``rows``, which only ``make bench`` and ``make bench-verilator`` run. The
-memory models then hold bit 5 of every word of the named instance at 0. The ``bist`` run expects exactly
+adds ``+mem_fault=u_bank_s2_p1``. Sign-off's bench list holds the first 12
+runs, as many as its design check allows. ``make bench`` runs all 17, and
+the test command runs it in the simulator. The memory models then hold bit
+5 of every word of the named instance at 0. The ``bist`` run expects exactly
 that memory to fail and clears bit 5 of every pixel and queue word, so that
 traffic after the test is unaffected. It fails without ``+mem_fault``,
 because ``tap`` already covers the passing test.
