@@ -1,36 +1,36 @@
 name,figure,value
 pontoon_cie,bench_clocks_per_cluster,2
 pontoon_cie,bench_latency_clocks,23
-pontoon_cie,cell_area_um2,11783
+pontoon_cie,cell_area_um2,11887
 pontoon_cie,core_area_um2,34964.7
 pontoon_cie,die_area_um2,35794.2
-pontoon_cie,excepted_endpoints,198
-pontoon_cie,exceptions,29
-pontoon_cie,hold_slack_ns,0.00994
-pontoon_cie,max_delays_ns,1
+pontoon_cie,excepted_endpoints,288
+pontoon_cie,exceptions,30
+pontoon_cie,hold_slack_ns,0.008211
+pontoon_cie,max_delays_ns,1.5
 pontoon_cie,multicycles,7
 pontoon_cie,period_ns,1
-pontoon_cie,power_mw,53.2986
-pontoon_cie,setup_slack_ns,0.036753
-pontoon_cie,synth_cells,65181
-pontoon_cie,timed_endpoints,109341
-pontoon_cie,wire_length_um,458187
+pontoon_cie,power_mw,53.3846
+pontoon_cie,setup_slack_ns,0.028099
+pontoon_cie,synth_cells,66051
+pontoon_cie,timed_endpoints,109724
+pontoon_cie,wire_length_um,472750
 pontoon_cie_1100,bench_clocks_per_cluster,2
 pontoon_cie_1100,bench_latency_clocks,23
-pontoon_cie_1100,cell_area_um2,11839.6
+pontoon_cie_1100,cell_area_um2,11870.3
 pontoon_cie_1100,core_area_um2,34964.7
 pontoon_cie_1100,die_area_um2,35794.2
-pontoon_cie_1100,excepted_endpoints,198
-pontoon_cie_1100,exceptions,29
-pontoon_cie_1100,hold_slack_ns,0.010026
-pontoon_cie_1100,max_delays_ns,0.909
+pontoon_cie_1100,excepted_endpoints,288
+pontoon_cie_1100,exceptions,30
+pontoon_cie_1100,hold_slack_ns,0.010353
+pontoon_cie_1100,max_delays_ns,1.3635
 pontoon_cie_1100,multicycles,7
 pontoon_cie_1100,period_ns,0.909
-pontoon_cie_1100,power_mw,58.5979
-pontoon_cie_1100,setup_slack_ns,0.015093
-pontoon_cie_1100,synth_cells,65962
-pontoon_cie_1100,timed_endpoints,109341
-pontoon_cie_1100,wire_length_um,463120
+pontoon_cie_1100,power_mw,58.4534
+pontoon_cie_1100,setup_slack_ns,0.015557
+pontoon_cie_1100,synth_cells,66186
+pontoon_cie_1100,timed_endpoints,109724
+pontoon_cie_1100,wire_length_um,475462
 pontoon_cie_1100_metal,bench_clocks_per_cluster,2
 pontoon_cie_1100_metal,bench_latency_clocks,23
 pontoon_cie_1100_metal,cell_area_um2,11967.8
