@@ -18,14 +18,16 @@ given in the Pontoon-CIE block specification and the Pontoon-CIE interface.
 These notes give what the chip needs to place, power, clock, reset, time and
 test the block.
 
-This document describes release 2.0, a revision of the base layers
-(specification, section 1.3). Both grades are laid out afresh from one RTL,
+This document describes release 2.1, a revision of the base layers
+(specification, section 1.3) that mends defects of release 2.0 in flow
+control, resets and the memory BIST status. Both grades are laid out
+afresh from one RTL,
 in which the no-call on a tie of release 1.1 and the counter-saturation
 interrupt of release 1.4 are ordinary logic, with release 1.4's outline,
 pins and pin order. The flow inserts the spare cells for metal-only fixes
 after global placement and before detailed placement (section 12), and it
-repairs ``scan_en`` for hold like every other path. The layouts are run 20
-(1.0 GHz) and run 21 (1.1 GHz). The abstract written from each of them is
+repairs ``scan_en`` for hold like every other path. The layouts are run 22
+(1.0 GHz) and run 23 (1.1 GHz). The abstract written from each of them is
 byte for byte the committed ``views/pontoon_cie.lef`` of release 1.4, and
 the timing models in ``views/`` and ``views/pontoon_cie_1100/`` are written
 from them with sign-off's extraction. The hand-off views (GDS, LEF
@@ -34,11 +36,11 @@ are written by ``make views`` from the final layout. The SRAM macros have
 typical Liberty views only, so every figure that rests on them, or on the
 abstract and its timing models, is marked as an estimate.
 
-The release run, which signs off runs 20 and 21 as a whole, is still to
-come, so most figures of these notes are still those of earlier layouts.
-Every figure names the run that gave it, and a section whose figures all
-come from one earlier layout says so at its start. Those figures will be
-renewed from the release 2.0 run. The earlier layouts are these:
+Most figures of these notes are still those of earlier layouts and are not
+yet renewed from runs 22 and 23, whose own figures are given in the release
+2.1 run record. Every figure names the run that gave it, and a section
+whose figures all come from one earlier layout says so at its start. The
+earlier layouts are these:
 
 - run 13, the 1.0 GHz layout of release 1.0, whose sign-off release 1.0.1
   repeated with ``scan_en`` timed in capture mode
@@ -46,9 +48,10 @@ renewed from the release 2.0 run. The earlier layouts are these:
 - runs 16 and 17, the two grades with spare cells added (release 1.3)
 - runs 18 and 19, the two grades with release 1.4's metal fix, which the
   release runs of 1.4, 1.4.1 and 1.4.2 rebuilt byte for byte
+- runs 20 and 21, the two grades of release 2.0
 
-Release 1.4.2 is the last release that was signed off. It is rebuilt from
-its commit (Pontoon-CIE release notes, section 10).
+Each earlier release is rebuilt from its commit (Pontoon-CIE release
+notes, section 11).
 
 The main figures of the block are given in this table.
 
@@ -106,8 +109,8 @@ outline), as the final DEF of run 13 and the abstract of release 2.0
 widened to whole rows and sites (specification, section 8.2).
 
 The use of each layer over the keep-out is given in this table, as counted
-from the cells and wires of the final DEF of run 13. The wire figures will
-be renewed from the release 2.0 run.
+from the cells and wires of the final DEF of run 13. The wire figures are
+not yet renewed from runs 22 and 23.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +134,7 @@ over the window belongs to the block, and the abstract blocks M6 to M8 over
 the whole outline. How the monitor reaches its supply and the chip's signals
 has not been settled with the chip team. It needs either a channel that the
 block keeps free on M6 or M7, or feed-through wires of the block. Neither is
-in run 13, and neither is in the floorplan and pins that release 2.0 keeps.
+in run 13, and neither is in the floorplan and pins that release 2.1 keeps.
 
 3 Pins
 ======
@@ -146,8 +149,8 @@ The supply pins VDD and VSS are the M9 straps of the whole outline (section
 
 The pins are given in this table, one row for each bus or single pin, with
 its span along the edge, measured from the west or south corner of the die.
-They are the pins of release 1.4, which release 2.0 keeps in place and
-order, so the abstracts of runs 20 and 21 equal release 1.4's. The table was
+They are the pins of release 1.4, which release 2.1 keeps in place and
+order, so the abstracts of runs 22 and 23 equal release 1.4's. The table was
 printed by ``scripts/pin_table.tcl`` from the final DEF of run 13 (``make
 pin-table``), whose pins release 1.4 kept, and is not edited by hand.
 
@@ -519,7 +522,7 @@ figures below were computed with ideal supplies there.
 -----------------
 
 The power and drop figures of sections 4.2 and 4.3 are those of run 13 and
-will be renewed from the release 2.0 run. The power figures are given in
+are not yet renewed from runs 22 and 23. The power figures are given in
 this table. The workload is the testbench's sustained run at one cluster per
 two clocks, at the typical corner, and the shift figure is a random-data
 shift through every chain at 800 MHz. Both include the memories at the
@@ -646,8 +649,8 @@ The latency of the block's registers from each clock port, which the chip's
 clock trees must balance, is given in this table. It was measured on the
 final layout of run 13 with the parasitics that the run 13 sign-off
 extracted, one session for each corner and mode (``make clock-latency``,
-``scripts/clock_latency.tcl``), and will be measured again on runs 20 and 21
-in the release 2.0 run. The latency of a register is the arrival of the
+``scripts/clock_latency.tcl``), and is not yet measured again on runs 22
+and 23. The latency of a register is the arrival of the
 active edge at its clock pin, midway between the early and the late arrival
 of the 5% derates, less the edge's time at the port. The port is driven by a
 BUFx4 cell, as in every mode's constraints. For a shift group the latency
@@ -794,8 +797,8 @@ to their order with the other controls:
 7.1 Budgets
 -----------
 
-The slack figures of this section are those of run 13 and will be renewed
-from the release 2.0 run. Each interface has a budget, the part of the clock
+The slack figures of this section are those of run 13 and are not yet
+renewed from runs 22 and 23. Each interface has a budget, the part of the clock
 period that the chip uses outside the block, counted from the mean clock
 arrival at the block's registers (section 5.2). It applies to inputs and
 outputs alike, as the latest input arrival and as the output's required time
@@ -907,8 +910,8 @@ clock arrival. On those terms the worst internal hold path of run 13 keeps
 at least 5.9 ps in a flat top, and the smallest hold slack at a port of run
 13, 13.8 ps at the AXI4-Lite inputs at FF (13.3 ps at the scan inputs in
 capture mode), is what the chip may spend on clock skew at the boundary,
-less the same 6 ps. The corresponding figures of runs 20 and 21, ``scan_en``
-included, come with the release 2.0 run.
+less the same 6 ps. The corresponding figures of runs 22 and 23 are not
+yet measured, but for ``scan_en`` (section 7.2).
 
 8 Test access
 =============
@@ -921,8 +924,8 @@ the first stage of each synchronizer. The scan flip-flops form 16 chains in
 four groups of four. ``scan_in[4g+k]`` and ``scan_out[4g+k]`` are chain k of
 group g, and group g shifts on shift clock g (section 5.1). The chains of
 run 13 are given in this table, from the scan flush of the final layout
-(``make check-scan``). Runs 20 and 21 are stitched in their own layouts, and
-their chains will be given from the release 2.0 run. An inverting chain
+(``make check-scan``). Runs 22 and 23 are stitched in their own layouts,
+and their chains are not yet given here. An inverting chain
 returns at ``scan_out`` the complement of what it was loaded with.
 
 .. list-table::
@@ -990,8 +993,8 @@ test-clock periods for setup, three for hold), and the testbench asserts the
 rule in its test-mode runs.
 
 ``scan_en`` reaches every scan enable and test enable through a tree of
-buffers and inverters that the flow's repair builds, and in release 2.0 the
-flow repairs its hold as well (section 7.2). In run 13 the tree had 804
+buffers and inverters that the flow's repair builds, and since release 2.0
+the flow repairs its hold as well (section 7.2). In run 13 the tree had 804
 buffers and inverters, up to 25 deep, for 11,863 loads, and its hold was
 not repaired. Its arrival from the port and its slack in capture mode on
 run 13, with the run 13 parasitics, are given in this table (``make
@@ -1105,8 +1108,8 @@ passed (run 13). The run without a fault read 0x0001, and each planted
 fault was reported by its own memory's bit alone (0x0007 to 0x1003). The
 memories were accessed for 2,815 core clocks, and done was seen at the TAP
 3,395 core clocks after the request, with ``jtag_tck`` at 20 ns. The
-simulation has no timing, so it shows the function alone. The release 2.0
-run repeats it on the final netlists of runs 20 and 21. Setup and hold in
+simulation has no timing, so it shows the function alone. The release 2.1
+run repeats it on the final netlists of runs 22 and 23. Setup and hold in
 the mbist mode are signed off with the functional mode's constraints
 (section 7).
 
@@ -1201,8 +1204,8 @@ of the sign-off configuration lies on a pin of its own net.
 -----------------
 
 The figures of this section are those of the models of run 12 (clock tree
-delay) and run 13 (differences from flat timing), and will be renewed from
-the models of runs 20 and 21 in the release 2.0 run. Each model is written
+delay) and run 13 (differences from flat timing), and are not yet renewed
+from the models of runs 22 and 23. Each model is written
 in a session with one corner loaded, from the mode's constraints without the
 port driver and load, so that no driver's delay is counted into the arcs.
 The arcs are related to the clock ports, which are given in this table with
@@ -1420,7 +1423,7 @@ The following were not measured, or are not settled:
 - The split of the supply current among the bumps (section 4.2).
 - A path from the chip to the process monitor and thermal diode in the
   keep-out (section 2.2).
-- The figures of runs 20 and 21 that release 2.0's run gave (its run
+- The figures of runs 22 and 23 that release 2.1's run gave (its run
   record) are not yet carried into these notes. The figures that name an
   earlier run stand in for them until then.
 
@@ -1428,9 +1431,9 @@ The following were not measured, or are not settled:
 ===============
 
 The block is delivered in two speed grades, ``pontoon_cie`` at 1.0 GHz and
-``pontoon_cie_1100`` at 1.1 GHz, which release 1.2 added. In release 2.0
+``pontoon_cie_1100`` at 1.1 GHz, which release 1.2 added. In release 2.1
 both are laid out from the same RTL, each for its own core period
-(specification, section 13), run 20 at 1,000 ps and run 21 at 909 ps, and
+(specification, section 13), run 22 at 1,000 ps and run 23 at 909 ps, and
 each carries its own spare cells (section 12). The chip places either grade
 from the same abstract and instantiates the same cell, ``pontoon_cie``, so
 the grade is chosen by the views that the chip reads. Both grades return the
@@ -1442,8 +1445,8 @@ the registers or at the TAP.
 
 The items in which the grades differ at the top are given in this table. The
 figures of the other sections are those of the 1.0 GHz grade. The power,
-drop and SLVT figures are those of runs 13 and 15 and will be renewed from
-the release 2.0 run.
+drop and SLVT figures are those of runs 13 and 15 and are not yet renewed
+from runs 22 and 23.
 
 .. list-table::
    :header-rows: 1
@@ -1562,7 +1565,7 @@ is ``func``, ``shift``, ``capture`` or ``mbist``.
 --------------------------------
 
 The figures of this section are those of run 15, the 1.1 GHz layout of
-release 1.2, and will be renewed from run 21 in the release 2.0 run. Scaled
+release 1.2, and are not yet renewed from run 23. Scaled
 from run 13's margins, the 1.1 GHz grade was expected to miss setup by about
 53 ps on register paths, 31 ps at the pixel inputs and 10 ps at the record
 inputs, and to meet on every other interface (specification, section 13.3).
@@ -1643,13 +1646,12 @@ within 0.71 ps of flat timing of that layout.
 12 Spare cells
 ==============
 
-Both layouts of release 2.0 carry spare cells for metal-only fixes
+Both layouts of release 2.1 carry spare cells for metal-only fixes
 (specification, section 14). The flow inserts them in each grade's own
 layout after global placement and the placement's repair, and before
 detailed placement, so detailed placement, the clock trees, routing and
-fill work on a layout that already holds them. Run 20 (1.0 GHz) holds 61
-clusters of 1,281 cells, and run 21 (1.1 GHz) holds 62 clusters of 1,302
-cells. The spares add no logic, no clock sink and no scan flip-flop.
+fill work on a layout that already holds them. Run 22 (1.0 GHz) and run 23
+(1.1 GHz) each hold 62 clusters of 1,302 cells. The spares add no logic, no clock sink and no scan flip-flop.
 Release 1.3 had added spares to the earlier layouts of both grades as a
 placement ECO (runs 16 and 17), and the figures of this section that name
 those runs come from that ECO.
@@ -1753,8 +1755,8 @@ for example ``get_cells spare_c07_r07_*`` in a timer.
 12.4 Capacity for the tie fix
 -----------------------------
 
-The cluster counts of this section are those of runs 16 and 17 and will be
-renewed from the release 2.0 run. The sizing case of the mix is a fix of the
+The cluster counts of this section are those of runs 16 and 17 and are not
+yet renewed from runs 22 and 23. The sizing case of the mix is a fix of the
 size and place of release 1.1's tie fix, a 16-bit equality of
 ``u_call.rank_largest`` and ``u_call.rank_second`` reduced into the input of
 ``u_call.scaled_no_call``. Release 1.1 made it with 16 XNOR2, 5 AND4 and one
@@ -1833,7 +1835,7 @@ added points of column 20 serve them. In each grade the four nearest
 clusters hold the 16 XOR-class cells and every other spare of the fix, so
 the spares cover the tie fix in both grades. The 1.0 GHz grade keeps 12 and
 the 1.1 GHz grade 20 more XOR-class cells within 30 um for a further change
-there. No such fix has been laid out or timed. In release 2.0 the tie
+there. No such fix has been laid out or timed. Since release 2.0 the tie
 no-call is ordinary logic, and the case stands for a fix of its size in the
 base call.
 
@@ -1858,7 +1860,7 @@ are estimates, as the views' leakage tables are.
 13 Metal-only fixes
 ===================
 
-A later logic fix to a layout of release 2.0 can be made in the metal and
+A later logic fix to a layout of release 2.1 can be made in the metal and
 via masks alone, from the spares of section 12 (specification, section 15).
 It starts from the grade's final layout as make rebuilds it. No cell is
 placed, moved, sized or removed, fill included, so the base layers, the

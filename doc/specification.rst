@@ -116,10 +116,11 @@ below.
 1.3 Revision
 ------------
 
-This document describes release 2.0, a revision of the base layers. The
-block reports its revision in the ID register and in the TAP's IDCODE
-(Pontoon-CIE interface, sections 4.1 and 5). Both grades read the values
-given in this table.
+This document describes release 2.1, a revision of the base layers that
+mends defects of release 2.0 in flow control, resets and the memory BIST
+status. The block reports its revision in the ID register and in the TAP's
+IDCODE (Pontoon-CIE interface, sections 4.1 and 5). Both grades of release
+2.1 read release 2.0's values, given in this table.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +138,8 @@ given in this table.
 
 A revision of the base layers raises the base revision and sets the metal
 revision to 0. A fix in the metal and via masks alone (section 15) raises
-the metal revision only.
+the metal revision only. Release 2.1 keeps release 2.0's values, so
+software cannot tell the two apart by these registers.
 
 2 Arithmetic
 ============

@@ -277,6 +277,46 @@ figure that the stage does not give.
      - -
      - 0
      - 65,973 / 16,138
+   * - 22
+     - 1.0
+     - global placement
+     - 2
+     - +14.7
+     - 0
+     - +31.7
+     - -
+     - -
+     - 66,062 / 16,127
+   * - 22
+     - 1.0
+     - routed, flow's report
+     - 2
+     - +14.3
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 66,062 / 16,127
+   * - 23
+     - 1.1
+     - global placement
+     - 2
+     - -3.3
+     - -7.8
+     - +32.2
+     - -
+     - -
+     - 66,197 / 16,162
+   * - 23
+     - 1.1
+     - routed, flow's report
+     - 2
+     - +12.2
+     - 0
+     - +12.4
+     - -
+     - 0
+     - 66,197 / 16,162
 
 The records are:
 
@@ -333,12 +373,19 @@ The records are:
   the spares inserted by the flow (runs 20 and 21).
 - ``release_2_0.rst``: release 2.0, both grades laid out from one RTL and
   signed off from a clean checkout.
+- ``run22.rst``: release 2.1's layouts of both grades from the mended RTL
+  (runs 22 and 23), with run 22's development sign-off.
+- ``release_2_1.rst``: release 2.1, both grades laid out again and signed
+  off from a clean checkout.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` and is
 not edited by hand. The rows named ``pontoon_cie`` and ``pontoon_cie_1100``
-are those of release 2.0's layouts, runs 20 and 21, written by ``signoff
-run CONFIG --only bench,size,placement,routing,power,slack,constrained,exceptions
---record`` on the development tree; before release 2.0 they were those of
+are those of release 2.1's layouts, runs 22 and 23, written on the
+development tree by ``make signoff-1000 SIGNOFF_FLAGS=--record`` (run 22)
+and by ``signoff run signoff/pontoon_cie_1100.toml --only
+parasitics,slack,clocks,electrical,power,ir,placement,size,routing,sdc,constrained,exceptions,corners,bench
+--record`` (run 23). Before release 2.1 they were those of runs 20 and 21,
+and before release 2.0 those of
 run 13's layout with the constraints of release 1.0.1 and of the 1.1 GHz
 grade's layout of run 15. The rows named ``pontoon_cie_eco`` are those of
 the ECO layout of release 1.1, whose configuration stands at its commit.
