@@ -837,7 +837,8 @@ simulator command and its options are set in ``tools/``.
      - the four-state check
    * - ``survivor-trace``
      - every run in Verilator on the design's sources, with the monitor of
-       ``tests/survivors`` bound in (section 7.1), from
+       ``tests/survivors`` bound in, which prints the core clock at which
+       bit 14 of the pixel writer's front row first rises, from
        ``tests/survivors/survivors.mk``
    * - ``proof-skid``
      - the skid register proof of section 7.1 at ``LANES`` = 2 and its
@@ -890,11 +891,10 @@ simulation on the netlist.
 7.1 Mutants that no run catches
 -------------------------------
 
-A release counts the mutants of the twelve runs alone. Three mutants of
-sign-off's draw survive there, under the same numbers as in releases 1.4 to
-1.4.2 (mutants check of the release 2.0 sources, run with the second bench,
-which catches mutant 17 and leaves 99 and 100), and no run within the
-bench's limits can catch them. They are given in this table.
+A release counts the mutants of the twelve runs alone. Three control
+mutants of sign-off's draw survive there (mutants check of the release 2.1
+run, in both grades), and no run of the twelve can catch them. They are
+given in this table.
 
 .. list-table::
    :header-rows: 1
@@ -903,49 +903,36 @@ bench's limits can catch them. They are given in this table.
    * - Number
      - Mutant
      - Reason
-   * - 17
-     - bit 14 of the pixel writer's front row stuck at 0
-     - it first differs after 4,194,304 pixel beats
-   * - 99
+   * - 90
+     - the issue stage's guard test for a replacing row inverted
+       (``guard_open`` in ``cie_issue``)
+     - the wait that it opens happens only outside the order rule, which
+       only ``overwrite`` reaches, and sign-off's list holds twelve runs
+   * - 103
      - the skid register's valid bit never set (``send`` stuck at 1 in
        ``~send``)
      - the skid register is never loaded at ``LANES`` = 2, which is
        proved (``make proof-skid``)
-   * - 100
+   * - 104
      - the slot 1 banks enabled in every clock (``read_hit[1]`` stuck at 1
        in ``bank_ce``)
      - an extra read returns the words that are already waiting, and the
        assertion that catches it is not part of the mutant's runs
 
-The counts for mutant 17 below come from ``make survivor-trace``, which
-runs the bench's thirteen runs in Verilator with a monitor of the design's
-internal nets bound in (``tests/survivors``), and from the runs of the
-mutants check, both on the sources of release 1.4's 1.0 GHz fixed layout.
-The pixel writer is the same in release 2.0. The monitor is not part of the
-testbench, which never reads inside the design. Both grades run the same
-clocks.
+A cluster waits for the writer's replacing row only outside the order rule
+(specification, section 4.4). Mutant 90 opens that wait where the guard has
+closed it and closes it where it is open. With the mutant applied to a copy
+of release 2.1's RTL, ``overwrite`` stalls and ends on its watchdog at
+cycle 150,001, while ``workload`` and ``rows`` pass. The design check of
+sign-off allows no more than twelve runs in the design description, so
+``overwrite`` runs in ``make bench`` and the test command only, and the
+mutant survives in sign-off's count.
 
-The front row counts the rows completed since the core reset, and nothing
-else loads it. Bit 14 first rises when 16,384 rows of 256 beats have been
-accepted, which takes 4,194,304 pixel beats and as many core clocks at the
-full pixel rate. Until then the mutant equals the design. In ``rows`` the
-bit rises on core clock edge 4,194,328. The mutant's C then falls back to
-0, so the records that wait for row 16,384 and those behind them never
-issue. The mutant's own run of ``rows`` in the mutants check fails on edge
-4,207,341, with 78 results outstanding, because the traffic does not
-drain. In the sign-off checks of the fixed layout the
-twelve runs took 11.5 s to 18.9 s together in Verilator and ``rows`` 15 s to
-33 s alone, as the machine's load varied, so a run that reached the bit
-would keep the bench within its 40 s only on a quiet machine. The gate-level
-check decides it. Its runs of the fixed layout ran at about 8,000 core
-clocks a second on the synthesized netlist and 1,600 on the final one, so
-4.2 million clocks would take about 9 and 44 minutes from each of the four
-starts, or about 3.5 hours in all.
-
-The RTL states the two rules that these mutants break as assertions, which
-fail a run of the testbench. The mutants check reads the RTL without its
-assertions, so the mutants' own runs do not contain them, and both mutants
-still survive there. The count of control mutants caught stays at 18 of 20.
+The RTL states the rules that mutants 103 and 104 break as assertions,
+which fail a run of the testbench. The mutants check reads the RTL without
+its assertions, so the mutants' own runs do not contain them, and both
+mutants still survive there. The count of control mutants caught is 17 of
+20.
 
 The skid register loads when a result arrives with the stall low while the
 result register is full and ``m_axis_res_tready`` is low. With the stall
@@ -990,10 +977,10 @@ with ``tready`` high and a second one in the next clock as ``tready``
 falls),
 and with an induction depth of 1 the proof stays undecided. Each of the
 five tasks took under one second, and both targets together less than
-3 s. Mutant 99 only keeps the skid register's valid bit at 0, so at
+3 s. Mutant 103 only keeps the skid register's valid bit at 0, so at
 ``LANES`` = 2 it equals the design, and it stays listed with the proof as
-its reason. With the mutant applied to a copy of the RTL, all thirteen runs
-pass and no assertion fails.
+its reason. With the mutant applied to a copy of release 2.0's RTL, all
+thirteen runs of that bench passed and no assertion failed.
 
 The mutant reads the slot 1 banks in every clock in which they are neither
 read nor written, at the addresses of the last issued cluster. Read data
@@ -1010,10 +997,11 @@ checks the bank enable rule of specification section 5 with the assertion
 ``bank_enabled_on_request_only``. In every clock out of reset no bank pair
 may be enabled other than that of the slot being written and the top and
 bottom slots of a cluster that needs pixels and is read with the stall low.
-The assertion held in every run of the release 2.0 testbench. With the
-mutant applied to a copy of the RTL, all thirteen runs failed on it at the
-first clock edge in Verilator, and at 10 ns, once the reset had settled, in
-the team's simulator. With the simulator's error limit raised, ``workload``
+The assertion holds in every run of the testbench. With the mutant applied
+to a copy of release 2.0's RTL, all thirteen runs of that bench failed on
+it at the first clock edge in Verilator, and at 10 ns, once the reset had
+settled, in the team's simulator, and on release 2.1's RTL ``workload`` and
+``tiles`` fail on it. With the simulator's error limit raised, ``workload``
 reported it in 4,820 of its 6,992 clocks and still ended in ``BENCH PASS``,
 so the ports alone do not show the mutant.
 
