@@ -417,7 +417,65 @@ abstract equals release 1.4's, and ``scan_en`` keeps 27.8 and 32.8 ps of
 hold at FF. The synthesis record's trial fails its own check, and mutants
 17, 99 and 100 survive as before.
 
-10 Rebuilding earlier releases
+10 Release 2.1
+==============
+
+Release 2.1 is a base-layer revision of both grades that mends defects of
+release 2.0, found by simulation at the ports and by reading the clock
+crossings. Both grades are laid out afresh from the mended RTL (runs 22
+and 23) with release 2.0's outline, pins, pin order and flow, and each new
+abstract equals ``views/pontoon_cie.lef``. ID and IDCODE keep release
+2.0's values. The changes are given in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Defect of release 2.0
+     - Release 2.1
+   * - A lite reset between the entry affine copy's load and registration's
+       left a tile two heights, and the block stalled for good
+     - registration takes c, d, ty and H from the entry affine copy, and a
+       tile's first record is sampled again from that copy when the set
+       changes on the take edge (specification, sections 3.1, 4.2, 6.3)
+   * - The record throttle acted two clocks after a row completed, so a
+       record with its rows complete could miss the 26-clock bound
+     - the throttle counts a row from the edge of its last beat, at 2.0
+       clocks per cluster (specification, section 4.2)
+   * - A ready registered on the second edge after a reset pin fell took a
+       transfer on the third, where the domain counts as in reset
+     - every ready and valid register of the streams and the AXI4-Lite
+       channels is cleared through a first reset stage of its own
+       (specification, section 6.3)
+   * - Outside the order rule, a cluster issued as the writer started its
+       replacement row read overwritten pixels
+     - such a cluster waits at most three clocks until the guard stops the
+       writer, then reads its rows or counts as overwritten (specification,
+       section 4.4)
+   * - BIST_STATUS could be captured with done set and the fail bits
+       already cleared
+     - done changes at least one core clock apart from every fail bit, and
+       each status bit's path to its synchronizer is held to half a core
+       period (specification, section 13.2)
+
+The testbench checks every edge of each reset window, the third included,
+with sources and an AXI4-Lite master that keep their requests offered
+across a reset, judges the latency bound for every record whose rows are
+complete at acceptance, and checks the throttle from the clock after a
+row's last beat. Its runs ``reset_edges``, ``commit_reset``,
+``row_throttle`` and ``overwrite`` and its BIST order monitor each failed
+on release 2.0's RTL. The sign-off configurations exempt only the
+carry-save words from register matching, list the reset stages of the
+handshake registers as crossings taken on their reason, and give the BIST
+status crossing a true reason. The test command runs every bench run.
+
+``make signoff SIGNOFF_FLAGS=--release`` at ``0b5518d`` laid out both grades
+byte for byte as runs 22 and 23 and gave SIGNOFF PASS on both, with every own check
+passing (``runs/release_2_1.rst``). ``scan_en`` keeps 16.7 and 10.9 ps
+of hold at FF. Mutants 90, 103 and 104 survive, and the synthesis record's
+trial was not run on this RTL.
+
+11 Rebuilding earlier releases
 ==============================
 
 Each earlier release is rebuilt from its commit, which the README's release

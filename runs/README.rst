@@ -297,6 +297,16 @@ figure that the stage does not give.
      - -
      - 0
      - 66,062 / 16,127
+   * - 22
+     - 1.0
+     - routed, sign-off
+     - 2
+     - +28.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 66,062 / 16,127
    * - 23
      - 1.1
      - global placement
@@ -315,6 +325,16 @@ figure that the stage does not give.
      - 0
      - +12.4
      - -
+     - 0
+     - 66,197 / 16,162
+   * - 23
+     - 1.1
+     - routed, sign-off
+     - 2
+     - +15.6
+     - 0
+     - +10.4
+     - 0
      - 0
      - 66,197 / 16,162
 

@@ -11,13 +11,17 @@ phasing, and calls a base with a quality. It is one flat ASAP7 hard block of
 231.768 x 154.440 um with eleven SRAM macros and full scan on four staggered
 shift clocks, in two speed grades that share one abstract.
 
-Release 2.0 is a base-layer revision of both grades, laid out afresh from
-one RTL that holds the tie no-call and the counter-saturation interrupt of
-releases 1.1 and 1.4. Its release run signed off both grades (section 4).
+Release 2.1 is a base-layer revision of both grades that mends release
+2.0's defects: a lite reset during a commit's load that stopped the block,
+the record throttle acting two clocks late at each row boundary, transfers
+taken on the third edge of a reset window, a cluster read as its slot was
+replaced outside the record order rule, and the memory BIST status crossing
+to the TAP out of order. Both grades are laid out afresh from the mended
+RTL, and its release run signed off both (section 4).
 
-<img src="runs/release_2_0_layout_1000.png" alt="Routed layout of the 1.0 GHz grade, release 2.0" width="400">
+<img src="runs/release_2_1_layout_1000.png" alt="Routed layout of the 1.0 GHz grade, release 2.1" width="400">
 
-*The routed 1.0 GHz layout of release 2.0 (run 20): standard cells in green,
+*The routed 1.0 GHz layout of release 2.1 (run 22): standard cells in green,
 spare clusters among them, the eleven SRAM macros in dark blue, the empty
 keep-out hatched, and the port pins on the west, south and north edges;
 drawn by `make layout-picture`.*
@@ -25,33 +29,33 @@ drawn by `make layout-picture`.*
 ## 1 Targets
 
 The targets are given in this table against the measured figures of the two
-layouts of release 2.0, runs 20 and 21, from release 2.0's run at commit
-`987a042` ([run record](runs/release_2_0.rst), [sign-off
+layouts of release 2.1, runs 22 and 23, from release 2.1's run at commit
+`0b5518d` ([run record](runs/release_2_1.rst), [sign-off
 figures](runs/signoff.csv)). Power and drop rest on typical-only memory
 views, so they are estimates.
 
 | Target | Limit | 1.0 GHz | 1.1 GHz |
 |---|---|---|---|
-| Setup, func and mbist, SS 0.63 V 100 C | at least 0 ps | +36.8 ps | +15.1 ps |
-| Setup, shift and capture, SS | at least 0 ps | +303.2, +646.0 ps | +317.3, +633.1 ps |
-| Hold, every mode, SS and FF | at least 0 ps | +9.9 ps (capture at FF) | +10.0 ps (func at FF) |
-| Hold of `scan_en`, capture at FF | at least 0 ps | +27.8 ps | +32.8 ps |
-| Static drop at the workload, worst rail | at most 2.4% (3% at 1.25 x) | 1.61% | 1.85% |
+| Setup, func and mbist, SS 0.63 V 100 C | at least 0 ps | +28.1 ps | +15.6 ps |
+| Setup, shift and capture, SS | at least 0 ps | +226.7, +620.7 ps | +315.1, +638.6 ps |
+| Hold, every mode, SS and FF | at least 0 ps | +8.2 ps (capture at FF) | +10.4 ps (capture at FF) |
+| Hold of `scan_en`, capture at FF | at least 0 ps | +16.7 ps | +10.9 ps |
+| Static drop at the workload, worst rail | at most 2.4% (3% at 1.25 x) | 1.67% | 1.75% |
 | Static drop, shift scaled to 1.25 x, VDD | at most 3% | 1.41% | 1.59% |
-| SLVT share, unused spares apart | at most 28% | 4.8% | 4.5% |
-| Skew, core and lite with memory pins, SS | at most 80 ps | 30.3 ps | 27.8 ps |
-| Skew, worst shift group, SS | at most 80 ps | 39.3 ps | 23.0 ps |
-| Port registers from their clock's mean | at most 25 ps | 13.3 ps | 10.7 ps |
+| SLVT share, unused spares apart | at most 28% | 3.2% | 5.8% |
+| Skew, core and lite with memory pins, SS | at most 80 ps | 30.3 ps | 27.5 ps |
+| Skew, worst shift group, SS | at most 80 ps | 25.8 ps | 24.7 ps |
+| Port registers from their clock's mean | at most 25 ps | 10.4 ps | 12.5 ps |
 | Throughput | at most 2.0 clocks per cluster | 2.0 | 2.0 |
 | Latency, record to result | at most 26 clocks | 25 at most | 25 at most |
 | Die area | 35,790 to 35,800 um2 | 35,794 um2 | 35,794 um2 |
-| Synthesized cells | at most 100,000 | 65,181 | 65,962 |
-| Spare clusters, worst register reach | complete, at most 20 um | 61, 18.05 um | 62, 19.13 um |
-| Scan groups, share of the chained flip-flops | 25% within 2 points | 25.2, 24.1, 23.8, 26.9% | 25.2, 24.1, 23.8, 26.9% |
+| Synthesized cells | at most 100,000 | 66,051 | 66,186 |
+| Spare clusters, worst register reach | complete, at most 20 um | 62, 18.46 um | 62, 18.09 um |
+| Scan groups, share of the chained flip-flops | 25% within 2 points | 25.5, 24.0, 23.7, 26.8% | 25.5, 24.0, 23.7, 26.8% |
 | Scan group 3 chains | within one flip-flop | 794, 794, 794, 795 | 794, 794, 794, 795 |
-| Mutants in a release run, all and control | at least 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
-| Coverage, lines and branches | at least 90% | 99.3%, 96.6% | 99.3%, 96.6% |
-| Views, model arcs against flat timing | within 5 ps | 0.69 ps | 0.69 ps |
+| Mutants in a release run, all and control | at least 85%, 70% | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
+| Coverage, lines and branches | at least 90% | 99.4%, 96.1% | 99.4%, 96.1% |
+| Views, model arcs against flat timing | within 5 ps | 0.95 ps | 0.96 ps |
 | Abstract against release 1.4's `views/pontoon_cie.lef` | byte for byte | equal | equal |
 | Equivalence with the RTL, sign-off | proved | proved | proved |
 
@@ -64,11 +68,11 @@ and pin order, so the top places either from `views/pontoon_cie.lef`.
 |---|---|---|
 | Top and sign-off configuration | `pontoon_cie`, `signoff/pontoon_cie.toml` | `pontoon_cie_1100`, `signoff/pontoon_cie_1100.toml` |
 | Core and lite clocks | 1,000 and 2,000 ps | 909 and 1,818 ps |
-| Layout | run 20 | run 21 |
-| Placed cells, spares included | 78,425 | 78,676 |
-| Workload power, TT (estimate) | 53.30 mW | 58.60 mW |
+| Layout | run 22 | run 23 |
+| Placed cells, spares included | 79,537 | 79,094 |
+| Workload power, TT (estimate) | 53.38 mW | 58.45 mW |
 | Timing models | `views/` | `views/pontoon_cie_1100/` |
-| Release 2.0 verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Release 2.1 verdict | SIGNOFF PASS | SIGNOFF PASS |
 
 ## 3 Releases
 
@@ -87,42 +91,64 @@ changed, closed and left open.
 | 1.4.1 | `8a0f286` | hand-off documents, CI in four lanes, surviving mutants traced; layouts unchanged | PASS at 1.1 GHz, FAIL at 1.0 GHz | [1.4.1](runs/release_1_4_1.rst) |
 | 1.4.2 | `3318684` | fix references synthesized following the layouts' synthesis records; layouts unchanged | PASS, both grades | [1.4.2](runs/release_1_4_2.rst) |
 | 2.0 | `987a042` | base-layer revision: both grades laid out from one RTL with the tie no-call and IRQ bit 3, spares inserted by the flow | PASS, both grades | [2.0](runs/release_2_0.rst) |
+| 2.1 | `0b5518d` | base-layer revision mending release 2.0's defects in flow control, resets and the BIST status; ID and IDCODE unchanged | PASS, both grades | [2.1](runs/release_2_1.rst) |
 
 ## 4 Closed and open
 
-Release 2.0 is closed in both grades. Its release run from a clean checkout
+Release 2.1 is closed in both grades. Its release run from a clean checkout
 gave SIGNOFF PASS on both grades with `--release` and an empty pending list,
 and every own check passed (scan flush through every chain, TAP and memory
 BIST on both final netlists, skew, Vt, drop, shift drop, bump feeds,
 floorplan and spares, margins, views). Each grade's new abstract equals
-release 1.4's byte for byte. Sign-off's equivalence check proves every
-register of both layouts. `scan_en` is repaired like every other path and
-keeps 27.8 and 32.8 ps of hold at FF.
+release 1.4's byte for byte, and sign-off's equivalence check proves every
+register of both layouts. Each defect that release 2.1 mends has a run of
+the testbench that failed on release 2.0's RTL and passes now, and the
+testbench checks every edge of each reset window and the latency bound for
+every record whose rows are complete at acceptance (verification plan,
+sections 1.8 and 2). Register matching exempts only the carry-save words
+that its reason names.
 
 These items are open:
 
+- ID and IDCODE read release 2.0's values (0x0C1E0200, 0x20C1E001), so
+  software cannot tell release 2.1 from release 2.0 by them, although the
+  specification's revision rule (section 1.3) raises the base revision at
+  a base-layer revision.
+- Sign-off takes the reset stages of the handshake registers on their
+  written reason, as scheme other, and does not verify their structure:
+  its synchroniser scheme allows no next-state logic between a first stage
+  and the register that it feeds. The testbench's `reset_edges` run checks
+  the function.
+- The testbench checks the result `tvalid`, `bvalid` and `rvalid` from the
+  fourth edge of a reset window, not the third, although the RTL now clears
+  them from the third.
+- Sign-off's bench list holds at most 12 runs, so the runs `reset_edges`,
+  `commit_reset`, `row_throttle`, `overwrite` and `rows` and the BIST order
+  monitor run only in `make bench`, which the test command runs.
 - The synthesis record does not keep a neighbour's cells. In `make
-  synth-trial` every operator followed the record, yet every unit but two
-  came out of other cells, so the trial's check fails and stays in as a
-  listed miss (specification, section 15.6).
-- Three mutants of sign-off's draw survive in both grades. Bit 14 of the
-  pixel writer's row count first differs after 4,194,304 pixel beats. The
-  skid register's valid bit is proved never set at two lanes (`make
-  proof-skid`). The slot 1 bank enable is caught by the row buffer's new
-  assertion in every bench run, but sign-off's mutants check builds each
-  mutant without the RTL's assertions (verification plan, section 7.1).
-- Four DRC draws a grade reached 182 and 187 of the die's 384 windows. The
-  rest were not checked by the deck.
+  synth-trial` every operator followed release 2.0's record, yet every unit
+  but two came out of other cells, so the trial's check fails and stays in
+  as a listed miss (specification, section 15.6). It was not run on release
+  2.1's RTL.
+- Three control mutants of sign-off's draw survive in both grades. The
+  issue stage's new guard test for a replacing row is reached only by
+  `overwrite`, which catches it. The skid register's valid bit is proved
+  never set at two lanes (`make proof-skid`). The slot 1 bank enable is
+  caught by the row buffer's assertion, but sign-off's mutants check builds
+  each mutant without the RTL's assertions (verification plan, section
+  7.1).
+- Four DRC draws a grade reached 188 (1.0 GHz) and 187 (1.1 GHz) of the
+  die's 384 windows. The rest were not checked by the deck.
 - The memories have typical timing views only, so timing, power and drop
   through them are estimates.
 - The integration notes give many figures of earlier layouts, each with its
-  run, which are still to be renewed from release 2.0's run.
+  run, which are not yet renewed from release 2.1's run.
 - The requirements ask for one cluster per clock at four lanes. The design
   accepts a record at most once every two clocks at either `LANES` setting
   (specification, section 1.2). No run simulates four lanes.
-- The rtl check leaves 519 of 37,780 (1.0 GHz) and 519 of 37,252 (1.1 GHz)
-  compare points to random cycles, and the scan flush and the netlist BIST
-  run without cell delays.
+- The rtl check leaves 637 (1.0 GHz) and 638 (1.1 GHz) of 35,125 compare
+  points to random cycles, and the scan flush and the netlist BIST run
+  without cell delays.
 
 ## 5 Building
 
@@ -140,12 +166,13 @@ never committed.
 | `make signoff` | the sign-off of both grades' layouts from a clean checkout |
 
 `make ci` is the project's test command, and `.ci/run` calls it. It runs
-sign-off's checks of the sources and the testbench, and the flow of both
-grades through global placement, spares included, with the equivalence
-check and the early sign-off. It also runs the floorplan, spare and flow
-checks, and shows each own check rejecting its bad input. It runs in four
-lanes side by side and prints each step's time. On a clean checkout of
-`f06341e` it took 930 s on 15 cores, beside a sign-off run of 8 threads.
+sign-off's checks of the sources and the testbench, every run of the
+testbench in the simulator, and the flow of both grades through global
+placement, spares included, with the equivalence check and the early
+sign-off. It also runs the floorplan, spare and flow checks, and shows each
+own check rejecting its bad input. It runs in four lanes side by side and
+prints each step's time. On a clean checkout of `0b5518d` it took 640 s on
+15 cores, beside a sign-off run of 8 threads.
 
 `make signoff` lays out each grade from the RTL and signs off its layout
 with the whole sign-off command, the own checks and the views
